@@ -1,0 +1,48 @@
+// Vertex bank: fakeram_256x64 behind the BIST port mux and its own clock gate
+module sram_vertex (
+  input  logic clk,
+  input  logic test_en,
+
+  input  logic ce,
+  input  logic we,
+  input  logic [7:0] addr,
+  input  logic [63:0] wd,
+  output logic [63:0] rd,
+
+  input  logic bist_active,
+  input  logic bist_ce,
+  input  logic bist_we,
+  input  logic [7:0] bist_addr,
+  input  logic [63:0] bist_wd
+);
+
+  logic macro_ce;
+  logic macro_we;
+  logic [7:0] macro_addr;
+  logic [63:0] macro_wd;
+  logic macro_clk;
+
+  // Port select
+  assign macro_ce = bist_active ? bist_ce : ce;
+  assign macro_we = bist_active ? bist_we : we;
+  assign macro_addr = bist_active ? bist_addr : addr;
+  assign macro_wd = bist_active ? bist_wd : wd;
+
+  // The macro clock only ticks on an access, so rd holds the last word read in between.
+  clock_gate gate (
+    .clk(clk),
+    .enable(macro_ce),
+    .test_en(test_en),
+    .gclk(macro_clk)
+  );
+
+  fakeram_256x64 macro (
+    .rd_out(rd),
+    .addr_in(macro_addr),
+    .we_in(macro_we),
+    .wd_in(macro_wd),
+    .clk(macro_clk),
+    .ce_in(macro_ce)
+  );
+
+endmodule
