@@ -1,0 +1,1199 @@
+#!/usr/bin/env python3
+# Writes the testbench programs tests/cases/<run>/lanes<N>/program.hex
+
+import argparse
+import os
+import random
+import sys
+import zlib
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from douse_model import (  # noqa: E402
+    OP_ADD, OP_MIN, MASK32, MASK22, OKAY, SLVERR,
+    REG_ID, REG_TILE_ID, REG_NEIGHBOR_ID, REG_STATUS, REG_BIST_CTRL, REG_BIST_STATUS,
+    COUNTER_ADDRESS, Tile, make_key, key_vertex, make_pointer, make_vertex_word,
+    desc_flit, edge_flit, get_flit, set_flit, fence_flit, getr_flit, link_message,
+)
+
+# bench opcodes
+END = 0x00
+NOC = 0x01
+EXPECT = 0x02
+AXI_WR = 0x03
+AXI_RD = 0x04
+LINK = 0x05
+WAIT = 0x06
+WAIT_TAG = 0x07
+WAIT_NOC = 0x08
+CORE_RST = 0x09
+AXI_RST = 0x0A
+WAIT_RST = 0x0B
+NEIGHBOR = 0x0C
+EXPECT_LINK = 0x0D
+MARK = 0x0E
+FLUSH = 0x0F
+PARAM = 0x10
+READY = 0x11
+BIST_POLL = 0x12
+CHECK_PENDING = 0x13
+SEED = 0x14
+QUIET = 0x15
+NOTE = 0x16
+LATENCY = 0x17
+WAIT_ALL = 0x18
+
+# neighbor commands
+NB_DRAIN = 0
+NB_HOLD = 1
+NB_DOWN = 2
+NB_UP = 3
+NB_PAUSE = 4
+NB_RESUME = 5
+NB_SETTLE = 6
+NB_CLEAR_COUNT = 7
+NB_CHECK_COUNT = 8
+NB_WAIT_COUNT = 9
+NB_CHECK_OCCUPANCY = 10
+NB_WAIT_SENT = 11
+
+# read compare modes
+RD_EQUAL = 0
+RD_RANGE = 1
+RD_EITHER = 2
+RD_IGNORE = 3
+
+# parameters read by the bench
+P_FIGURES = 0
+P_EDGE_READS = 1
+P_LANES = 2
+P_WATCHDOG = 3
+P_EMPTY_TAG = 16
+P_REAL_TAG = 24
+
+FIG_NONE = 0
+FIG_DUTY = 1
+FIG_WINDOW = 2
+FIG_THROUGHPUT = 3
+
+# owners used by the cases: local < neighbor < dropped, so mixed lists sort by owner
+TILE = 0x000123
+PEER = 0x000124
+STRANGER = 0x000300
+
+# pointer vertices sit above every key vertex the cases use
+POINTER_BASE = 1008
+
+PROBE_WORD = 0
+
+
+class Program:
+    def __init__(self, name, lanes, seed):
+        self.name = name
+        self.lanes = lanes
+        self.banks = 2 * lanes
+        self.tile = Tile(lanes)
+        self.rng = random.Random(seed)
+        self.lines = []
+        self.tag = 0
+        self.next_pointer_vertex = POINTER_BASE
+        self.core_reset_started = False
+        self.rearming = False
+        # the bench writes this word before the program starts to find the lane count
+        self.tile.noc(edge_flit(7, 0, PROBE_WORD))
+        self.emit(SEED, a=seed & MASK32)
+
+    # encoding
+
+    def emit(self, op, a=0, b=0, data=0):
+        self.lines.append("%02x%08x%08x%064x" % (op, a & MASK32, b & MASK32, data))
+
+    def note(self, text):
+        raw = text.encode()[:32].ljust(32, b" ")
+        self.emit(NOTE, data=int.from_bytes(raw, "big"))
+
+    def param(self, index, value):
+        self.emit(PARAM, a=index, b=value)
+
+    def new_tag(self):
+        self.tag += 1
+        return self.tag
+
+    def pointer_vertex(self):
+        vertex = self.next_pointer_vertex
+        self.next_pointer_vertex += 1
+        assert vertex < 1024
+        return vertex
+
+    # NoC requests
+
+    def send(self, flit, gap=0):
+        self.emit(NOC, a=gap, data=flit)
+
+    def expect(self, flit, mask_prop=False, mask_pointer=False, optional=False, alternative=None):
+        flags = int(mask_prop) | int(mask_pointer) << 1 | int(optional) << 2
+        if alternative is not None:
+            flags |= 1 << 3
+        self.emit(EXPECT, a=alternative or 0, b=flags, data=flit)
+
+    def desc(self, u, v, op, operand, gap=0):
+        tag = self.new_tag()
+        flit = desc_flit(tag, u, v, op, operand)
+        self.expect(self.tile.noc(flit))
+        self.send(flit, gap)
+        return tag
+
+    def get(self, vertex, gap=0, alternative=None):
+        tag = self.new_tag()
+        word, prop_known, pointer_known = self.tile.get_expectation(vertex)
+        if alternative is not None:
+            word = (word & ~MASK32) | alternative[0]
+            prop_known = True
+            alternative = alternative[1]
+        self.expect(getr_flit(tag, vertex, word), mask_prop=not prop_known,
+                    mask_pointer=not pointer_known, alternative=alternative)
+        self.send(get_flit(tag, vertex), gap)
+        return tag
+
+    def set(self, vertex, prop, pointer=0, gap=0):
+        flit = set_flit(vertex, make_vertex_word(prop, pointer))
+        self.tile.noc(flit)
+        self.send(flit, gap)
+
+    def edge(self, bank, address, word, gap=0):
+        flit = edge_flit(bank, address, word)
+        self.tile.noc(flit)
+        self.send(flit, gap)
+
+    def fence(self, gap=0, wait=False):
+        tag = self.new_tag()
+        flit = fence_flit(tag)
+        self.expect(self.tile.noc(flit))
+        self.send(flit, gap)
+        if wait:
+            self.wait_tag(tag)
+        return tag
+
+    def raw(self, flit, gap=0):
+        self.tile.noc(flit)
+        self.send(flit, gap)
+
+    def wait_tag(self, tag):
+        self.emit(WAIT_TAG, a=tag)
+
+    def wait_tags(self, tags):
+        for tag in tags:
+            self.wait_tag(tag)
+
+    def wait(self, cycles):
+        self.emit(WAIT, a=cycles)
+
+    # lists
+
+    def pad_word(self, keys, pool):
+        # Slots past the count are filled with keys of the other list that
+        # follow the last real key, so a lane that reads them finds matches.
+        word = 0
+        for slot, key in enumerate(keys):
+            word |= key << (32 * slot)
+        later = sorted(key for key in pool if key > keys[-1])
+        for slot in range(len(keys), 4):
+            junk = later.pop(0) if later else self.rng.getrandbits(32)
+            word |= junk << (32 * slot)
+        return word
+
+    def write_list(self, bank, start, keys, gap=0, pool=()):
+        for index in range(0, len(keys), 4):
+            self.edge(bank, (start + index // 4) % 256, self.pad_word(keys[index:index + 4], pool),
+                      gap if index == 0 else 0)
+        return make_pointer(bank, start, len(keys))
+
+    def set_vertices(self, vertices, gap=0):
+        for vertex in vertices:
+            self.set(vertex, self.rng.getrandbits(32), 0, gap)
+
+    def pair(self, bank_a, bank_b, start, keys_a, keys_b):
+        """Writes a list pair and returns two pointer vertices."""
+        u = self.pointer_vertex()
+        v = self.pointer_vertex()
+        self.set(u, self.rng.getrandbits(32), self.write_list(bank_a, start, keys_a, pool=keys_b))
+        self.set(v, self.rng.getrandbits(32), self.write_list(bank_b, start, keys_b, pool=keys_a))
+        return u, v
+
+    def reuse_pointer_vertices(self):
+        self.next_pointer_vertex = POINTER_BASE
+
+    # registers
+
+    def axi_write(self, address, data, strobe=0xF, resp=None, any_resp=False, may_abort=False):
+        if resp is None:
+            resp = self.tile.axi_write(address, data, strobe)
+        flags = resp | int(any_resp) << 4 | int(may_abort) << 5
+        self.emit(AXI_WR, a=address, b=flags, data=(strobe << 32) | (data & MASK32))
+
+    def axi_read(self, address, value=None, mask=MASK32, mode=RD_EQUAL, high=0, resp=None,
+                 any_resp=False, may_abort=False, store=0, after_reset=False):
+        model_value, model_resp = self.tile.axi_read(address)
+        if value is None:
+            value = model_value
+        if value is None:
+            mode = RD_IGNORE
+            value = 0
+        if resp is None:
+            resp = model_resp
+        # the first read after a core reset may be refused until the core re-arms
+        after_reset = after_reset or self.rearming
+        self.rearming = False
+        flags = (resp | int(any_resp) << 4 | int(may_abort) << 5 | int(after_reset) << 6
+                 | mode << 8 | store << 12)
+        self.emit(AXI_RD, a=address, b=flags,
+                  data=((high & MASK32) << 64) | ((mask & MASK32) << 32) | (value & MASK32))
+
+    def configure(self, tile_id=TILE, neighbor_id=PEER):
+        self.axi_read(REG_ID)
+        self.axi_write(REG_TILE_ID, tile_id)
+        self.axi_write(REG_NEIGHBOR_ID, neighbor_id)
+        self.axi_read(REG_TILE_ID, mask=MASK22)
+        self.axi_read(REG_NEIGHBOR_ID, mask=MASK22)
+
+    def check_counters(self, loose=False):
+        """Reads every counter. Loose: updates may have coalesced or combined."""
+        counter = self.tile.counter
+        for name, address in sorted(COUNTER_ADDRESS.items(), key=lambda item: item[1]):
+            if name == "update" and loose:
+                self.axi_read(address, value=len(self.tile.touched), mode=RD_RANGE,
+                              high=counter["update"])
+            elif name == "coalesce" and loose:
+                self.axi_read(address, value=0, mode=RD_RANGE,
+                              high=counter["update"] - len(self.tile.touched))
+            else:
+                self.axi_read(address)
+
+    def check_status(self, value, mask):
+        self.axi_read(REG_STATUS, value=value, mask=mask)
+
+    # link
+
+    def link_in(self, key, op, operand, gap=0):
+        message = link_message(key, op, operand)
+        self.tile.link_in(message)
+        self.emit(LINK, a=gap, data=message)
+
+    def neighbor(self, command, argument=0):
+        self.emit(NEIGHBOR, a=command, b=argument)
+
+    def settle(self):
+        self.neighbor(NB_SETTLE)
+        self.tile.settle_link()
+
+    # resets
+
+    def core_reset(self, length=16, delay=0, model=True):
+        self.emit(CORE_RST, a=length, b=delay)
+        self.core_reset_started = True
+        if model:
+            self.tile.core_reset()
+
+    def axi_reset(self, length=8, delay=0):
+        self.emit(AXI_RST, a=length, b=delay)
+
+    def wait_resets(self):
+        self.emit(WAIT_RST)
+        self.rearming = self.core_reset_started
+        self.core_reset_started = False
+
+    # checks
+
+    def get_all(self, vertices, gap=0):
+        return [self.get(vertex, gap) for vertex in vertices]
+
+    def finish(self):
+        for (key, op), value in sorted(self.tile.link_sent.items()):
+            unknown = (key, op) in self.tile.link_any
+            self.emit(EXPECT_LINK, a=key, b=op | int(unknown) << 1, data=value)
+        self.emit(END)
+
+    def write(self, root):
+        folder = os.path.join(root, self.name, "lanes%d" % self.lanes)
+        os.makedirs(folder, exist_ok=True)
+        with open(os.path.join(folder, "program.hex"), "w") as handle:
+            handle.write("// generated by model/make_cases.py (run %s, lanes %d)\n"
+                         % (self.name, self.lanes))
+            handle.write("\n".join(self.lines))
+            handle.write("\n")
+
+
+# list shapes
+
+def dense_lists(owner, steps, first=0):
+    """Each word pair shares its second and last key, so a lane pops both sides
+    every step. Common keys of step i sit in vertex banks {2,1} or {0,3}."""
+    side_a, side_b, common = [], [], []
+    for step in range(steps):
+        base = first + 6 * step
+        side_a += [base, base + 2, base + 3, base + 5]
+        side_b += [base + 1, base + 2, base + 4, base + 5]
+        common += [base + 2, base + 5]
+    to_key = lambda values: [make_key(owner, value) for value in values]
+    return to_key(side_a), to_key(side_b), to_key(common)
+
+
+def strided_lists(owner, lane, steps, first=8):
+    """Two common keys a step for one lane, with lane's commons on residues
+    lane and lane+4 of eight, so lanes never share a common key."""
+    side_a, side_b, common = [], [], []
+    for step in range(steps):
+        c = first + 8 * step + lane
+        side_a += [c - 2, c, c + 1, c + 4]
+        side_b += [c - 1, c, c + 2, c + 4]
+        common += [c, c + 4]
+    to_key = lambda values: [make_key(owner, value) for value in values]
+    return to_key(side_a), to_key(side_b), to_key(common)
+
+
+def interleaved_lists(owner, base):
+    """256 keys a side, last keys alternating between sides, so a merge takes
+    127 word steps. Every other word pair shares one key (32 in all)."""
+    side_a, side_b, common = [], [], []
+    n = base
+    for word in range(64):
+        a = [n, n + 1, n + 2, n + 3]
+        n += 4
+        if word % 2 == 0:
+            b = [a[3], n, n + 1, n + 2]
+            n += 3
+            common.append(a[3])
+        else:
+            b = [n, n + 1, n + 2, n + 3]
+            n += 4
+        side_a += a
+        side_b += b
+    to_key = lambda values: [make_key(owner, value) for value in values]
+    return to_key(side_a), to_key(side_b), to_key(common)
+
+
+def vertices_of(keys):
+    return [key_vertex(key) for key in keys]
+
+
+# runs
+
+def run_full_load(p):
+    steps = 168
+    rounds = 4
+    p.param(P_WATCHDOG, 30000)
+    p.configure()
+    side_a, side_b, common = dense_lists(TILE, steps)
+    assert max(vertices_of(side_a + side_b)) < POINTER_BASE
+    p.note("full_load: loading lists")
+    pairs = [p.pair(2 * lane, 2 * lane + 1, 0, side_a, side_b) for lane in range(p.lanes)]
+    p.set_vertices(vertices_of(common))
+    p.fence(wait=True)
+
+    p.note("full_load: descriptors")
+    tags = []
+    for _ in range(rounds):
+        tags.append([p.desc(u, v, OP_ADD, p.rng.getrandbits(20)) for u, v in pairs])
+    p.wait_tags(tags[0])
+    p.emit(MARK, a=0)
+    p.axi_read(COUNTER_ADDRESS["update"], mode=RD_IGNORE, store=1)
+    p.wait_tags(tags[-1])
+    p.emit(MARK, a=1)
+    p.axi_read(COUNTER_ADDRESS["update"], mode=RD_IGNORE, store=2)
+    p.param(P_EDGE_READS, (rounds - 1) * steps * 2 * p.lanes)
+    p.param(P_LANES, p.lanes)
+    p.param(P_FIGURES, FIG_DUTY)
+
+    p.fence(wait=True)
+    p.get_all(vertices_of(common))
+    p.get_all([u for pair in pairs for u in pair])
+    p.check_counters(loose=True)
+    p.emit(WAIT_ALL)
+    p.wait(16)
+    p.check_status(0b011, 0b111)
+    p.finish()
+
+
+def run_one_lane(p):
+    steps = 168
+    rounds = 3
+    p.param(P_WATCHDOG, 15000)
+    p.configure()
+    side_a, side_b, common = dense_lists(TILE, steps)
+    u, v = p.pair(0, 1, 0, side_a, side_b)
+    p.set_vertices(vertices_of(common))
+    p.fence(wait=True)
+
+    # one descriptor at a time, so a second lane never starts
+    p.note("one_lane: descriptors")
+    for index in range(rounds):
+        tag = p.desc(u, v, OP_ADD, p.rng.getrandbits(24))
+        p.wait_tag(tag)
+        if index == 0:
+            p.emit(MARK, a=0)
+    p.emit(MARK, a=1)
+    p.param(P_FIGURES, FIG_WINDOW)
+
+    p.fence(wait=True)
+    p.get_all(vertices_of(common))
+    p.check_counters()
+    p.finish()
+
+
+def run_idle(p):
+    p.param(P_WATCHDOG, 8000)
+    p.configure()
+    p.check_counters()
+    p.check_status(0b011, 0b111)
+    p.wait(64)
+    p.emit(QUIET, a=1)
+    p.emit(MARK, a=0)
+    p.wait(800)
+    p.emit(MARK, a=1)
+    p.emit(QUIET, a=0)
+    p.param(P_FIGURES, FIG_WINDOW)
+    p.check_status(0b011, 0b111)
+    p.check_counters()
+    p.axi_read(REG_BIST_STATUS)
+    p.finish()
+
+
+def run_throughput(p):
+    p.param(P_WATCHDOG, 10000)
+    p.configure()
+    pairs, empties, commons = [], [], []
+    for lane in range(p.lanes):
+        side_a, side_b, common = interleaved_lists(TILE, 136 * lane)
+        assert len(side_a) == 256 and len(side_b) == 256 and len(common) == 32
+        assert max(vertices_of(side_a + side_b)) < POINTER_BASE
+        pairs.append(p.pair(2 * lane, 2 * lane + 1, 0, side_a, side_b))
+        commons += vertices_of(common)
+    assert len(set(commons)) == len(commons)
+    for lane in range(p.lanes):
+        vertex = p.pointer_vertex()
+        p.set(vertex, 0, make_pointer(2 * lane, 128, 0))
+        empties.append(vertex)
+    p.set_vertices(commons)
+    p.fence(wait=True)
+
+    # lane time is port time less the port time of an empty pair at the same
+    # place in a burst, plus the one cycle that an empty pair is taken to need
+    p.note("throughput: empty pairs")
+    empty_tags = [p.desc(vertex, vertex, OP_ADD, 1) for vertex in empties]
+    p.wait_tags(empty_tags)
+    p.wait(32)
+    p.note("throughput: 256x256 pairs")
+    real_tags = [p.desc(u, v, OP_ADD if index % 2 == 0 else OP_MIN, p.rng.getrandbits(31))
+                 for index, (u, v) in enumerate(pairs)]
+    p.wait_tags(real_tags)
+    for index, tag in enumerate(empty_tags):
+        p.param(P_EMPTY_TAG + index, tag)
+    for index, tag in enumerate(real_tags):
+        p.param(P_REAL_TAG + index, tag)
+    p.param(P_LANES, p.lanes)
+    p.param(P_FIGURES, FIG_THROUGHPUT)
+
+    p.fence(wait=True)
+    p.get_all(commons)
+    p.check_counters()
+    p.finish()
+
+
+def run_mbist(p):
+    p.param(P_WATCHDOG, 30000)
+    p.configure()
+    p.axi_read(REG_BIST_STATUS)
+    side_a, side_b, common = dense_lists(TILE, 120)
+    pair_one = p.pair(0, 1, 0, side_a, side_b)
+    side_c, side_d, common_two = dense_lists(TILE, 40, first=720)
+    pair_two = p.pair(2, 3, 0, side_c, side_d)
+    vertices = vertices_of(common + common_two)
+    p.set_vertices(vertices)
+    p.fence(wait=True)
+
+    p.note("mbist: start while busy")
+    tags = [p.desc(*pair_one, OP_ADD, 77), p.desc(*pair_two, OP_MIN, 1 << 30)]
+    p.emit(WAIT_NOC)
+    p.wait(8)
+    p.axi_write(REG_BIST_CTRL, 1, resp=SLVERR)
+    p.axi_read(REG_STATUS, value=0, mask=0b100)
+    p.wait_tags(tags)
+    p.fence(wait=True)
+    p.get_all(vertices)
+    p.axi_read(REG_BIST_STATUS)
+    p.check_counters()
+
+    p.note("mbist: start on an idle tile")
+    p.settle()
+    p.emit(WAIT_ALL)
+    p.wait(16)
+    p.axi_write(REG_BIST_CTRL, 1, resp=OKAY)
+    p.tile.run_bist()
+    p.axi_read(REG_STATUS, value=0b100, mask=0b100)
+    p.axi_write(REG_BIST_CTRL, 1, resp=SLVERR)
+    # a request and link updates that arrive during BIST wait for it to end;
+    # MIN with zero gives a known property on an undefined word
+    p.get(5)
+    link_targets = list(range(100, 112))
+    for vertex in link_targets:
+        p.link_in(make_key(TILE, vertex), OP_MIN, 0)
+    p.emit(BIST_POLL, a=400, data=(MASK32 << 32) | 0x1)
+    p.settle()
+    p.get_all(link_targets)
+
+    p.note("mbist: traffic after BIST")
+    p.reuse_pointer_vertices()
+    pair_one = p.pair(0, 1, 0, side_a, side_b)
+    p.set_vertices(vertices_of(common))
+    p.fence(wait=True)
+    tag = p.desc(*pair_one, OP_ADD, 5)
+    p.wait_tag(tag)
+    p.fence(wait=True)
+    p.get_all(vertices_of(common))
+    p.check_counters()
+    p.finish()
+
+
+def backpressure_lists(lane, round_index):
+    local_a, local_b, local_common = strided_lists(TILE, lane, 48, first=8 + 384 * round_index)
+    remote_a, remote_b, remote_common = strided_lists(PEER, lane, 4, first=8 + 32 * round_index)
+    drop_a, drop_b, drop_common = strided_lists(STRANGER, lane, 2, first=8 + 16 * round_index)
+    return local_a + remote_a + drop_a, local_b + remote_b + drop_b, local_common
+
+
+def run_backpressure(p):
+    p.param(P_WATCHDOG, 30000)
+    p.configure()
+    p.emit(READY, a=50, b=50)
+    descriptors, commons = [], []
+    for round_index in range(2):
+        for lane in range(p.lanes):
+            side_a, side_b, common = backpressure_lists(lane, round_index)
+            pair = p.pair(2 * lane, 2 * lane + 1, 64 * round_index, side_a, side_b)
+            descriptors.append((pair, OP_ADD if lane % 2 == 0 else OP_MIN))
+            commons += vertices_of(common)
+    assert len(set(commons)) == len(commons) and max(commons) < 800
+    p.set_vertices(commons)
+    quiet_vertices = list(range(800, 840))
+    p.set_vertices(quiet_vertices)
+    p.fence(wait=True)
+    p.neighbor(NB_CLEAR_COUNT)
+    messages_before = p.tile.link_messages
+
+    p.note("backpressure: dense distinct")
+    tags = [p.desc(u, v, op, p.rng.getrandbits(24)) for (u, v), op in descriptors]
+    for index, vertex in enumerate(quiet_vertices):
+        p.get(vertex, gap=p.rng.randrange(4))
+    for index in range(12):
+        p.axi_read(COUNTER_ADDRESS["match"], mode=RD_IGNORE)
+        p.axi_read(REG_STATUS, mode=RD_IGNORE)
+        p.axi_write(COUNTER_ADDRESS["update"], 0xFFFFFFFF)
+        p.axi_read(0x040 + 4 * index, resp=SLVERR, value=0, mode=RD_IGNORE)
+        p.axi_write(REG_TILE_ID, TILE)
+    p.wait_tags(tags)
+    p.fence(wait=True)
+    p.get_all(commons)
+    p.check_counters()
+    p.neighbor(NB_CHECK_COUNT, p.tile.link_messages - messages_before)
+    p.finish()
+
+
+def run_link(p):
+    p.param(P_WATCHDOG, 20000)
+    p.configure()
+    p.neighbor(NB_DRAIN, 1)
+
+    def remote_pair(lane, steps, first, local_steps=2):
+        local_a, local_b, local_common = strided_lists(TILE, lane, local_steps, first=first)
+        remote_a, remote_b, _ = strided_lists(PEER, lane, steps, first=first)
+        pair = p.pair(2 * lane, 2 * lane + 1, first // 8, local_a + remote_a, local_b + remote_b)
+        p.set_vertices(vertices_of(local_common))
+        return pair, vertices_of(local_common)
+
+    p.note("link: remote updates")
+    pair, locals_one = remote_pair(0, 12, 8)
+    p.fence(wait=True)
+    p.neighbor(NB_CLEAR_COUNT)
+    tag = p.desc(*pair, OP_ADD, 0x1111)
+    p.fence(wait=True)
+    p.neighbor(NB_CHECK_COUNT, 24)
+    p.wait_tag(tag)
+    p.get_all(locals_one)
+
+    # the neighbor holds all eight entries, so the ninth send must wait and
+    # the FENCE behind it must not return
+    p.note("link: credits run out")
+    pair, locals_two = remote_pair(1, 10, 136)
+    p.fence(wait=True)
+    p.neighbor(NB_CLEAR_COUNT)
+    p.neighbor(NB_HOLD)
+    tag = p.desc(*pair, OP_MIN, 0x2222)
+    fence = p.fence()
+    p.wait(200)
+    p.emit(CHECK_PENDING, a=fence)
+    p.neighbor(NB_CHECK_COUNT, 8)
+    p.neighbor(NB_CHECK_OCCUPANCY, 8)
+    p.neighbor(NB_DRAIN, 1)
+    p.wait_tag(fence)
+    p.neighbor(NB_CHECK_COUNT, 20)
+    p.get_all(locals_two)
+
+    p.note("link: received updates")
+    targets = list(range(300, 314))
+    p.set_vertices(targets)
+    p.fence(wait=True)
+    for index, vertex in enumerate(targets):
+        p.link_in(make_key(TILE, vertex), OP_ADD if index % 3 else OP_MIN, p.rng.getrandbits(32),
+                  gap=p.rng.randrange(3))
+    for index in range(6):
+        p.link_in(make_key(STRANGER, 300 + index), OP_ADD, 1)
+    p.settle()
+    p.get_all(targets)
+    p.check_counters()
+
+    # received updates must drain while this tile's own sends are stuck
+    p.note("link: no deadlock")
+    pair, locals_three = remote_pair(2 % p.lanes, 15, 264)
+    targets = list(range(320, 344))
+    p.set_vertices(targets)
+    p.fence(wait=True)
+    p.neighbor(NB_HOLD)
+    tag = p.desc(*pair, OP_ADD, 0x3333)
+    fence = p.fence()
+    p.wait(60)
+    for vertex in targets:
+        p.link_in(make_key(TILE, vertex), OP_ADD, vertex)
+    p.settle()
+    p.emit(CHECK_PENDING, a=fence)
+    p.neighbor(NB_DRAIN, 1)
+    p.wait_tags([tag, fence])
+    p.get_all(targets)
+    p.get_all(locals_three)
+
+    p.note("link: neighbor goes down")
+    pair, locals_four = remote_pair(0, 20, 392)
+    p.fence(wait=True)
+    p.neighbor(NB_CLEAR_COUNT)
+    p.neighbor(NB_DRAIN, 4)
+    tag = p.desc(*pair, OP_ADD, 0x4444)
+    p.wait(30)
+    p.neighbor(NB_DOWN)
+    p.wait(8)
+    p.check_status(0b000, 0b010)
+    fence = p.fence()
+    p.wait(80)
+    p.emit(CHECK_PENDING, a=fence)
+    p.neighbor(NB_UP)
+    p.wait_tag(fence)
+    p.neighbor(NB_CHECK_COUNT, 40)
+    p.check_status(0b010, 0b010)
+    p.neighbor(NB_DRAIN, 1)
+    p.get_all(locals_four)
+    p.check_counters()
+
+    # this tile resets while the neighbor holds its entries and our credits
+    p.note("link: tile reset")
+    pair, _ = remote_pair(1, 12, 560)
+    p.fence(wait=True)
+    p.neighbor(NB_HOLD)
+    p.neighbor(NB_PAUSE)
+    tag = p.desc(*pair, OP_ADD, 0x5555)
+    p.emit(WAIT_NOC)
+    p.wait(40)
+    p.neighbor(NB_CHECK_OCCUPANCY, 8)
+    p.emit(FLUSH, a=0)
+    p.core_reset(16)
+    p.wait_resets()
+    p.wait(4)
+    p.emit(FLUSH, a=1)
+    p.neighbor(NB_CLEAR_COUNT)
+    p.configure()
+    p.reuse_pointer_vertices()
+    pair, locals_five = remote_pair(3 % p.lanes, 6, 640)
+    targets = list(range(350, 360))
+    p.set_vertices(targets)
+    # no FENCE here: with the neighbor full this tile has no credits, so it is not quiet
+    tag = p.desc(*pair, OP_ADD, 0x6666)
+    for vertex in targets:
+        p.link_in(make_key(TILE, vertex), OP_ADD, 3 * vertex)
+    p.wait(60)
+    p.neighbor(NB_CHECK_OCCUPANCY, 8)
+    p.neighbor(NB_CHECK_COUNT, 0)
+    p.neighbor(NB_RESUME)
+    p.settle()
+    p.get_all(targets)
+    p.neighbor(NB_DRAIN, 1)
+    p.wait_tag(tag)
+    p.fence(wait=True)
+    p.neighbor(NB_WAIT_COUNT, 12)
+    p.get_all(locals_five)
+    p.check_counters()
+    p.finish()
+
+
+def run_hazards(p):
+    p.param(P_WATCHDOG, 20000)
+    p.configure()
+    p.neighbor(NB_DRAIN, 1)
+
+    p.note("hazards: link pairs")
+    combos = [(OP_ADD, OP_ADD), (OP_MIN, OP_MIN), (OP_ADD, OP_MIN), (OP_MIN, OP_ADD)]
+    targets = []
+    vertex = 200
+    for first_op, second_op in combos:
+        for spacing in range(1, 8):
+            targets.append(vertex)
+            p.set(vertex, 0x40000000 + p.rng.getrandbits(20))
+            vertex += 1
+    same_vertex = 260
+    p.set(same_vertex, 0x7FFFFFFF)
+    targets.append(same_vertex)
+    p.fence(wait=True)
+    index = 0
+    for first_op, second_op in combos:
+        for spacing in range(1, 8):
+            key = make_key(TILE, targets[index])
+            p.link_in(key, first_op, 0x3FFFFFFF + p.rng.getrandbits(24), gap=16)
+            p.link_in(key, second_op, 0x40000000 + p.rng.getrandbits(24), gap=spacing - 1)
+            index += 1
+    for spacing in range(8):
+        op = OP_ADD if spacing % 2 == 0 else OP_MIN
+        p.link_in(make_key(TILE, same_vertex), op, 0x01000000 + p.rng.getrandbits(24),
+                  gap=max(spacing - 1, 0))
+    p.settle()
+    p.get_all(targets)
+
+    # spacing zero: two lanes with equal lists meet on every key in one cycle
+    p.note("hazards: same cycle")
+    keys = [make_key(TILE, 400 + 3 * index) for index in range(24)]
+    pair_one = p.pair(0, 1, 0, keys, keys[::2] + [make_key(TILE, 999)])
+    pair_two = p.pair(2, 3, 0, keys, keys[::2] + [make_key(TILE, 999)])
+    common = sorted(vertices_of(keys[::2]))
+    start = {}
+    for vertex in common:
+        start[vertex] = 1000000 + p.rng.getrandbits(16)
+        p.set(vertex, start[vertex])
+    p.fence(wait=True)
+    tags = [p.desc(*pair_one, OP_ADD, 500), p.desc(*pair_two, OP_ADD, 700)]
+    p.wait_tags(tags)
+    p.fence(wait=True)
+    p.get_all(common)
+    tags = [p.desc(*pair_one, OP_MIN, 1000100), p.desc(*pair_two, OP_MIN, 1000200)]
+    p.wait_tags(tags)
+    p.fence(wait=True)
+    p.get_all(common)
+    for vertex in common:
+        p.set(vertex, start[vertex])
+    p.fence(wait=True)
+    tags = [p.desc(*pair_one, OP_ADD, 40000), p.desc(*pair_two, OP_MIN, 1020000)]
+    p.wait_tags(tags)
+    p.fence(wait=True)
+    for vertex in common:
+        add_first = min(start[vertex] + 40000, 1020000)
+        min_first = min(start[vertex], 1020000) + 40000
+        p.get(vertex, alternative=(add_first, min_first))
+    for vertex in common:
+        p.set(vertex, start[vertex])
+
+    # local updates from dispatch meet a link update at every offset
+    p.note("hazards: dispatch and link")
+    p.reuse_pointer_vertices()
+    sweep_keys = [make_key(TILE, 500 + index) for index in range(8)]
+    pair = p.pair(4 % p.banks, 5 % p.banks, 32, sweep_keys, sweep_keys[1::3])
+    sweep_common = vertices_of(sweep_keys[1::3])
+    p.set_vertices(sweep_common)
+    p.fence(wait=True)
+    for offset in range(24):
+        tag = p.desc(*pair, OP_ADD, offset + 1)
+        p.link_in(sweep_keys[1 + 3 * (offset % len(sweep_common))], OP_ADD, 1000 * offset,
+                  gap=offset)
+        p.wait_tag(tag)
+        p.settle()
+    p.fence(wait=True)
+    p.get_all(sweep_common)
+
+    p.note("hazards: GET and SET")
+    vertex = 600
+    p.set(vertex, 1, make_pointer(1, 2, 3))
+    for index in range(32):
+        choice = p.rng.randrange(3)
+        if choice == 0:
+            p.set(vertex, p.rng.getrandbits(32), p.rng.getrandbits(22))
+        else:
+            p.get(vertex)
+    for _ in range(4):
+        p.get(vertex)
+    p.fence(wait=True)
+
+    p.note("hazards: SET, edge, FENCE, DESC")
+    old_a = [make_key(TILE, value) for value in range(700, 740, 2)]
+    old_b = [make_key(TILE, value) for value in range(700, 740, 4)]
+    new_a = [make_key(TILE, value) for value in range(741, 800, 3)]
+    new_b = [make_key(TILE, value) for value in range(741, 800, 6)]
+    u, v = p.pair(0, 1, 64, old_a, old_b)
+    p.set_vertices(sorted(set(vertices_of(old_a + new_a))))
+    p.fence(wait=True)
+    p.wait_tag(p.desc(u, v, OP_ADD, 9))
+    p.fence(wait=True)
+    new_pointer_a = make_pointer(2, 100, len(new_a))
+    new_pointer_b = make_pointer(3, 100, len(new_b))
+    p.set(u, 11, new_pointer_a)
+    p.set(v, 12, new_pointer_b)
+    p.write_list(2, 100, new_a, pool=new_b)
+    p.write_list(3, 100, new_b, pool=new_a)
+    p.fence()
+    p.wait_tag(p.desc(u, v, OP_ADD, 13))
+    p.fence(wait=True)
+    p.get_all(sorted(set(vertices_of(old_a + new_a))) + [u, v])
+
+    # the SET and edge writes queue behind a busy tile; the descriptor after
+    # them has no FENCE in between
+    p.note("hazards: SET then DESC busy")
+    target_u, target_v = 880, 881
+    p.set(target_u, 5, make_pointer(0, 200, 8))
+    p.set(target_v, 6, make_pointer(1, 200, 8))
+    p.write_list(0, 200, [make_key(TILE, value) for value in range(850, 858)])
+    p.write_list(1, 200, [make_key(TILE, value) for value in range(852, 868, 2)])
+    busy = []
+    for lane in range(min(p.lanes, 3)):
+        keys_a = [make_key(TILE, value) for value in (810 + lane, 820 + lane, target_u, target_v)]
+        keys_b = [make_key(TILE, value) for value in (811 + lane, 820 + lane, target_u, target_v)]
+        busy.append(p.pair(2 * lane, 2 * lane + 1, 240, keys_a, keys_b))
+    fresh_a = [make_key(TILE, value) for value in range(860, 880)]
+    fresh_b = [make_key(TILE, value) for value in range(860, 880, 4)]
+    load_a, load_b, load_common = strided_lists(TILE, 0, 40, first=600)
+    load = p.pair(2, 3, 120, load_a, load_b)
+    p.set_vertices(sorted(set(vertices_of(fresh_a + fresh_b)) | set(range(820, 823))))
+    p.set_vertices(vertices_of(load_common))
+    p.fence(wait=True)
+    tags = [p.desc(*load, OP_ADD, 3)]
+    for repeat in range(10):
+        for pair in busy:
+            tags.append(p.desc(*pair, OP_ADD, repeat + 1))
+    p.set(target_u, 21, make_pointer(6 % p.banks, 64, len(fresh_a)))
+    p.write_list(6 % p.banks, 64, fresh_a, pool=fresh_b)
+    p.write_list(7 % p.banks, 64, fresh_b, pool=fresh_a)
+    p.set(target_v, 22, make_pointer(7 % p.banks, 64, len(fresh_b)))
+    tags.append(p.desc(target_u, target_v, OP_ADD, 0x100))
+    p.wait_tags(tags)
+    p.fence(wait=True)
+    p.get_all(sorted(set(vertices_of(fresh_a + fresh_b)) | set(range(820, 823))))
+    p.get_all([target_u, target_v])
+    p.get_all(vertices_of(load_common))
+
+    # counts that end inside a word; the slots after them hold keys of the
+    # other list, which must not match
+    p.note("hazards: partial last word")
+    p.reuse_pointer_vertices()
+    pool = [make_key(TILE, value) for value in range(900, 940)]
+    shapes = []
+    for count in (1, 2, 3, 5, 6, 7, 9):
+        keys_a = pool[:2 * count:2]
+        pair = p.pair(4 % p.banks, 5 % p.banks, 8 * count, keys_a, pool[:3 * count])
+        shapes.append(pair)
+    p.set_vertices(range(900, 940))
+    p.fence(wait=True)
+    tags = [p.desc(*pair, OP_ADD, 1) for pair in shapes]
+    p.wait_tags(tags)
+    p.fence(wait=True)
+    tags = [p.desc(v, u, OP_MIN, 7) for u, v in shapes]
+    p.wait_tags(tags)
+    p.fence(wait=True)
+    p.get_all(range(900, 940))
+
+    # a pointer lookup on a bank that link updates keep saturated
+    p.note("hazards: lookup on busy bank")
+    slow_u, slow_v = 4 * 240, 4 * 240 + 1
+    p.set(slow_u, 0, make_pointer(0, 220, 4))
+    p.set(slow_v, 0, make_pointer(1, 220, 4))
+    p.write_list(0, 220, [make_key(TILE, value) for value in (1, 3, 5, 7)])
+    p.write_list(1, 220, [make_key(TILE, value) for value in (2, 4, 6, 8)])
+    flood = [4 * index for index in range(64)]
+    p.set_vertices(flood)
+    p.fence(wait=True)
+    baseline = p.desc(slow_u, slow_v, OP_ADD, 1)
+    p.wait_tag(baseline)
+    p.wait(16)
+    for repeat in range(3):
+        for vertex in flood:
+            p.link_in(make_key(TILE, vertex), OP_ADD, 1)
+    p.wait(60)
+    loaded = p.desc(slow_u, slow_v, OP_ADD, 1)
+    p.wait_tag(loaded)
+    p.emit(LATENCY, a=loaded, b=baseline, data=32)
+    p.settle()
+    p.get_all(flood)
+    p.check_counters(loose=True)
+    p.finish()
+
+
+def run_arrival(p):
+    p.param(P_WATCHDOG, 12000)
+    p.configure()
+    p.neighbor(NB_DRAIN, 1)
+    vertices = list(range(10, 40))
+    p.set_vertices(vertices)
+    keys = [make_key(TILE, value) for value in range(40, 80, 2)]
+    pair = p.pair(0, 1, 0, keys, keys[::3])
+    p.set_vertices(vertices_of(keys[::3]))
+    p.fence(wait=True)
+
+    p.note("arrival: NoC after idle")
+    for offset in list(range(13)) + [40, 150]:
+        p.wait_tag(p.get(vertices[offset % 8]))
+        p.get(vertices[8 + offset % 8], gap=offset)
+    p.wait(100)
+    p.wait_tag(p.desc(*pair, OP_ADD, 2, gap=0))
+
+    p.note("arrival: link after idle")
+    for offset in list(range(13)) + [40, 150]:
+        p.wait_tag(p.get(vertices[offset % 8]))
+        p.link_in(make_key(TILE, vertices[16 + offset % 8]), OP_ADD, offset + 1, gap=offset)
+        p.settle()
+    p.get_all(vertices[16:24])
+
+    p.note("arrival: both in one cycle")
+    for offset in (0, 1, 2, 5, 60):
+        p.wait_tag(p.get(vertices[offset % 8]))
+        p.get(vertices[24 + offset % 6], gap=offset)
+        p.link_in(make_key(TILE, vertices[offset % 6]), OP_MIN, offset, gap=offset)
+        p.settle()
+    p.get_all(vertices)
+
+    p.note("arrival: descriptor after idle")
+    p.wait(200)
+    p.wait_tag(p.desc(*pair, OP_MIN, 7))
+    p.fence(wait=True)
+    p.get_all(vertices_of(keys[::3]))
+    p.check_counters()
+    p.finish()
+
+
+def reset_workload(p, lane_count, first, operand):
+    """Small local workload after a reset: lists, pointers, descriptors."""
+    p.reuse_pointer_vertices()
+    pairs, commons = [], []
+    for lane in range(lane_count):
+        side_a, side_b, common = strided_lists(TILE, lane, 6, first=first)
+        pairs.append(p.pair(2 * lane, 2 * lane + 1, 0, side_a, side_b))
+        commons += vertices_of(common)
+    p.set_vertices(commons)
+    tags = [p.desc(u, v, OP_ADD, operand) for u, v in pairs]
+    return tags, commons
+
+
+def run_reset_core(p):
+    p.param(P_WATCHDOG, 30000)
+    p.configure()
+
+    p.note("reset_core: register map")
+    p.axi_read(REG_ID)
+    p.axi_write(REG_ID, 0x12345678)
+    p.axi_read(REG_ID)
+    p.axi_write(COUNTER_ADDRESS["desc"], 0x5)
+    p.axi_read(COUNTER_ADDRESS["desc"])
+    for address in (0x018, 0x01C, 0x040, 0x100, 0xFFC):
+        p.axi_read(address, resp=SLVERR, mode=RD_IGNORE)
+        p.axi_write(address, 0xFFFFFFFF, resp=SLVERR)
+    p.axi_write(REG_TILE_ID, 0x00ABCDEF, strobe=0b0010)
+    p.axi_read(REG_TILE_ID, mask=MASK22)
+    p.axi_write(REG_TILE_ID, 0x00FFFFFF, strobe=0b0101)
+    p.axi_read(REG_TILE_ID, mask=MASK22)
+    p.axi_write(REG_TILE_ID, TILE)
+    p.axi_read(REG_TILE_ID, mask=MASK22)
+
+    p.note("reset_core: mid traffic")
+    p.neighbor(NB_DRAIN, 2)
+    pairs, commons = [], []
+    for lane in range(p.lanes):
+        local_a, local_b, common = strided_lists(TILE, lane, 40)
+        remote_a, remote_b, _ = strided_lists(PEER, lane, 4)
+        pairs.append(p.pair(2 * lane, 2 * lane + 1, 0, local_a + remote_a, local_b + remote_b))
+        commons += vertices_of(common)
+    p.set_vertices(commons)
+    p.fence(wait=True)
+    for u, v in pairs:
+        p.desc(u, v, OP_ADD, 3)
+    for vertex in range(500, 510):
+        p.link_in(make_key(TILE, vertex), OP_ADD, 1)
+    for vertex in commons[:12]:
+        p.get(vertex)
+    p.emit(WAIT_NOC)
+    p.neighbor(NB_WAIT_SENT)
+    p.wait(30)
+    p.emit(FLUSH, a=0)
+    p.core_reset(16)
+    # offered during the reset, taken in its first cycle after
+    p.set(900, 0xCAFE, make_pointer(3, 4, 5), gap=4)
+    p.get(900)
+    p.wait_resets()
+    p.wait(4)
+    p.emit(FLUSH, a=1)
+    p.check_counters()
+    p.axi_read(REG_TILE_ID, mask=MASK22)
+
+    p.note("reset_core: recovery")
+    p.configure()
+    p.neighbor(NB_DRAIN, 1)
+    tags, commons = reset_workload(p, p.lanes, 8, 17)
+    p.wait_tags(tags)
+    p.fence(wait=True)
+    p.get_all(commons)
+    p.check_counters()
+
+    # core reset at every cycle of a register write and read
+    p.note("reset_core: pending access")
+    p.emit(WAIT_ALL)
+    for delay in range(32):
+        p.core_reset(16, delay, model=False)
+        p.axi_write(REG_TILE_ID, 0x2AAAAA ^ delay, resp=0, any_resp=True)
+        p.tile.core_reset()
+        p.wait_resets()
+        p.get(901 + delay % 4)
+        p.axi_read(REG_ID)
+        p.axi_read(REG_TILE_ID, mask=MASK22)
+        p.emit(WAIT_ALL)
+    for delay in range(0, 32, 2):
+        p.axi_write(REG_TILE_ID, TILE)
+        p.core_reset(16, delay, model=False)
+        p.axi_read(REG_TILE_ID, any_resp=True, mode=RD_IGNORE)
+        p.tile.core_reset()
+        p.wait_resets()
+        p.axi_read(REG_ID)
+        p.axi_read(REG_TILE_ID, mask=MASK22)
+
+    p.note("reset_core: access in reset")
+    p.emit(WAIT_ALL)
+    p.axi_write(REG_TILE_ID, TILE)
+    p.core_reset(80, model=False)
+    p.wait(24)
+    p.axi_read(REG_TILE_ID, resp=SLVERR, mode=RD_IGNORE)
+    p.axi_write(REG_TILE_ID, 0x155555, resp=SLVERR)
+    p.tile.core_reset()
+    p.wait_resets()
+    p.axi_read(REG_TILE_ID, mask=MASK22)
+
+    p.note("reset_core: final work")
+    p.configure()
+    tags, commons = reset_workload(p, p.lanes, 200, 23)
+    p.wait_tags(tags)
+    p.fence(wait=True)
+    p.get_all(commons)
+    p.check_counters()
+    p.finish()
+
+
+def run_reset_axi(p):
+    p.param(P_WATCHDOG, 30000)
+    p.configure()
+
+    p.note("reset_axi: background traffic")
+    pairs, commons = [], []
+    for lane in range(2):
+        side_a, side_b, common = strided_lists(TILE, lane, 8)
+        pairs.append(p.pair(2 * lane, 2 * lane + 1, 0, side_a, side_b))
+        commons += vertices_of(common)
+    p.set_vertices(commons)
+    p.fence(wait=True)
+    tags = [p.desc(*pairs[index % 2], OP_ADD, index + 1, gap=24) for index in range(110)]
+
+    # NEIGHBOR_ID is swept, since local keys route the same for either value
+    p.note("reset_axi: write transfer")
+    old = 0x0A5A5A
+    p.axi_write(REG_NEIGHBOR_ID, old)
+    for delay in range(20):
+        new = old ^ MASK22
+        p.axi_reset(8, delay)
+        p.axi_write(REG_NEIGHBOR_ID, new, resp=0, any_resp=True, may_abort=True)
+        p.wait_resets()
+        p.axi_read(REG_NEIGHBOR_ID, value=old, high=new, mask=MASK22, mode=RD_EITHER)
+        p.axi_write(REG_NEIGHBOR_ID, old)
+
+    p.note("reset_axi: read transfer")
+    for delay in range(20):
+        p.axi_reset(8, delay)
+        p.axi_read(REG_TILE_ID, mask=MASK22, may_abort=True)
+        p.wait_resets()
+        p.axi_read(REG_TILE_ID, mask=MASK22)
+    p.wait_tags(tags)
+    p.fence(wait=True)
+    p.get_all(commons)
+    p.check_counters(loose=True)
+
+    p.note("reset_axi: both resets")
+    for iteration in range(3):
+        p.configure()
+        p.neighbor(NB_DRAIN, 1 + iteration)
+        p.reuse_pointer_vertices()
+        pairs, commons = [], []
+        for lane in range(p.lanes):
+            local_a, local_b, common = strided_lists(TILE, lane, 10, first=8 + 100 * iteration)
+            remote_a, remote_b, _ = strided_lists(PEER, lane, 3, first=8 + 32 * iteration)
+            pairs.append(p.pair(2 * lane, 2 * lane + 1, 0, local_a + remote_a, local_b + remote_b))
+            commons += vertices_of(common)
+        p.set_vertices(commons)
+        p.fence(wait=True)
+        for step in range(12):
+            choice = p.rng.randrange(4)
+            if choice == 0:
+                p.desc(*p.rng.choice(pairs), OP_ADD, p.rng.getrandbits(16), gap=p.rng.randrange(8))
+            elif choice == 1:
+                p.get(p.rng.choice(commons), gap=p.rng.randrange(8))
+            elif choice == 2:
+                p.link_in(make_key(TILE, 600 + step), OP_ADD, step)
+            else:
+                p.set(700 + step, step, 0, gap=p.rng.randrange(8))
+        p.emit(WAIT_NOC)
+        p.neighbor(NB_WAIT_SENT)
+        p.wait(p.rng.randrange(40))
+        p.emit(FLUSH, a=0)
+        p.core_reset(16, p.rng.randrange(4))
+        p.axi_reset(8, p.rng.randrange(3))
+        p.axi_read(REG_TILE_ID, any_resp=True, may_abort=True, mode=RD_IGNORE)
+        p.wait_resets()
+        p.get(950 + iteration)
+        p.axi_read(REG_ID)
+        p.wait(4)
+        p.emit(FLUSH, a=1)
+        p.check_counters()
+        p.configure()
+        tags, commons = reset_workload(p, p.lanes, 8 + 100 * iteration, 31)
+        p.wait_tags(tags)
+        p.fence(wait=True)
+        p.get_all(commons)
+        p.check_counters()
+    p.finish()
+
+
+RUNS = {
+    "full_load": run_full_load,
+    "one_lane": run_one_lane,
+    "idle": run_idle,
+    "throughput": run_throughput,
+    "mbist": run_mbist,
+    "reset_core": run_reset_core,
+    "reset_axi": run_reset_axi,
+    "backpressure": run_backpressure,
+    "link": run_link,
+    "hazards": run_hazards,
+    "arrival": run_arrival,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
+                                                      "..", "tests", "cases"))
+    parser.add_argument("--lanes", type=int, nargs="*", default=[3, 4])
+    parser.add_argument("runs", nargs="*", default=sorted(RUNS))
+    args = parser.parse_args()
+    for name in args.runs:
+        for lanes in args.lanes:
+            program = Program(name, lanes, zlib.crc32(name.encode()))
+            RUNS[name](program)
+            program.write(os.path.normpath(args.out))
+            print("%-12s lanes %d  %5d lines" % (name, lanes, len(program.lines)))
+
+
+if __name__ == "__main__":
+    main()
