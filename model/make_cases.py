@@ -42,6 +42,8 @@ QUIET = 0x15
 NOTE = 0x16
 LATENCY = 0x17
 WAIT_ALL = 0x18
+SAMPLE = 0x19
+BURST = 0x1A
 
 # neighbor commands
 NB_DRAIN = 0
@@ -68,6 +70,7 @@ P_FIGURES = 0
 P_EDGE_READS = 1
 P_LANES = 2
 P_WATCHDOG = 3
+P_REF_TAG = 4
 P_EMPTY_TAG = 16
 P_REAL_TAG = 24
 
@@ -85,6 +88,9 @@ STRANGER = 0x000300
 POINTER_BASE = 1008
 
 PROBE_WORD = 0
+
+# cycles between the lane starts of descriptors that an idle tile accepts back to back
+START_SPACING = 8
 
 
 class Program:
@@ -212,10 +218,9 @@ class Program:
         for vertex in vertices:
             self.set(vertex, self.rng.getrandbits(32), 0, gap)
 
-    def pair(self, bank_a, bank_b, start, keys_a, keys_b):
+    def pair(self, bank_a, bank_b, start, keys_a, keys_b, vertices=None):
         """Writes a list pair and returns two pointer vertices."""
-        u = self.pointer_vertex()
-        v = self.pointer_vertex()
+        u, v = vertices or (self.pointer_vertex(), self.pointer_vertex())
         self.set(u, self.rng.getrandbits(32), self.write_list(bank_a, start, keys_a, pool=keys_b))
         self.set(v, self.rng.getrandbits(32), self.write_list(bank_b, start, keys_b, pool=keys_a))
         return u, v
@@ -379,34 +384,65 @@ def vertices_of(keys):
 # runs
 
 def run_full_load(p):
-    steps = 168
-    rounds = 4
-    p.param(P_WATCHDOG, 30000)
+    # Six key values a step, so 170 steps use 1020 of the 1024 local vertices
+    # and one round is all the key space allows.
+    steps = 170
+    spacing = START_SPACING
+    p.param(P_WATCHDOG, 16000)
     p.configure()
     side_a, side_b, common = dense_lists(TILE, steps)
-    assert max(vertices_of(side_a + side_b)) < POINTER_BASE
-    p.note("full_load: loading lists")
-    pairs = [p.pair(2 * lane, 2 * lane + 1, 0, side_a, side_b) for lane in range(p.lanes)]
-    p.set_vertices(vertices_of(common))
-    p.fence(wait=True)
+    common_vertices = set(vertices_of(common))
+    # pointers go on vertices whose keys never match, as the lists leave only four vertices free
+    spare = [vertex for vertex in range(1023, -1, -1) if vertex not in common_vertices]
 
-    p.note("full_load: descriptors")
-    tags = []
-    for _ in range(rounds):
-        tags.append([p.desc(u, v, OP_ADD, p.rng.getrandbits(20)) for u, v in pairs])
-    p.wait_tags(tags[0])
-    p.emit(MARK, a=0)
-    p.axi_read(COUNTER_ADDRESS["update"], mode=RD_IGNORE, store=1)
-    p.wait_tags(tags[-1])
-    p.emit(MARK, a=1)
-    p.axi_read(COUNTER_ADDRESS["update"], mode=RD_IGNORE, store=2)
-    p.param(P_EDGE_READS, (rounds - 1) * steps * 2 * p.lanes)
+    # lane k starts spacing * k cycles after lane 0, so its lists begin that many words later
+    p.note("full_load: loading lists")
+    pairs = []
+    for lane in range(p.lanes):
+        first = 4 * spacing * lane
+        vertices = (spare.pop(0), spare.pop(0))
+        pairs.append(p.pair(2 * lane, 2 * lane + 1, 0, side_a[first:], side_b[first:], vertices))
+    reference = (spare.pop(0), spare.pop(0))
+    p.set(reference[0], p.rng.getrandbits(32), make_pointer(0, 0, 4))
+    p.set(reference[1], p.rng.getrandbits(32), make_pointer(1, 0, 4))
+    empties = []
+    for lane in range(p.lanes):
+        vertex = spare.pop(0)
+        p.set(vertex, 0, make_pointer(2 * lane, 200, 0))
+        empties.append(vertex)
+    p.set_vertices(sorted(common_vertices))
+    p.fence(wait=True)
+    p.wait(32)
+
+    p.note("full_load: start spacing")
+    empty_tags = [p.desc(vertex, vertex, OP_ADD, 1) for vertex in empties]
+    p.wait_tags(empty_tags)
+    p.emit(BURST, a=empty_tags[0], b=p.lanes, data=spacing)
+    p.wait(32)
+
+    # one word a side gives the lane's fill and drain on top of one step
+    p.note("full_load: one-word pair")
+    reference_tag = p.desc(*reference, OP_ADD, p.rng.getrandbits(20))
+    p.wait_tag(reference_tag)
+    p.fence(wait=True)
+    p.wait(32)
+
+    p.note("full_load: dense burst")
+    real_tags = [p.desc(u, v, OP_ADD, p.rng.getrandbits(20)) for u, v in pairs]
+    p.emit(SAMPLE, a=COUNTER_ADDRESS["update"], b=real_tags[0], data=real_tags[-1])
+    p.emit(BURST, a=real_tags[0], b=p.lanes, data=0)
+    for index, tag in enumerate(empty_tags):
+        p.param(P_EMPTY_TAG + index, tag)
+    for index, tag in enumerate(real_tags):
+        p.param(P_REAL_TAG + index, tag)
+    p.param(P_REF_TAG, reference_tag)
+    p.param(P_EDGE_READS, 2 * p.lanes * (steps - spacing * (p.lanes - 1)))
     p.param(P_LANES, p.lanes)
     p.param(P_FIGURES, FIG_DUTY)
 
     p.fence(wait=True)
-    p.get_all(vertices_of(common))
-    p.get_all([u for pair in pairs for u in pair])
+    p.get_all(sorted(common_vertices))
+    p.get_all([vertex for pair in pairs for vertex in pair] + list(reference) + empties)
     p.check_counters(loose=True)
     p.emit(WAIT_ALL)
     p.wait(16)

@@ -59,7 +59,7 @@ module addr_gen
 
   // edge write takes the bank
   logic write_take;
-  assign write_take = edge_wr_valid && edge_wr_bank == 3'(BANK) && !bist_active;
+  assign write_take = edge_wr_valid && int'(edge_wr_bank) == BANK && !bist_active;
 
   // operands ready to read
   logic [OPERANDS-1:0] request;
@@ -105,6 +105,20 @@ module addr_gen
     end
   end
 
+  // the granted stream moves on through one shared incrementer
+  logic [7:0] granted_addr;
+  logic [8:0] granted_words;
+  logic [7:0] advanced_addr;
+  logic [8:0] advanced_words;
+  logic [OPERANDS-1:0] issued;
+  logic [OPERANDS-1:0] idle_after;
+
+  assign granted_addr = stream_addr[grant];
+  assign granted_words = stream_words[grant];
+  assign advanced_addr = granted_addr + 8'd1;
+  assign advanced_words = granted_words - 9'd1;
+  assign issued = issue ? grant_onehot : '0;
+
   // stream contexts
   always_comb begin
     for (int k = 0; k < OPERANDS; k++) begin
@@ -114,28 +128,31 @@ module addr_gen
       next_queued_words[k] = queued_words[k];
       next_credits[k] = credits[k];
 
-      if (issue && grant_onehot[k]) begin
-        next_stream_addr[k] = stream_addr[k] + 8'd1;
-        next_stream_words[k] = stream_words[k] - 9'd1;
+      if (issued[k]) begin
+        next_stream_addr[k] = advanced_addr;
+        next_stream_words[k] = advanced_words;
+        idle_after[k] = granted_words == 9'd1;
+      end else begin
+        idle_after[k] = stream_words[k] == 9'd0;
       end
 
       // Credits saturate at the FIFO depth. Pops of words that came from another bank reach
       // this counter too, and the lane moves an operand to another bank only with its FIFO empty.
-      if (issue && grant_onehot[k] && !opnd_pop[k]) begin
+      if (issued[k] && !opnd_pop[k]) begin
         next_credits[k] = credits[k] - 3'd1;
-      end else if (!(issue && grant_onehot[k]) && opnd_pop[k] && credits[k] != CREDITS) begin
+      end else if (!issued[k] && opnd_pop[k] && credits[k] != CREDITS) begin
         next_credits[k] = credits[k] + 3'd1;
       end
 
       // queued list follows on
-      if (next_stream_words[k] == 9'd0 && queued_words[k] != 9'd0) begin
+      if (idle_after[k] && queued_words[k] != 9'd0) begin
         next_stream_addr[k] = queued_addr[k];
         next_stream_words[k] = queued_words[k];
         next_queued_words[k] = 9'd0;
       end
 
-      if (ctx_valid[k] && ctx_words[k] != 9'd0 && ctx_bank[k] == 3'(BANK)) begin
-        if (next_stream_words[k] == 9'd0) begin
+      if (ctx_valid[k] && ctx_words[k] != 9'd0 && int'(ctx_bank[k]) == BANK) begin
+        if (idle_after[k] && queued_words[k] == 9'd0) begin
           next_stream_addr[k] = ctx_addr[k];
           next_stream_words[k] = ctx_words[k];
         end else begin
@@ -191,7 +208,7 @@ module addr_gen
     if (write_take) begin
       bank_addr <= edge_wr_addr;
     end else if (issue) begin
-      bank_addr <= stream_addr[grant];
+      bank_addr <= granted_addr;
     end
   end
 

@@ -1,8 +1,9 @@
 // Dispatch turns the lanes' matches into vertex updates. It takes up to two matches a lane in a
 // cycle, sorts each key by owner (local, remote or dropped) and merges updates with the same key
-// and operation in a tree over the lanes, one level a cycle: at each level an entry absorbs the
-// equal entry of its partner group through its own add/min unit. The last stage hands out up to
-// four local updates a cycle as one group to the atomic unit and one remote update to the link.
+// and operation in a tree over the lanes, one level a cycle: all key compares come first, then
+// at each level an entry absorbs the equal entry of its partner group through its own add/min
+// unit. The last stage hands out up to four local updates a cycle as one group to the atomic
+// unit and one remote update to the link.
 module dispatch
   import douse_pkg::*;
 #(
@@ -47,7 +48,7 @@ module dispatch
 );
 
   localparam int GROUP_BITS = 4 + 4 * 10 + 4 + 4 * 32;
-  localparam int REMOTE_BITS = 32 + 1 + 32;
+  localparam int REMOTE_BITS = 10 + 1 + 32;
 
   function automatic logic [31:0] combine(input logic op, input logic [31:0] first,
                                           input logic [31:0] second);
@@ -61,23 +62,38 @@ module dispatch
     return (slot / 2) >> level;
   endfunction
 
-  // Stage 0 holds the matches as taken; stage d + 1 holds them after merge level d. The last
-  // stage is the output stage.
-  logic [LEVELS:0][SLOTS-1:0] entry_valid;
-  logic [LEVELS:0][SLOTS-1:0][31:0] entry_key;
-  logic [LEVELS:0][SLOTS-1:0] entry_op;
-  logic [LEVELS:0][SLOTS-1:0][31:0] entry_operand;
-  logic [LEVELS:1][SLOTS-1:0] entry_remote;
-  logic [LEVELS:0] stage_full;
-  logic [LEVELS:0] stage_free;
+  // level at which entry i absorbs entry j, or -1
+  function automatic int pair_level(input int i, input int j);
+    for (int d = 0; d < LEVELS; d++) begin
+      if (group_of(i, d) % 2 == 0 && group_of(j, d) == group_of(i, d) + 1) begin
+        return d;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Stage 0 holds the matches as taken, stage 1 the same after the owner and key compares, and
+  // stage d + 2 holds them after merge level d. The last stage is the output stage. Once a key
+  // is classed its owner follows from the class, so stage 1 on carries only the local vertex.
+  localparam int LAST = LEVELS + 1;
+
+  logic [LAST:0][SLOTS-1:0] entry_valid;
+  logic [SLOTS-1:0][31:0] entry_key;
+  logic [LAST:0][SLOTS-1:0] entry_op;
+  logic [LAST:0][SLOTS-1:0][31:0] entry_operand;
+  logic [LAST:1][SLOTS-1:0][9:0] entry_vertex;
+  logic [LAST:1][SLOTS-1:0] entry_remote;
+  logic [LEVELS:1][SLOTS-1:0][SLOTS-1:0] entry_equal;
+  logic [LAST:0] stage_full;
+  logic [LAST:0] stage_free;
   logic output_done;
 
   always_comb begin
-    for (int d = 0; d <= LEVELS; d++) begin
+    for (int d = 0; d <= LAST; d++) begin
       stage_full[d] = entry_valid[d] != '0;
     end
-    stage_free[LEVELS] = !stage_full[LEVELS] || output_done;
-    for (int d = LEVELS - 1; d >= 0; d--) begin
+    stage_free[LAST] = !stage_full[LAST] || output_done;
+    for (int d = LAST - 1; d >= 0; d--) begin
       stage_free[d] = !stage_full[d] || stage_free[d+1];
     end
   end
@@ -105,7 +121,7 @@ module dispatch
     if (take_enable) begin
       for (int l = 0; l < LANES; l++) begin
         for (int s = 0; s < 2; s++) begin
-          entry_key[0][2*l+s] <= match_key[l][s];
+          entry_key[2*l+s] <= match_key[l][s];
           entry_op[0][2*l+s] <= lane_op[l];
           entry_operand[0][2*l+s] <= lane_operand[l];
         end
@@ -120,9 +136,44 @@ module dispatch
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
-      owner_local[i] = entry_key[0][i][31:OWNER_LSB] == tile_id;
-      owner_remote[i] = !owner_local[i] && entry_key[0][i][31:OWNER_LSB] == neighbor_id;
+      owner_local[i] = entry_key[i][31:OWNER_LSB] == tile_id;
+      owner_remote[i] = !owner_local[i] && entry_key[i][31:OWNER_LSB] == neighbor_id;
       owner_drop[i] = entry_valid[0][i] && !owner_local[i] && !owner_remote[i];
+    end
+  end
+
+  // Key compares for every level at once, since merging changes no key. Each pair of
+  // entries from different lanes meets at exactly one level.
+  logic [SLOTS-1:0][SLOTS-1:0] pair_equal;
+
+  always_comb begin
+    pair_equal = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      for (int j = 0; j < SLOTS; j++) begin
+        if (pair_level(i, j) >= 0) begin
+          pair_equal[i][j] = entry_key[i] == entry_key[j] && entry_op[0][i] == entry_op[0][j];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_valid[1] <= '0;
+    end else if (stage_free[1]) begin
+      entry_valid[1] <= entry_valid[0] & ~owner_drop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_free[1]) begin
+      for (int i = 0; i < SLOTS; i++) begin
+        entry_vertex[1][i] <= entry_key[i][9:0];
+      end
+      entry_remote[1] <= owner_remote;
+      entry_op[1] <= entry_op[0];
+      entry_operand[1] <= entry_operand[0];
+      entry_equal[1] <= pair_equal;
     end
   end
 
@@ -130,7 +181,7 @@ module dispatch
   logic [SLOTS-1:0] local_pending;
   logic [SLOTS-1:0] remote_pending;
   logic [SLOTS-1:0][3:0] local_rank;
-  logic [3:0] local_total;
+  logic [3:0] local_seen;
   logic [SLOTS-1:0] remote_first;
   logic [SLOTS-1:0] output_taken;
   logic group_room;
@@ -143,26 +194,16 @@ module dispatch
   logic [3:0][9:0] group_vertex;
   logic [3:0] group_op;
   logic [3:0][31:0] group_operand;
+  logic [SLOTS-1:0] last_valid;
 
-  // merge levels
-  logic [LEVELS-1:0][SLOTS-1:0] level_in_valid;
-  logic [LEVELS-1:0][SLOTS-1:0] level_in_remote;
-  logic [LEVELS-1:0][SLOTS-1:0] level_valid;
-  logic [LEVELS-1:0][SLOTS-1:0][31:0] level_operand;
-
+  // merge levels, from stage d + 1 to stage d + 2
   for (genvar d = 0; d < LEVELS; d++) begin : g_level
     logic [SLOTS-1:0][SLOTS-1:0] absorb;
     logic [SLOTS-1:0] absorbed;
     logic [SLOTS-1:0] absorbing;
     logic [SLOTS-1:0][31:0] partner_operand;
-
-    if (d == 0) begin : g_classify
-      assign level_in_valid[d] = entry_valid[0] & ~owner_drop;
-      assign level_in_remote[d] = owner_remote;
-    end else begin : g_carry
-      assign level_in_valid[d] = entry_valid[d];
-      assign level_in_remote[d] = entry_remote[d];
-    end
+    logic [SLOTS-1:0] merged_valid;
+    logic [SLOTS-1:0][31:0] merged_operand;
 
     // Entries of one group carry distinct key and operation pairs, so an entry absorbs at
     // most one entry of its partner group.
@@ -170,10 +211,8 @@ module dispatch
       absorb = '0;
       for (int i = 0; i < SLOTS; i++) begin
         for (int j = 0; j < SLOTS; j++) begin
-          if (group_of(i, d) % 2 == 0 && group_of(j, d) == group_of(i, d) + 1) begin
-            absorb[i][j] = level_in_valid[d][i] && level_in_valid[d][j]
-                           && entry_key[d][i] == entry_key[d][j]
-                           && entry_op[d][i] == entry_op[d][j];
+          if (pair_level(i, j) == d) begin
+            absorb[i][j] = entry_valid[d+1][i] && entry_valid[d+1][j] && entry_equal[d+1][i][j];
           end
         end
       end
@@ -186,7 +225,8 @@ module dispatch
         partner_operand[i] = '0;
         for (int j = 0; j < SLOTS; j++) begin
           absorbed[i] = absorbed[i] || absorb[j][i];
-          partner_operand[i] = partner_operand[i] | (entry_operand[d][j] & {32{absorb[i][j]}});
+          partner_operand[i] = partner_operand[i]
+                               | (entry_operand[d+1][j] & {32{absorb[i][j]}});
         end
       end
     end
@@ -194,31 +234,43 @@ module dispatch
     // add/min units
     always_comb begin
       for (int i = 0; i < SLOTS; i++) begin
-        level_valid[d][i] = level_in_valid[d][i] && !absorbed[i];
+        merged_valid[i] = entry_valid[d+1][i] && !absorbed[i];
         if (absorbing[i]) begin
-          level_operand[d][i] = combine(entry_op[d][i], entry_operand[d][i], partner_operand[i]);
+          merged_operand[i] = combine(entry_op[d+1][i], entry_operand[d+1][i], partner_operand[i]);
         end else begin
-          level_operand[d][i] = entry_operand[d][i];
+          merged_operand[i] = entry_operand[d+1][i];
         end
       end
     end
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        entry_valid[d+1] <= '0;
-      end else if (stage_free[d+1]) begin
-        entry_valid[d+1] <= level_valid[d];
-      end else if (d + 1 == LEVELS) begin
-        entry_valid[d+1] <= entry_valid[d+1] & ~output_taken;
+        entry_valid[d+2] <= '0;
+      end else if (stage_free[d+2]) begin
+        entry_valid[d+2] <= merged_valid;
+      end else if (d + 2 == LAST) begin
+        entry_valid[d+2] <= entry_valid[d+2] & ~output_taken;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (stage_free[d+1]) begin
-        entry_key[d+1] <= entry_key[d];
-        entry_op[d+1] <= entry_op[d];
-        entry_operand[d+1] <= level_operand[d];
-        entry_remote[d+1] <= level_in_remote[d];
+      if (stage_free[d+2]) begin
+        entry_vertex[d+2] <= entry_vertex[d+1];
+        entry_remote[d+2] <= entry_remote[d+1];
+        entry_op[d+2] <= entry_op[d+1];
+        entry_operand[d+2] <= merged_operand;
+      end
+    end
+
+    if (d + 2 == LAST) begin : g_last
+      assign last_valid = merged_valid;
+    end
+
+    if (d + 2 <= LEVELS) begin : g_carry_equal
+      always_ff @(posedge clk) begin
+        if (stage_free[d+2]) begin
+          entry_equal[d+2] <= entry_equal[d+1];
+        end
       end
     end
   end
@@ -226,14 +278,14 @@ module dispatch
   // output stage
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
-      local_pending[i] = entry_valid[LEVELS][i] && !entry_remote[LEVELS][i];
-      remote_pending[i] = entry_valid[LEVELS][i] && entry_remote[LEVELS][i];
+      local_pending[i] = entry_valid[LAST][i] && !entry_remote[LAST][i];
+      remote_pending[i] = entry_valid[LAST][i] && entry_remote[LAST][i];
     end
 
-    local_total = '0;
+    local_seen = '0;
     for (int i = 0; i < SLOTS; i++) begin
-      local_rank[i] = local_total;
-      local_total = local_total + 4'(local_pending[i]);
+      local_rank[i] = local_seen;
+      local_seen = local_seen + 4'(local_pending[i]);
     end
 
     remote_first = remote_pending & (~remote_pending + 1'b1);
@@ -249,9 +301,9 @@ module dispatch
       for (int i = 0; i < SLOTS; i++) begin
         if (local_pending[i] && local_rank[i] == 4'(g)) begin
           group_slot_valid[g] = 1'b1;
-          group_vertex[g] = entry_key[LEVELS][i][9:0];
-          group_op[g] = entry_op[LEVELS][i];
-          group_operand[g] = entry_operand[LEVELS][i];
+          group_vertex[g] = entry_vertex[LAST][i];
+          group_op[g] = entry_op[LAST][i];
+          group_operand[g] = entry_operand[LAST][i];
         end
       end
     end
@@ -261,7 +313,7 @@ module dispatch
     remote_data = '0;
     for (int i = 0; i < SLOTS; i++) begin
       if (remote_first[i]) begin
-        remote_data = {entry_key[LEVELS][i], entry_op[LEVELS][i], entry_operand[LEVELS][i]};
+        remote_data = {entry_vertex[LAST][i], entry_op[LAST][i], entry_operand[LAST][i]};
       end
     end
   end
@@ -277,8 +329,41 @@ module dispatch
     end
   end
 
-  assign output_done = (local_total == 4'd0 || (group_room && local_total <= 4'd4))
-                       && (remote_pending == '0 || (remote_room && remote_pending == remote_first));
+  // Updates left in the output stage, counted as the stage loads, so that the stall chain
+  // back to the lanes starts from registers.
+  logic [3:0] local_left;
+  logic [3:0] remote_left;
+  logic [3:0] load_local;
+  logic [3:0] load_remote;
+
+  always_comb begin
+    load_local = '0;
+    load_remote = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      load_local = load_local + 4'(last_valid[i] && !entry_remote[LEVELS][i]);
+      load_remote = load_remote + 4'(last_valid[i] && entry_remote[LEVELS][i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      local_left <= '0;
+      remote_left <= '0;
+    end else if (stage_free[LAST]) begin
+      local_left <= load_local;
+      remote_left <= load_remote;
+    end else begin
+      if (group_push) begin
+        local_left <= local_left > 4'd4 ? local_left - 4'd4 : 4'd0;
+      end
+      if (remote_push) begin
+        remote_left <= remote_left - 4'd1;
+      end
+    end
+  end
+
+  assign output_done = (local_left == 4'd0 || (group_room && local_left <= 4'd4))
+                       && (remote_left == 4'd0 || (remote_room && remote_left == 4'd1));
 
   // Group and remote queues of two entries each: the head drives the outputs and a push is
   // allowed only while the spare entry is free, so no push waits for the ready input.
@@ -357,8 +442,10 @@ module dispatch
     end
   end
 
+  // A change of the neighbor id while updates are in flight applies to them too.
   assign rmt_valid = remote_head_valid;
-  assign {rmt_key, rmt_op, rmt_operand} = remote_head;
+  assign rmt_key = {neighbor_id, remote_head[REMOTE_BITS-1 -: 10]};
+  assign {rmt_op, rmt_operand} = remote_head[32:0];
 
   // counter pulses: matches as taken, drops before any merging
   logic [3:0] taken_total;

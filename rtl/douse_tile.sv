@@ -3,7 +3,7 @@
 // while its unit is busy, while a valid or pulse is on the unit's own inputs or
 // outputs, and while the core reset is asserted, so every flop sees reset edges.
 module douse_tile #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic clk,
   input  logic rst_n,

@@ -72,7 +72,7 @@ module edge_xbar #(
       select_hit[k] = 1'b0;
       select_word[k] = '0;
       for (int b = 0; b < BANKS; b++) begin
-        if (operand_bank[k] == 3'(b)) begin
+        if (int'(operand_bank[k]) == b) begin
           select_hit[k] = bank_valid[b] && bank_operand[b] == OPERAND_BITS'(k);
           select_word[k] = bank_word[b];
         end

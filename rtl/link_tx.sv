@@ -93,9 +93,10 @@ module link_tx
     else if (credit_q | send | ~up_q) credits_q <= credits_next;
   end
 
+  // A peer in reset has lost whatever it held, so its missing credits no longer block a FENCE.
   always_ff @(posedge clk) begin
     if (rst) credits_full <= 1'b0;
-    else credits_full <= (credits_next == 4'(LINK_CREDITS)) & (count_next == 3'd0);
+    else credits_full <= ((credits_next == 4'(LINK_CREDITS)) | ~link_out_up) & (count_next == 3'd0);
   end
 
   // Output register

@@ -27,12 +27,15 @@ module douse_tb;
   localparam logic [7:0] OP_NOTE = 8'h16;
   localparam logic [7:0] OP_LATENCY = 8'h17;
   localparam logic [7:0] OP_WAIT_ALL = 8'h18;
+  localparam logic [7:0] OP_SAMPLE = 8'h19;
+  localparam logic [7:0] OP_BURST = 8'h1A;
 
   // parameters set by the program
   localparam int P_FIGURES = 0;
   localparam int P_EDGE_READS = 1;
   localparam int P_LANES = 2;
   localparam int P_WATCHDOG = 3;
+  localparam int P_REF_TAG = 4;
   localparam int P_EMPTY_TAG = 16;
   localparam int P_REAL_TAG = 24;
 
@@ -148,6 +151,10 @@ module douse_tb;
   int unsigned mark_cycle [8];
   realtime     mark_time [8];
   logic [327:0] program_memory [PROGRAM_WORDS];
+
+  // register samples taken while a burst runs
+  int unsigned sample_cycle [$];
+  logic [31:0] sample_value [$];
 
   // expected results by tag
   logic [255:0] expected_flit [int];
@@ -811,6 +818,60 @@ module douse_tb;
                      latency - baseline, bound));
   endtask
 
+  // A counter read is stamped with the middle of its transfer. The crossing
+  // delay is about the same for every read, so differences of stamps hold.
+  task automatic sample_register(input logic [11:0] address, input int first, input int last);
+    logic [31:0] value;
+    logic [1:0] resp;
+    bit aborted;
+    bit pending;
+    int unsigned issued;
+    int unsigned started;
+    started = cycle;
+    do begin
+      issued = cycle;
+      axi_read(address, value, resp, aborted);
+      if (aborted || resp != 2'b00)
+        fail($sformatf("sample read of %h: response %0d", address, resp));
+      sample_cycle.push_back((issued + cycle) / 2);
+      sample_value.push_back(value);
+      pending = 0;
+      for (int tag = first; tag <= last; tag++)
+        if (!result_seen[tag])
+          pending = 1;
+      if (cycle - started > TIMEOUT)
+        fatal($sformatf("results of tags %0d to %0d did not come", first, last));
+    end while (pending);
+  endtask
+
+  // Descriptors accepted on consecutive cycles by an idle tile start on their
+  // lanes a fixed number of cycles apart, which the DONEs of empty pairs show.
+  task automatic check_burst(input int first, input int count, input int spacing);
+    int gap;
+    bit differs;
+    string seen;
+    for (int index = 1; index < count; index++) begin
+      gap = int'(accept_cycle[first + index]) - int'(accept_cycle[first + index - 1]);
+      if (gap != 1)
+        fail($sformatf("descriptor %0d of a burst was accepted %0d cycles after the one before",
+                       index, gap));
+    end
+    if (spacing == 0)
+      return;
+    differs = 0;
+    seen = "";
+    for (int index = 1; index < count; index++) begin
+      gap = int'(arrival_cycle[first + index]) - int'(arrival_cycle[first + index - 1]);
+      seen = {seen, $sformatf(" %0d", gap)};
+      if (gap != spacing)
+        differs = 1;
+    end
+    $display("note: lane starts%s cycles apart", seen);
+    if (differs)
+      fail($sformatf("lane starts on an idle tile are%s cycles apart, the lists assume %0d", seen,
+                     spacing));
+  endtask
+
   task automatic note(input logic [255:0] data);
     string text;
     text = "";
@@ -906,6 +967,8 @@ module douse_tb;
         OP_NOTE: note(data);
         OP_LATENCY: check_latency(int'(a), int'(b), data[31:0]);
         OP_WAIT_ALL: wait_for_all();
+        OP_SAMPLE: sample_register(a[11:0], int'(b), int'(data[31:0]));
+        OP_BURST: check_burst(int'(a), int'(b), int'(data[31:0]));
         default: fatal($sformatf("unknown opcode %h at program line %0d", op, pc));
       endcase
       if (op == OP_PARAM && a == P_WATCHDOG)
@@ -945,37 +1008,97 @@ module douse_tb;
     $display("FIGURE power_to_ns %0d", longint'($ceil(mark_time[1])));
   endtask
 
-  task automatic print_figures();
-    int unsigned window;
-    int unsigned banks;
+  function automatic int port_time(input int tag);
+    return int'(arrival_cycle[tag]) - int'(accept_cycle[tag]);
+  endfunction
+
+  // the clock's first rising edge is at half a period, and cycle counts rising edges
+  function automatic real cycle_ns(input int at);
+    return (real'(at) - 0.5) * period_ns;
+  endfunction
+
+  // Port time less that of an empty pair in the same place of a burst is the
+  // lane time, and the one-word pair's lane time less one step is the lane's
+  // fill and drain. The window runs from the last lane's first step to the
+  // first DONE, both as the ports see them, so every lane runs all through it.
+  task automatic print_duty();
+    int lane_count;
+    int empty_tag;
+    int real_tag;
+    int overhead;
+    int from_cycle;
+    int to_cycle;
+    int window;
+    int first_sample;
+    int last_sample;
+    int span;
     longint reads;
     longint writes;
     int edge_duty;
     int vertex_duty;
+    lane_count = int'(param[P_LANES]);
+    overhead = port_time(int'(param[P_REF_TAG])) - port_time(int'(param[P_EMPTY_TAG])) - 1;
+    empty_tag = int'(param[P_EMPTY_TAG + lane_count - 1]);
+    real_tag = int'(param[P_REAL_TAG + lane_count - 1]);
+    from_cycle = int'(accept_cycle[real_tag]) + port_time(empty_tag) + overhead;
+    to_cycle = int'(arrival_cycle[real_tag]);
+    $display("note: fill and drain %0d cycles", overhead);
+    for (int lane = 0; lane < lane_count; lane++) begin
+      empty_tag = int'(param[P_EMPTY_TAG + lane]);
+      real_tag = int'(param[P_REAL_TAG + lane]);
+      $display("note: descriptor %0d: DONE at cycle %0d, %0d cycles less fill and drain", lane,
+               arrival_cycle[real_tag], port_time(real_tag) - port_time(empty_tag) - overhead);
+      if (int'(arrival_cycle[real_tag]) < to_cycle)
+        to_cycle = int'(arrival_cycle[real_tag]);
+    end
+    window = to_cycle - from_cycle;
+    if (window <= 0) begin
+      fail($sformatf("no cycle in which all lanes run (from %0d to %0d)", from_cycle, to_cycle));
+      return;
+    end
+
+    // edge reads are known from the lists; each update written is one read and one write
+    reads = longint'(param[P_EDGE_READS]);
+    edge_duty = int'((100 * reads) / (longint'(window) * 2 * lane_count));
+    first_sample = -1;
+    last_sample = -1;
+    foreach (sample_cycle[index]) begin
+      if (first_sample < 0 && int'(sample_cycle[index]) >= from_cycle)
+        first_sample = index;
+      if (int'(sample_cycle[index]) <= to_cycle)
+        last_sample = index;
+    end
+    vertex_duty = 0;
+    if (first_sample < 0 || last_sample <= first_sample) begin
+      fail($sformatf("fewer than two UPDATE_COUNT samples from cycle %0d to %0d", from_cycle,
+                     to_cycle));
+    end else begin
+      writes = longint'(32'(sample_value[last_sample] - sample_value[first_sample]));
+      span = int'(sample_cycle[last_sample]) - int'(sample_cycle[first_sample]);
+      vertex_duty = int'((100 * 2 * writes) / (longint'(span) * 4));
+      $display("note: %0d vertex updates written in %0d sampled cycles", writes, span);
+    end
+    $display("note: window cycles %0d to %0d (%0d), %0d edge reads", from_cycle, to_cycle, window,
+             reads);
+    $display("FIGURE edge_bank_duty_pct %0d", edge_duty);
+    $display("FIGURE vertex_bank_duty_pct %0d", vertex_duty);
+    mark_time[0] = cycle_ns(from_cycle);
+    mark_time[1] = cycle_ns(to_cycle);
+    print_window();
+    if (edge_duty < 95)
+      fail($sformatf("edge bank duty %0d%% is below 95%%", edge_duty));
+    if (vertex_duty < 95)
+      fail($sformatf("vertex bank duty %0d%% is below 95%%", vertex_duty));
+  endtask
+
+  task automatic print_figures();
     int longest;
     int lane_time;
     int empty_time;
     int real_time;
     int tag;
     case (param[P_FIGURES])
-      FIG_DUTY: begin
-        // edge reads are known from the lists; each update written is one read and one write
-        window = mark_cycle[1] - mark_cycle[0];
-        banks = 2 * param[P_LANES];
-        reads = longint'(param[P_EDGE_READS]);
-        writes = longint'(32'(store[2] - store[1]));
-        edge_duty = int'((100 * reads) / (longint'(window) * banks));
-        vertex_duty = int'((100 * 2 * writes) / (longint'(window) * 4));
-        $display("note: window %0d cycles, %0d edge reads, %0d vertex updates written", window,
-                 reads, writes);
-        $display("FIGURE edge_bank_duty_pct %0d", edge_duty);
-        $display("FIGURE vertex_bank_duty_pct %0d", vertex_duty);
-        print_window();
-        if (edge_duty < 95)
-          fail($sformatf("edge bank duty %0d%% is below 95%%", edge_duty));
-        if (vertex_duty < 95)
-          fail($sformatf("vertex bank duty %0d%% is below 95%%", vertex_duty));
-      end
+      FIG_DUTY: print_duty();
       FIG_WINDOW: print_window();
       FIG_THROUGHPUT: begin
         // Port time of a pair, from DESC accepted to DONE sent, less the port time of an

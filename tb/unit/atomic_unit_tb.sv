@@ -155,6 +155,9 @@ module atomic_unit_tb;
   logic last_side;
   int local_take_cycle;
   logic check_lookup_bound;
+  logic [9:0] spacing_vertex;
+  int spacing_takes[$];
+  int block_run [4];
 
   function automatic logic [63:0] mem_word(input logic [9:0] vertex);
     case (vertex[1:0])
@@ -266,6 +269,7 @@ module atomic_unit_tb;
         end
         for (int i = 0; i < 4; i++) begin
           if (dut.slot_take[i]) begin
+            if (group_held[0].vertex[i] == spacing_vertex) spacing_takes.push_back(cycle);
             apply_update(group_held[0].vertex[i], group_held[0].op[i], group_held[0].operand[i]);
             group_held[0].valid[i] = 1'b0;
           end
@@ -336,6 +340,12 @@ module atomic_unit_tb;
       lookup_pointers[lk_req_side].push_back(ref_mem[lk_req_vertex][63:32]);
       lookups_taken++;
       void'(lookup_source.pop_front());
+    end
+
+    // an aged lookup stops allocation on its bank for five cycles at most
+    for (int b = 0; b < 4; b++) begin
+      block_run[b] = dut.lookup_block[b] ? block_run[b] + 1 : 0;
+      if (block_run[b] > 5) fail($sformatf("allocation on bank %0d stopped for %0d cycles", b, block_run[b]));
     end
 
     // counters
@@ -434,6 +444,7 @@ module atomic_unit_tb;
   // pairs of updates to one vertex at every spacing
   task automatic spacing_phase();
     int expected;
+    int delay;
     int coalesce_base;
     logic [9:0] vertex;
     logic [1:0] ops;
@@ -442,6 +453,8 @@ module atomic_unit_tb;
         for (int pair = 0; pair < 4; pair++) begin
           ops = 2'(pair);
           vertex = 10'($urandom_range(1023));
+          spacing_vertex = vertex;
+          spacing_takes.delete();
           coalesce_base = coalesce_counted;
           case (source)
             0: begin
@@ -473,6 +486,13 @@ module atomic_unit_tb;
             expected = (ops[0] == ops[1] && gap <= 2) ? 1 : 0;
             if (coalesce_counted - coalesce_base != expected) begin
               fail($sformatf("gap %0d ops %0d/%0d coalesced %0d, expected %0d", gap, ops[0], ops[1], coalesce_counted - coalesce_base, expected));
+            end
+            // A stalled update allocates in t+6, after the entry retired in t+5.
+            if (expected == 1) delay = gap == 0 ? 1 : gap;
+            else delay = gap >= 6 ? gap : 6;
+            if (spacing_takes.size() != 2) fail($sformatf("gap %0d saw %0d takes", gap, spacing_takes.size()));
+            else if (spacing_takes[1] - spacing_takes[0] != delay) begin
+              fail($sformatf("gap %0d ops %0d/%0d second update taken after %0d cycles, expected %0d", gap, ops[0], ops[1], spacing_takes[1] - spacing_takes[0], delay));
             end
           end
         end
@@ -641,6 +661,8 @@ module atomic_unit_tb;
     last_side = 1'b0;
     local_take_cycle = -10;
     check_lookup_bound = 1'b0;
+    spacing_vertex = '1;
+    for (int b = 0; b < 4; b++) block_run[b] = 0;
     both_wait_cycles = 0;
     alternation_errors = 0;
     for (int v = 0; v < 1024; v++) begin

@@ -40,10 +40,11 @@ module sram_edge (
 
 endmodule
 
-module isect_lane_tb;
+module isect_lane_tb #(
+  parameter int LANES = 4
+);
   import douse_pkg::*;
 
-  localparam int LANES = 4;
   localparam int BANKS = 2 * LANES;
   localparam int OPERANDS = 2 * LANES;
   localparam int OPERAND_BITS = $clog2(OPERANDS);
@@ -531,7 +532,21 @@ module isect_lane_tb;
     end
   end
 
+  bit check_scratch = 1'b0;
+
   for (genvar b = 0; b < BANKS; b++) begin : g_bank_check
+    always @(posedge clk) begin
+      if (check_scratch) begin
+        foreach (scratch_data[index]) begin
+          if (int'(index[15:8]) == b
+              && g_bank[b].u_addr_gen.u_edge_bank.memory[index[7:0]] != scratch_data[index]) begin
+            $display("ERROR bank %0d: edge write to word %0d lost", b, index[7:0]);
+            errors++;
+          end
+        end
+      end
+    end
+
     always @(posedge clk) begin
       if (check_idle) begin
         for (int k = 0; k < OPERANDS; k++) begin
@@ -665,26 +680,12 @@ module isect_lane_tb;
       $display("ERROR %s: %0d matches taken, %0d counted", phase, model_taken, output_taken_count);
       errors++;
     end
-    foreach (scratch_data[index]) begin
-      if (g_bank_memory(int'(index[15:8]), int'(index[7:0])) != scratch_data[index]) begin
-        $display("ERROR %s: edge write to bank %0d word %0d lost", phase, index[15:8], index[7:0]);
-        errors++;
-      end
-    end
+    @(negedge clk);
+    check_scratch = 1'b1;
+    @(negedge clk);
+    check_scratch = 1'b0;
   endtask
 
-  function automatic logic [127:0] g_bank_memory(int bank, int address);
-    case (bank)
-      0: return g_bank[0].u_addr_gen.u_edge_bank.memory[address];
-      1: return g_bank[1].u_addr_gen.u_edge_bank.memory[address];
-      2: return g_bank[2].u_addr_gen.u_edge_bank.memory[address];
-      3: return g_bank[3].u_addr_gen.u_edge_bank.memory[address];
-      4: return g_bank[4].u_addr_gen.u_edge_bank.memory[address];
-      5: return g_bank[5].u_addr_gen.u_edge_bank.memory[address];
-      6: return g_bank[6].u_addr_gen.u_edge_bank.memory[address];
-      default: return g_bank[7].u_addr_gen.u_edge_bank.memory[address];
-    endcase
-  endfunction
 
   // ---------------------------------------------------------------------------------------
   // list makers
@@ -843,10 +844,13 @@ module isect_lane_tb;
     int worst_later;
 
     clear_phase();
-    owner[0] = TILE;
-    owner[1] = TILE;
-    owner[2] = NEIGHBOR;
-    owner[3] = 22'h00777;
+    for (int l = 0; l < LANES; l++) begin
+      case (l % 4)
+        2: owner[l] = NEIGHBOR;
+        3: owner[l] = 22'h00777;
+        default: owner[l] = TILE;
+      endcase
+    end
     for (int l = 0; l < LANES; l++) begin
       for (int list = 0; list < 4; list++) begin
         keys_a.delete();
