@@ -1,0 +1,155 @@
+Design review
+=============
+
+The plan was reviewed twice before the RTL by readers who had only the
+requirements and the plan. Every fault below was shown with a concrete case,
+and every fix is part of the specification. Bench runs are named by their
+``+test=`` name, and "model" means the Murphi models run by ``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Four lanes make up to 16 matches a cycle but the vertex banks retire
+       2 read-modify-writes and the link 1, so a dense pair takes about 256
+       cycles against 140 and full_load stalls to half duty.
+     - high
+     - Capacity table and lossless backpressure. The 140-cycle figure comes
+       from its own run with updates below the drain rate. The full_load run
+       lines up the lanes' common keys, shifting each lane's lists by the
+       8-cycle start spacing, so dispatch combines them into 2 updates a cycle.
+     - throughput (``intersect_cycles`` at most 140), full_load (bank duty at
+       least 95%), backpressure
+   * - DR-2
+     - A busy-only coarse gate stops the port registers of an idle tile, which
+       then drops an arriving flit or link update. A register enable moved
+       into a clock gate by synthesis lets a flop keep its value through reset.
+     - high
+     - Port units on the free clock, and every coarse gate also opened by the
+       inputs that start work. The synchronized reset is folded into every
+       gate enable.
+     - arrival, and reset_core and reset_axi on the synthesized and final
+       netlists
+   * - DR-3
+     - A registered ready on an output handshake sends a result twice or loses
+       it (``noc_out_ready``, ``s_axi_bready``, ``s_axi_rready``).
+     - high
+     - These readies drive the output register's load enable in the same cycle.
+     - backpressure (readies toggled at random, each result counted once)
+   * - DR-4
+     - Allocations 3 cycles apart put a read and a write on one port cycle, a
+       hit merged one cycle late misses the written value, and a pointer
+       lookup starves on a saturated bank.
+     - medium
+     - Fixed stage table with both port slots reserved at allocation, cutoff
+       one cycle before the write value is sampled, and aged lookups stop new
+       allocations on their bank.
+     - model (table), hazards (spacings 0 to 7 cycles, all four pairs of
+       operations, a lookup on a saturated bank), the atomic unit's own
+       testbench (exact stall lengths, lookup bound)
+   * - DR-5
+     - SET of new pointers, edge writes, FENCE, then a descriptor: the FENCE
+       returned at once and the lookup read the old pointer.
+     - medium
+     - FENCE waits for every earlier request and all it caused. A lookup waits
+       for a SET to its vertex in the table.
+     - hazards (that sequence back to back)
+   * - DR-6
+     - After a reset of one tile the neighbor keeps zero credits for good, or
+       a full buffer is overrun by a fresh count of eight.
+     - high
+     - Each receiver drives an up bit and grants credits after the peer is up.
+       A transmitter whose peer is down clears its credits and holds.
+     - model (link), link, reset_core
+   * - DR-7
+     - BIST started under load overwrites vertex words in use and feeds test
+       patterns into the lanes.
+     - high
+     - BIST starts only on an idle tile (else SLVERR), owns every macro port,
+       closes the request port and withholds credits. The idle bit lags the
+       ports by three cycles, so the host stops NoC traffic before a start.
+     - mbist (also a start in mid-traffic, expecting SLVERR)
+   * - DR-8
+     - Two GETs to one vertex share an entry and one reply is never sent. Two
+       SETs merge with no defined result.
+     - medium
+     - GET and SET never coalesce and wait for the entry to retire.
+     - model (table), hazards
+   * - DR-9
+     - The grid was split for 83 mW but sign-off also counts the macros'
+       Liberty power, about 100 mW, so the drop reads about 2.85% against 2.4%.
+     - high
+     - Grid sized for the measured full-load power, with the strap pitches
+       derived in the specification.
+     - ``signoff`` ir at full load
+   * - DR-10
+     - About 1,150 crossbar bits fill the whole band between the macro rows.
+     - medium
+     - At least half of the bank buses run on M6 over the edge-bank row.
+     - global-route congestion map of the first placed run, in runs/
+   * - DR-11
+     - NoC input pins in the west upper half faced the first edge bank, out of
+       reach on M4 and far from the ingress.
+     - medium
+     - All NoC pins on the west edge below the edge-bank row.
+     - floorplan check in CI, placed run
+   * - DR-12
+     - Flop and instance counts were about 30% low.
+     - medium
+     - Revised estimate. ``LANES`` is set at trial synthesis to come nearest
+       50,000 placed instances, and the outline follows that netlist.
+     - trial synthesis record in runs/ (``LANES`` = 3)
+   * - R2-1
+     - Only the sending tile is reset. Its peer's up bit never falls, so it
+       waits for a rise that never comes and has no credits, or it assumes
+       eight and overruns a buffer that still holds older updates.
+     - high
+     - The receiver watches the peer's up bit. It grants one credit per free
+       entry after the bit rises, then one per entry drained, and nothing
+       while it is low.
+     - model (link), link, reset_core
+   * - R2-2
+     - Two neighbors that mostly update each other both hold a remote update
+       in dispatch waiting for a credit, and the received updates wait behind
+       it, so neither buffer drains.
+     - high
+     - Received updates enter the atomic unit on their own path and take
+       turns with dispatch.
+     - link (the tile's own sends are stuck while 24 received updates must
+       drain)
+   * - R2-3
+     - An AXI reset clears the crossing payload while the core captures it, so
+       a core register gets a mix of old and cleared bits.
+     - high
+     - Payload registers have no reset and no reset term in their load
+       enable. After a reset no access is taken until the old handshake has
+       closed.
+     - reset_axi (in every cycle of a transfer), ``signoff`` crossings
+   * - R2-4
+     - A core reset shorter than the crossing's round trip ends while the
+       aborted request is still high, and the write is carried out although
+       the master got SLVERR.
+     - medium
+     - The core side serves nothing until it has seen the request low, and the
+       minimum core reset covers the round trip.
+     - reset_core (at the minimum length, in every cycle of a transfer)
+   * - R2-5
+     - FENCE returns while a remote update still sits in the neighbor's
+       buffer, so a GET there reads the old value.
+     - medium
+     - A credit returns only when its update is in the table, and FENCE waits
+       for all credits.
+     - model (link), link
+   * - R2-6
+     - A SET or edge write delayed under load lets a later descriptor read the
+       old pointer or old keys.
+     - medium
+     - A descriptor's lookups wait until every earlier SET and edge write is
+       written. A later SET or edge write needs a FENCE to be ordered.
+     - hazards

@@ -1,0 +1,962 @@
+Douse-SDS scheduler tile
+========================
+
+Douse-SDS is the sparse dataflow scheduler tile of our graph-analytics
+accelerator. Sixty-four tiles sit on a mesh and share one balanced core clock.
+A tile keeps sorted neighbor lists in its edge banks, intersects pairs of lists
+in its lanes, and turns every common neighbor into an atomic add or min on a
+vertex property held in four vertex banks. Work comes in and results go out on
+a 256-bit NoC port, updates for vertices owned by the neighbor tile go out on a
+96-bit credit link, and the registers sit behind AXI4-Lite. The top module is
+``douse_tile``. It is built flat in ASAP7 at 800 MHz with ten SRAM macros. We
+planned about 50,000 placed instances, and the trial synthesis counts 86,368
+cells at three lanes.
+
+The size is set by ``LANES``, with two edge banks per lane. We planned 4 lanes,
+and the requirements accept 3 to 5. The trial synthesis set it to 3 (see
+Floorplan). The flit and pointer formats carry a 3-bit edge bank, so the design
+supports 3 and 4 lanes. The ports, formats
+and registers are given in the interface specification, which is written to
+verify from. This document explains how the tile works and derives its sizes
+and margins.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 76
+
+   * - unit
+     - count
+     - job
+   * - ``noc_ingress``
+     - 1
+     - registers the request port, decodes flits in order, writes edge words,
+       queues descriptors and host requests, and holds a FENCE until the tile
+       is quiet
+   * - ``desc_sched``
+     - 1
+     - looks up the two list pointers of a descriptor in the vertex banks and
+       hands the pair to a free lane
+   * - ``addr_gen``
+     - 2 x LANES
+     - one per edge bank, keeps a stream context per lane operand and issues
+       one read a cycle, round robin among operands that hold credit
+   * - ``edge_xbar``
+     - 1
+     - registered crossbar of 128-bit words: bank read register, then a
+       select by bank into each operand register
+   * - ``isect_lane``
+     - LANES
+     - two six-word operand FIFOs, a merge that compares four keys from each
+       side per cycle, match compaction and a match FIFO
+   * - ``dispatch``
+     - 1
+     - takes up to two matches a lane per cycle, sorts them by owner, combines
+       updates to one key, and hands groups of four to the atomic unit and one
+       remote update a cycle to the link
+   * - ``atomic_unit``
+     - 1
+     - 16-entry pending-address table, one read-modify-write pipeline per
+       vertex bank, host GET and SET, pointer lookups
+   * - ``noc_egress``
+     - 1
+     - result queue and the result port register
+   * - ``link_tx``, ``link_rx``
+     - 1 each
+     - credit link to the neighbor with an eight-entry receive buffer
+   * - ``axi_regs``
+     - 1
+     - AXI4-Lite slave on ``axi_clk``, request/acknowledge crossing to the
+       core registers and counters
+   * - ``mbist``
+     - 1
+     - March C- on every macro, started and read through AXI
+
+Take a descriptor DESC(u = 7, v = 12, ADD, 1). The ingress queues it, and the
+scheduler reads vertex words 7 and 12 through spare slots of the vertex bank
+ports. Each word holds a list pointer (edge bank, start word, key count). The
+pair goes to a free lane, which loads one stream context into the address
+generator of each list's bank. The address generators read the lists a word a
+cycle, and the crossbar delivers each word to the lane's operand FIFO. The
+lane compares the last keys of the two head words, pops the lower side or both,
+and one cycle later compares the popped words key by key. Every common key w
+becomes a match. Dispatch looks at the owner field of w. If this tile owns it,
+the update (w, ADD, 1) goes to the atomic unit, which reads the property of w,
+adds 1 and writes it back. If the neighbor owns it, the update goes out on the
+link. When the last match has left the lane, it sends DONE with the number of
+matches.
+
+The vertex side also carries host GET and SET requests from the NoC. They go
+through the pending-address table like updates, so they are ordered against
+read-modify-writes of the same vertex. Updates received on the link enter the
+atomic unit on a path of their own (see Atomic update unit).
+
+Throughput and the update path
+------------------------------
+
+A 256-key list is 64 words. The merge advances at least one side a step and
+stops when one side is used up, so two 256-key lists take at most
+64 + 64 - 1 = 127 word steps. The lane must finish in 140 cycles, which leaves
+13 cycles for fill and drain. Fill is the path from the started context through
+the address generator, the SRAM, the bank read register and the crossbar
+register into the operand FIFO, about six cycles. Drain is the key compare
+stage, the match FIFO and the hand-off to dispatch. The steps themselves must
+run without a bubble. The loop that picks the side to advance closes in one
+cycle, and the 16 key compares are registered one stage later. A pop returns a
+credit to the address generator, and the next word arrives about five cycles
+later, so a six-word FIFO covers the round trip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - stage
+     - capacity per cycle
+   * - lanes
+     - up to four matches a lane when both sides advance, 12 at three lanes
+   * - dispatch
+     - two matches a lane in, up to 4 local updates and 1 remote update out
+       after combining
+   * - atomic unit
+     - one group of up to 4 updates
+   * - vertex banks
+     - 2 new read-modify-writes (each needs a read and a write on a
+       single-port bank), and table hits cost no port cycle
+   * - link
+     - 1 remote update
+
+The update path drains far less than the lanes can produce. Matching the
+lanes' peak would take a bank port per match, and real intersections are sparse, so we
+size the vertex side for the average and stall the rest. Backpressure runs
+backwards and loses nothing. When the atomic unit cannot take a group, dispatch
+holds it, and when dispatch is full a lane's match FIFO fills and its merge
+stops until there is room for the matches of one more step. The link
+transmitter stops dispatch the same way when it has no credit.
+
+The 140-cycle target is a property of the lane, and the throughput run of the
+testbench measures it. All lanes merge pairs of 256-key lists whose keys
+interleave, so every pair takes the full 127 steps, with no two operands on
+one edge bank and with one key in eight common, which stays below the drain
+rate. The run prints ``FIGURE intersect_cycles N``, the longest lane time.
+The testbench sees only the ports, so it first sends one pair of empty lists
+per lane and measures the time from DESC to DONE of each, then sends the real
+pairs the same way and charges each real pair its port time less that of the
+empty pair in the same place, plus one cycle. That removes the ingress, the
+pointer lookups and the DONE path. Sign-off takes the figure as the goal
+``bench_intersect_cycles`` of at most 140. The bench run of ``signoff``
+(``--only bench``) at three lanes gave 135.
+
+Full load sets the power and IR figures. It is dense intersection, with every
+lane matching and every macro accessed each cycle. The full_load run builds it
+so that each pair of words shares two keys, one of them the last key of both,
+so every lane pops both sides each step and reads both its edge banks every
+cycle. The lanes must carry the same common keys in the same cycle, so that
+dispatch combines their matches into two distinct updates a cycle, spread over
+the vertex banks. That is the banks' full read-modify-write rate and keeps every vertex bank
+busy. The run prints the access duty of the edge and vertex banks
+(``edge_bank_duty_pct`` and ``vertex_bank_duty_pct``), and both must be at
+least 95% over the power window.
+
+The scheduler resolves one descriptor at a time (two pointer lookups, then
+the hand-off), so on an idle tile the lanes of a burst start 8 cycles apart,
+beyond the table's six-cycle window. The full_load run therefore shifts each
+lane's lists by that spacing, so that every lane reaches the common keys in
+the same cycle, and it fails if the lanes start at another spacing. At three
+lanes the run reaches 100% duty on both bank classes over a window of 154
+cycles (run of commit 310483b). The window is short because a dense layout
+uses six keys a step and the tile owns only 1,024 keys. At four lanes the
+fourth descriptor of a dense burst starts about 13 cycles late, because its
+lookups wait behind the update stream until the aging limit, so the fixed
+spacing holds only while the lookups are not held up.
+
+Atomic update unit
+------------------
+
+Each cycle the unit takes one group of up to four updates and checks it
+against the table. An update that hits an open entry with the same operation
+is coalesced into it. Any other update that hits waits, and one that misses
+allocates an entry and starts a read-modify-write on its vertex bank. Hit
+detection and allocation for the whole group finish in one cycle (4 x 16
+compares against the entries, 6 compares inside the group and the choice of
+up to four free entries), so the next group sees the result. A later slot of
+a group that names the same vertex as an earlier slot waits for it, and a later
+slot on the same bank waits a cycle, because a bank takes one allocation a
+cycle. Other slots go ahead, but the next group is not taken until every slot
+of the current one has entered the table, so groups enter in order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - cycle
+     - stage
+   * - t
+     - hit detection and allocation, which needs the bank's read slot t+1 and
+       write slot t+4 both free
+   * - t+1
+     - read issued, same-operation hits coalesce
+   * - t+2
+     - read word registered, same-operation hits coalesce
+   * - t+3
+     - property merged with the read word
+   * - t+4
+     - write issued with the value sampled at the end of t+3
+   * - t+5
+     - entry retires
+
+Merging takes one cycle. Hits coalesced in t+1 are added to the accumulated
+operand in t+2, and those coalesced in t+2 join a three-input merge in t+3.
+The cutoff is therefore t+2, the cycle before the write value is sampled. The
+three-input merge (a carry-save stage and one adder, or a three-input min) is
+what allows it. With two-input stages only, the cutoff would be t+1. A
+same-operation hit in t+3 to t+5, a hit with the other operation, and any GET
+or SET that hits wait until the entry retires and allocate in t+6 at the
+earliest. GET and SET never coalesce. A read-modify-write thus covers six
+cycles, which is the window the table has to cover. It writes the whole word,
+with the pointer half taken from its own read.
+
+The table has four entries for each vertex bank. Two allocations on one bank
+can be neither 0 nor 3 cycles apart, because the later one's read would land
+on the earlier one's write. In six cycles t to t+5 at most one cycle of each
+pair (t, t+3), (t+1, t+4), (t+2, t+5) can allocate, so a bank takes at most
+three allocations in any six cycles. An entry is live from its allocation in t
+to its retirement in t+5 and free again in t+6, so at most three entries of a
+bank are ever live. Four entries per bank, 16 in all, therefore never run out,
+and allocation only ever waits for port slots. The fourth entry of each bank is
+spare, and it would still suffice if retirement moved one cycle later.
+
+Each vertex bank port carries read-modify-write reads and writes, GET reads,
+SET writes and pointer lookups. GET and SET reserve both port slots like a
+read-modify-write. A GET writes nothing and answers in t+4 with the whole word,
+and only one GET is in flight until its GETR has been taken. A SET writes the
+whole word in t+4. A lookup takes any port cycle that carries no scheduled
+access, including the unused write slot of a GET and the unused read slot of a
+SET. Up to two lookups wait in holders, and one issues a cycle. A lookup that
+has waited 16 cycles stops new allocations on its bank, and it issues within
+five cycles, once the reserved slots have drained. Its response comes three
+cycles after it issues, so a lookup is answered at most 24 cycles after it was
+requested. Cycles in which it waits for a SET to its vertex, which is in the
+table, are not counted, because stopping allocations would not help them. The
+ingress also holds a descriptor until every SET accepted before it has been
+written. An edge write is handed to its bank in the cycle it is decoded and
+written with priority over reads the cycle after, so it is in the bank before
+any later descriptor's lookups issue.
+
+Updates come from two places. Dispatch offers a group of four. Host requests
+and received link updates form a second group, the host request in slot 0 and
+the link update in slot 1. The link slot waits only when the host slot holds
+the same vertex, and a waiting GET does not hold it up. When both groups wait,
+they take turns every cycle, so a received update waits at most one cycle for
+its turn, plus any stall on a hit of its own, and never waits behind this
+tile's dispatch or link transmitter. Without that share two tiles that mostly update
+each other's vertices could each hold a remote update in dispatch waiting for a
+credit, with the received updates stuck behind it, and both would hang.
+
+A link credit goes back only once its update has entered the table (allocated
+or coalesced) or has been dropped for an unroutable key. A FENCE waits for all
+eight credits, so once it completes every update it covers is applied or
+pending in the neighbor's table, where a later GET stalls on it.
+
+FENCE and quiet
+---------------
+
+The ingress decodes strictly in order. A FENCE leaves the head of its buffer
+only when the descriptor, host and edge registers are empty, no SET is
+unwritten, the tile is quiet, and four cycles have passed since the last
+hand-off to another unit. Quiet means that the scheduler, every lane, dispatch
+and the atomic unit's local work are idle, and that the link transmitter's
+queue is empty with all eight credits back, which is never true while the peer
+is down. The four cycles cover the registers between the units' state and the
+quiet signal, so two rules hold for the design. The quiet signal may lag the
+units by at most three registers, and every unit's busy flag must stay high
+without a gap while work passes from one unit to the next. While the FENCE
+waits for the egress, nothing behind it is decoded. The egress grants the
+FENCER only in a cycle in which no DONE or GETR is offered, so it follows every
+result produced before it.
+
+Memories
+--------
+
+================  =========  ============  ==========================
+macro             count      use           size (um)
+================  =========  ============  ==========================
+fakeram_256x128   2 x LANES  edge banks    16.72 x 84
+fakeram_256x64    4          vertex banks  16.72 x 42
+================  =========  ============  ==========================
+
+Both are the ASAP7 platform's abstract macros, with typical timing only. Every
+macro sits behind a wrapper (``sram_edge``, ``sram_vertex``) that holds the
+BIST port mux and the macro's clock gate, whose enable is the selected chip
+enable. The chip enable is asserted only in a cycle that carries a write or a
+read whose data is used. The kit's Verilog model ORs write data into the old
+word and drives X in a cycle without chip enable, so our simulations use our
+own behavioral model. Macro timing, macro power and every IR figure rest on
+these abstracts, so they are estimates.
+
+Clocks
+------
+
+=========  ========  ========  ====================  ======================
+clock      port      period    setup / hold uncert.  domain
+=========  ========  ========  ====================  ======================
+core_clk   clk       1.25 ns   25 / 8 ps             datapath, macros, NoC,
+                                                     link (func, mbist)
+axi_clk    axi_clk   2.5 ns    75 / 8 ps             AXI slave (func, mbist)
+scan_clk   clk       10 ns     25 / 8 ps             everything (scan_shift)
+=========  ========  ========  ====================  ======================
+
+Timing is signed off at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF.
+``axi_clk`` is asynchronous to ``core_clk``. A register access crosses on a
+four-phase request/acknowledge handshake, one access at a time, with two-flop
+synchronizers (``sync_cell``) on the request, the acknowledge and the core's
+up flag. The payload registers on both sides (address, write data, strobes,
+read data and error) have no reset and no reset term in their load enable.
+They load only when an access is taken or served and hold still until the
+other side has sampled them, so a reset on either side cannot change them
+under a capture. Every crossing path is bounded by ``set_max_delay
+-ignore_clock_latency 1.25`` with ``set_false_path -hold``, and so are the
+paths from the two reset inputs into their synchronizers. The macros have a
+typical view only, so their cell delays carry twice the 5% derate at every
+corner.
+
+Resets
+------
+
+``rst_n`` resets the core and ``axi_rst_n`` the AXI side. Both are active low,
+asserted asynchronously from outside and synchronized in their own domain by
+two flops, so the internal reset rises and falls on that domain's clock. Every
+flop uses a synchronous reset, because no ASAP7 scan flop has an asynchronous
+one. The synchronized reset is part of every clock gate's enable, coarse and
+fine, so every flop sees clock edges while in reset. Synthesis must keep that
+true when it moves register enables into clock gates, and the reset runs of
+the testbench on the synthesized and final netlists check it.
+
+A core reset alone clears every queue, pipeline, table entry and counter and
+sets the registers to their reset values. Updates, results and link messages
+inside the tile are lost, and so are at most two updates that the neighbor sent
+just before it saw the tile go down. The macros keep their contents, except that a
+read-modify-write in flight may or may not have written its word. The core
+port outputs go low (``noc_in_ready``, ``noc_out_valid``, ``link_out_valid``,
+``link_in_credit``, ``link_in_up``), so the neighbor drops its credits and
+holds its updates until the tile comes back. The core's up flag falls, and the
+AXI side answers a pending core register access with SLVERR. After the reset
+the core side takes no request until it has seen the AXI request low, so an
+aborted access is never carried out late. The AXI side keeps running and still
+answers ``ID``.
+
+An AXI reset alone clears the slave and drops any response it was holding. The
+core keeps running and its registers keep their values. An access that the
+core has already sampled completes there in full, because the payload holds,
+and no partly written register can result. After the reset the AXI side takes
+no access until it has seen the core's acknowledge low.
+
+The reset synchronizer delays both edges of a reset equally, so the internal
+reset lasts as many cycles as the input is low, give or take the one cycle of
+sampling. Each reset must last long enough for everything it has to clear.
+
+.. list-table:: ``rst_n``, in core cycles of 1.25 ns
+   :header-rows: 1
+   :widths: 80 20
+
+   * - step
+     - cycles
+   * - sampling of the reset input by its synchronizer
+     - 1
+   * - clock gates open with the reset in their enable
+     - 1
+   * - every core flop is cleared and the core up flag falls
+     - 1
+   * - the AXI side can still launch a request on the stale up flag until its
+       synchronizer shows the flag low (3 ``axi_clk`` cycles)
+     - 6
+   * - that request reaches the core through the request synchronizer
+     - 3
+   * - needed
+     - 12
+   * - minimum length of ``rst_n``
+     - 16
+
+The last two steps set the length. If the core left reset before a request
+launched on the stale flag reached it, the core would see the request line low,
+come up, and then serve the request that the AXI side is about to abort with
+SLVERR. With 16 cycles the margin is four cycles. In the unit testbench of the
+register port, a sweep of shorter resets (``+core_reset_cycles``) still passed
+at 6 cycles and first showed the fault at 4 (SLVERR with the write done). A
+reset below about four cycles with a request pending can even leave the port
+waiting for a request edge that never comes, until the next reset of either
+domain. Such resets are outside this specification. The other things a core
+reset clears fit inside the 16 cycles. The neighbor must see ``link_in_up``
+low for at least three cycles, so that a credit or message already on the wire
+is caught by the reset of the register it reaches (see Protocol models). The synchronizers have no reset and run on
+the free clock.
+
+.. list-table:: ``axi_rst_n``, in ``axi_clk`` cycles of 2.5 ns
+   :header-rows: 1
+   :widths: 80 20
+
+   * - step
+     - cycles
+   * - sampling of the reset input by its synchronizer
+     - 1
+   * - clock gates open with the reset in their enable
+     - 1
+   * - every AXI flop is cleared, the request falls and the readies are
+       masked
+     - 1
+   * - needed
+     - 3
+   * - minimum length of ``axi_rst_n``
+     - 8
+
+An AXI reset needs no round trip, because the payload holds and the AXI side
+takes no new access after the reset until it has seen the core's acknowledge
+low, which closes the old handshake. The payload can first change three
+``axi_clk`` cycles after the reset ends. The unit testbench passes down to
+2 cycles.
+
+In the first cycles after either reset ends, the ports stay closed until the
+logic behind them is ready, as given in the interface specification, section
+Resets at the ports. The reset_core and reset_axi runs apply each reset at its
+minimum length, alone and together, from a random state, in mid-traffic and in
+every cycle of a register transfer between the clocks, each followed by an
+access in the first cycle after.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 32 30
+
+   * - mode
+     - clocks
+     - case analysis
+     - purpose
+   * - ``func``
+     - core_clk, axi_clk
+     - ``scan_en`` = 0, ``scan_mode`` = 0
+     - normal operation, BIST included
+   * - ``scan_shift``
+     - scan_clk on ``clk``
+     - ``scan_en`` = 1, ``scan_mode`` = 1
+     - all eight chains shift on one clock, and the test clock mux (``clock_mux``,
+       an AO22 cell because the kit has no 2:1 mux) clocks the AXI domain
+       from ``clk``
+   * - ``mbist``
+     - core_clk, axi_clk
+     - ``scan_en`` = 0, ``scan_mode`` = 0, BIST active = 1
+     - times the BIST paths to the macros at 800 MHz
+
+BIST starts only on an idle tile, otherwise the start gets SLVERR. It owns all
+macro ports for its run, holds ``noc_in_ready`` low, returns no link credit,
+and leaves the macro contents undefined.
+
+Floorplan
+---------
+
+The outline is a rectangle with width to height 1.3 at 53% utilization,
+counted as standard cells (after scan insertion, with taps) plus macros over
+the core area. It is fixed at RTL freeze from the netlist of the frozen RTL.
+We first estimated it at ``LANES`` = 4 from the structures the design needs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - item
+     - count
+     - area (um2)
+   * - flops as SDFHx1 (1.35 x 0.27 um)
+     - 17,000
+     - 6,200
+   * - other cells
+     - 45,000
+     - 3,200
+   * - repair and hold buffers
+     - 3,000
+     - 200
+   * - edge banks, 8 x 16.72 x 84
+     - 8
+     - 11,236
+   * - vertex banks, 4 x 16.72 x 42
+     - 4
+     - 2,809
+   * - total
+     -
+     - 23,645
+
+The flops break down as operand FIFOs 6,100, crossbar registers 2,000, compare
+stages and match FIFOs 2,100, port and link registers 1,700, table and
+read-modify-write pipelines 1,600, address generator contexts 1,100 and the
+rest in queues, AXI, crossings and BIST. Unit syntheses already count more in
+places (the table and pipelines of the atomic unit have 2,208 flops against
+1,600), so the trial synthesis replaces these figures. At 53% the core is
+23,645 / 0.53 = 44,600 um2, and at 1.3 to 1 that is about 241 x 185 um.
+This is about 62,000 synthesized cells and 65,000 placed instances, well above
+the 50,000 we aim for. At RTL freeze we therefore synthesize at
+``LANES`` = 4, count cells and flops, set ``LANES`` within 3 to 5 to come
+nearest 50,000 placed instances (3 is the likely answer, with six edge banks
+and ten macros), resynthesize, and derive the outline from that netlist's cell
+area and macro area with the same 53% and 1.3. The floorplan script does the
+last step itself. It sums the cell area after the scan swap, the macro area and
+an estimate of the tap cells, divides by 0.53, and makes a die of exactly 1.3
+to 1 with a 3.24 um margin around the core, snapped to whole rows.
+
+The trial synthesis (see its record in runs/) gave 112,633 cells and 22,412
+flops at four lanes, and 86,368 cells and 17,515 flops at three. Our estimate had counted 45,000 cells besides the flops
+where synthesis gives about 64,000 at three lanes. Three lanes comes nearest
+50,000, so ``LANES`` is 3, with six edge banks and ten macros. That netlist
+gives our current estimate of the outline. It is still an estimate, because
+the outline is fixed only from the frozen RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item at ``LANES`` = 3
+     - area (um2)
+   * - standard cells as synthesized
+     - 11,815
+   * - growth of 17,515 flops in the scan swap, 0.085 um2 each
+     - 1,490
+   * - tap cells, about 8,400
+     - 240
+   * - macros, 6 x 16.72 x 84 + 4 x 16.72 x 42
+     - 11,236
+   * - total
+     - 24,781
+
+At 53% the core is 24,781 / 0.53 = 46,760 um2, about 247 x 190 um. The
+figures below are given for this outline.
+
+The edge banks sit in one row along the north core edge as mirrored pairs (MY
+then R0), so each pair's pins face a shared channel of about 14 um that holds
+the two address generators and bank read registers. A pair is
+2 x 16.72 + 14 = 47.4 um wide, so three pairs take about 142 um and leave
+about 105 um at the east end for the AXI slave, the crossing and BIST. The vertex
+banks sit along the south edge as two mirrored pairs flanking the clock entry,
+36 um apart, with the clock trunk and the atomic unit in the gap. Macro origins
+sit on a 0.432 um grid, a multiple of the M5 track pitch and of the site
+width. Each lane sits under its own bank pair, dispatch below the lanes,
+ingress, scheduler and egress on the west side, and the link units on the east
+side. The macros block M1 to M4 only, so routing
+passes over them on M5 to M7.
+
+The ready answers of the atomic unit to the ingress and the link receiver
+(``host_ready``, ``rx_ready``) are decided late in the cycle, about 0.56 ns in
+by an estimate without wires, and both units pop their queues from them. The
+floorplan must keep those paths short, although the ingress sits on the west
+side and the link receiver on the east.
+
+The crossbar is broadcast and select. Each bank's registered word drives a bus
+east to west, and each operand's select sits in its lane. At four lanes about
+1,150 bits run east to west, and in the band between the macro rows (about
+52 um of M4 and M6) they would fill every track at 60% use. At three lanes
+about 860 bits still take some 39 um of a band of about 58 um. So at least half
+of the bank buses run on M6 over the edge-macro row, next to the bank
+registers. The split is
+taken from the congestion map at global route of the first placed run.
+
+Pins are counted per edge below. Vertical edges use M4 and M6 and horizontal
+edges M5 and M7, and the pin placer spreads each group over its span with at
+least one track between pins. The edge-bank row leaves 190 - 84 = 106 um of
+the west and east edges below it, of which 98 um is used (4 um clear at each
+end).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 9 13 28
+
+   * - edge
+     - pins
+     - count
+     - span (um)
+     - place
+   * - west
+     - NoC in 258 (valid, ready, data), NoC out 258
+     - 516
+     - 2 x 49
+     - below the edge-bank row, NoC in in the upper half, NoC out in the lower
+   * - east
+     - link out 99 (valid, data, credit, up), link in 99
+     - 198
+     - 2 x 49
+     - below the edge-bank row, link out in the upper half, link in in the
+       lower
+   * - north
+     - AXI 108 (clock, reset, five channels), test 18
+     - 126
+     - 100
+     - east of the edge-bank row, AXI in the western half
+   * - south
+     - ``clk``, ``rst_n``
+     - 2
+     - 4
+     - middle
+
+The densest group is NoC in, 258 pins in 49 um, one pin every 0.19 um along
+the edge and 0.38 um apart on each layer, which is about eight M4 tracks or
+six M6 tracks. That leaves room to escape on both layers, and no NoC pin faces
+the first edge bank. With four lanes the north group would reach over the last
+bank pair, which is allowed because the macros block only M1 to M4. All signals route on M1 to M7.
+M8 and M9 carry power only.
+
+The macros need 50 ps of hold on every input in their typical-only view, 55 ps
+with its derate, and an SDFH flop's clock-to-output at FF is 30 to 37 ps. There
+are 1,124 macro inputs at three lanes (6 x 138 + 4 x 74). Either they get hold
+buffers, which the placed count must include, or the macro clocks arrive early
+enough to cover the difference within the skew limit. The first clock tree run
+decides.
+
+Clock tree and gating
+---------------------
+
+The core clock enters mid-south. A trunk on M5 and M6 with non-default width
+and spacing reaches a tap near each unit instance. Each gated instance has one
+coarse clock gate at its tap. Its enable is the unit's busy state, the reset,
+and every input that starts work in the unit, so that a unit never misses the
+first cycle of a hand-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - gate
+     - clocks
+     - enable, besides busy and reset
+   * - ``sched_gate``
+     - ``desc_sched``
+     - descriptor valid, lookup response
+   * - ``lanes[l].gate``
+     - one lane
+     - start valid, start ready low, operand words arriving
+   * - ``bank_pairs[p].gate``
+     - two address generators and their edge macros
+     - a context or edge write for the pair, any operand pop, BIST
+   * - ``xbar_gate``
+     - ``edge_xbar``
+     - bank reads and words in flight, operand words, contexts
+   * - ``dispatch_gate``
+     - ``dispatch``
+     - matches offered, counter pulses
+   * - ``atomic_gate``
+     - ``atomic_unit`` and the vertex macros
+     - group, host, link and lookup requests, counter pulses, BIST
+   * - ``bist_gate``
+     - ``mbist``
+     - BIST start or active
+
+At three lanes that is 11 coarse gates and 10 macro gates. The ingress,
+egress, link units, the AXI side and the reset synchronizers run on the free
+clock, so an idle tile takes a flit or a link update in the first cycle it
+arrives. Synthesis first folds each flop's synchronous reset into its load
+enable and then puts a clock gate on every enable that loads at least four
+flops, so the reset opens the fine gates too. Smaller enables stay as muxes,
+because a gate costs about as much as a flop. A macro clock passes the gate of
+its bank pair or of the atomic unit, then its wrapper's gate, and no clock path
+has more than two gates. Every gate's test enable is ``scan_en``.
+
+=========================  ============
+segment                    budget (ps)
+=========================  ============
+root and trunk             150
+coarse gate                40
+subtree                    60
+fine or macro gate         40
+leaf                       20
+insertion delay            310
+=========================  ============
+
+The limit is 350 ps of insertion delay at every core flop and macro at SS, with
+skew within 80 ps, because the 64 tiles share one balanced clock without
+deskew. The budget leaves 40 ps. Clock buffers are LVT, with SLVT on the trunk
+if the insertion budget needs it. The idle power target needs the coarse gates
+and the insertion cap needs a short tree, so the tree is built by our script
+rather than left to the defaults.
+
+Power grid and IR
+-----------------
+
+The grid is sized for the power that sign-off measures at full load, at TT
+(0.7 V). We took the figure from our estimate at four lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - part
+     - per macro (mW)
+     - total (mW)
+   * - standard cells, estimate
+     -
+     - 45
+   * - specified macro power, 8 x 2.5 + 4 x 1.5
+     -
+     - 26
+   * - Liberty macro power, 1.345 pJ on each clock edge at 800 MHz plus
+       0.129 mW leakage
+     - 2.28
+     - 27.4
+   * - full load
+     -
+     - 98
+
+That is about 100 mW, and we keep it as the basis at three lanes. There the
+macros come to 6 x 2.5 + 4 x 1.5 = 21 mW specified plus 10 x 2.28 = 22.8 mW
+from Liberty, so 100 mW leaves 56 mW for the standard cells, which the
+full_load run on the final netlist will measure. Over 46,760 um2 that is
+2.1 W/mm2 and 143 mA per rail. The limit is a static drop of 3% per rail at 1.25 times full-load power, which is
+2.4% (16.8 mV) at full-load power, since static drop is linear in current. We
+split it between the levels of the grid, because their drops add:
+
+=========================================  ======  ========
+level                                      share   mV
+=========================================  ======  ========
+M8 and M9 between bumps                    1.2%    8.4
+M7 down to M5 (0.35% on M5, 0.35% on M6)   0.8%    5.6
+M1 and M2 followpins between M5 straps     0.4%    2.8
+=========================================  ======  ========
+
+Bumps sit on a 50 um array aligned to the die origin (centers at 25 + 50i,
+25 + 50j um), VDD where i + j is even and VSS where it is odd. M8 runs
+horizontal and M9 vertical, with 1.6 um straps 5 um apart, VDD and VSS in turn,
+so that every 16 um pad has two straps of its own net under it. Each bump lands
+on those two M9 straps at four points along each, and the landing points are
+the sources for the IR analysis. Below that, M7 straps tie to M8, M6 runs
+horizontal and M5 vertical, and over the macros M5 straps every 4.32 um join
+the macros' M4 power stripes to the core grid's M6.
+
+The strap pitches come from the rail model. A rail with resistance r per um,
+held at the supply by straps a distance D apart and loaded with j amperes per
+um, drops most midway between the straps, by j r D^2 / 8. The drop grows as
+the square of the spacing, because doubling D doubles both the current the
+middle carries and the resistance it crosses. So each pitch is
+D = sqrt(8 V / (j r)) for the level's share V, rounded down to the track grid.
+The power grid script does this from the floorplan's own areas and writes the
+pitches to its report. The figures below are for the estimated outline. Sheet
+resistances are the kit's: M1 1.268, M2 0.832, M5 0.463, M6 0.380 and M7 0.401
+ohm per square, with M8 and M9 taken as M7 because the kit gives none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 16 12 12
+
+   * - level
+     - load j
+     - r (ohm/um)
+     - share (mV)
+     - pitch (um)
+   * - followpins
+     - 45 mW of cells over the 35,530 um2 outside the macros, 1.81 uA/um2,
+       on the 0.54 um strip of one VDD rail: 0.98 uA/um
+     - 27.9 (M1 and M2 rails, 18 nm, in parallel)
+     - 2.8
+     - M5 every 28.51
+   * - M5, 0.216 um
+     - full load over the core, 3.06 uA/um2, on a 28.51 um strip: 87 uA/um
+     - 2.14
+     - 2.45
+     - M6 every 9.72
+   * - M6, 0.288 um
+     - 3.06 uA/um2 on a 9.72 um strip: 30 uA/um
+     - 1.32
+     - 2.45
+     - M7 every 22.02
+   * - M7, 0.544 um
+     - 3.06 uA/um2 on a 22.02 um strip: 67 uA/um, fed every 10 um by M8
+     - 0.74
+     - 0.62 (result)
+     -
+
+For the top level a VDD bump feeds about 5,000 um2, 15 mA. VDD bumps on one
+row are 100 um apart, and the VDD straps repeat every 10 um on both layers, so
+with half the current in each layer a strap carries 15.3 uA/um at 0.25 ohm/um,
+which gives 15.3e-6 x 0.25 x 10,000 / 8 = 4.8 mV. With half again for crowding
+near the pads that is about 7.2 mV against 8.4 mV.
+
+The sparse M5 to M7 straps leave those layers to the crossbar and the lanes.
+The M5 straps block about 2% of the M5 tracks, against about 18% for the
+platform's default 2.16 um pitch.
+
+All of these are estimates. The pitches rest on average current densities, and
+the via stacks between the levels are not in the model. Standard cells in the
+lanes and the crossbar draw about twice the average, and a macro draws
+4.8 mW over 1,404 um2 (4.9 uA/um2), so local drops will exceed their shares
+where the load is dense. Sign-off's static analysis at the full-load activity
+is the measure, the IR map at full load is part of the hand-off, and the first
+place to tighten is the M5 pitch. A delay derate is never used in place of the
+analysis.
+
+Power targets
+-------------
+
+At TT on the final netlist with extracted parasitics, standard-cell power must
+be at most 15% of full load when idle (clock running, queues empty) and at most
+40% with one lane busy. The idle, one_lane and full_load runs of the testbench
+give the activity. At least 90% of flops sit behind clock gates, and no macro
+is enabled in a cycle without an access. SLVT cells are at most 28% of all
+cells, LVT is unrestricted.
+
+Note that, as first built, every address generator keeps a credit count for
+every operand and sees every pop, so any pop opens every bank-pair gate. With
+one lane busy all pairs then clock nearly every cycle, which works against the
+one-lane target. The fix belongs in the address generator, which should only
+react to pops of operands that have a context on its bank.
+
+Test
+----
+
+Scan uses ASAP7 SDFH flops. An odb script swaps every plain flop for the SDFH
+of the same drive and threshold at the start of floorplan, before the outline
+is sized, and a second script stitches them by location after global placement
+into eight balanced chains from ``scan_in[i]`` to ``scan_out[i]``. SDFH has only a
+QN output, so each stage inverts and the shift test expects the inversion.
+Where a chain passes between the AXI and core clock subtrees a lockup latch is
+inserted, so the hold time across the skew between them is met in shift. No
+chain ends on the first stage of a synchronizer. In scan_shift ``scan_mode``
+selects ``clk`` for the AXI domain, so every chain shifts on ``scan_clk``.
+
+Memory BIST runs March C- on all macros in parallel at 800 MHz:
+up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0), with
+solid words of zeros and ones. That is 2,560 operations, one a cycle, and the
+run takes 2,563 cycles (3.2 us). Each read is checked in the cycle after it
+against the expected word and sets a sticky fail bit for its macro. The
+compare takes the macro read data straight from both macro rows, 1,280 bits
+into one controller, which is a timing risk in mbist mode to check after
+placement. The mbist run of the testbench must pass on the final netlist.
+
+Protocol models
+---------------
+
+Two Murphi models check the protocols that carry ordering and credits:
+the credit link between two tiles, and the pending-address table with its
+read-modify-write pipeline, cycle by cycle. ``make model`` runs them outside
+CI, each within five minutes, and also builds each model once with a known bad
+setting and fails unless the model still finds that counterexample.
+
+The link model runs both tiles on the shared clock, one rule per cycle, with
+every signal passing the sender's output flop and the receiver's boundary
+register. In every cycle each tile may start a reset, offer a remote update, or
+drain its buffer. It checks that no buffer overflows, that no update or credit
+arrives unexpected, that updates are neither lost, repeated nor reordered
+except across a reset, that credits are conserved from the third cycle after
+the last reset, and that every queue empties and every credit comes home once
+resets stop. It has 348,448 states and runs in about a minute. It uses three
+receive entries instead of eight and a one-entry transmit queue, so a peer can
+still come up to a partly full buffer. It leaves out BIST, update payloads,
+keys and drops, and the reset synchronizer (it starts at the internal reset).
+
+The table model holds one vertex bank with two vertices, two entries and
+groups of two slots, with values taken modulo 4, which is enough to see a lost
+or repeated update and every wrong order of ADD, MIN, SET and GET. It follows
+the stage table and the port reservations, and checks the data against the
+requests applied in arrival order, each GET answered once with the right
+value, one entry per vertex, one access per port cycle inside a reserved slot,
+the pointer a lookup reads, the lookup bound, and a bound on a group's wait
+that also rules out deadlock. It runs as two start states, one with every
+operand and no lookups (1,071,640 states) and one with lookups and zero values
+(1,455,116 states), about two minutes together. Lookups affect the table only
+by stopping allocations, which the first run covers as later arrivals. It
+leaves out the other three banks and a full table, so the bound on live
+entries per bank rests on the argument above. It models the dispatch and side
+groups as one stream and does not back-pressure GET replies. It also leaves
+out SETs outside the table, FENCE, busy flags, counters and BIST, and it uses
+an aging limit of 2 instead of 16, since the bound after the stop does not
+depend on it.
+
+The models settled these points:
+
+* The internal reset must last at least three cycles. With two, a credit that
+  the neighbor returns in the first reset cycle lands after the reset and the
+  neighbor then grants its full count on top, so one tile holds more credits
+  than the buffer has entries. ``make model`` shows the failure at two.
+* The coalescing cutoff is the end of t+2. A cutoff one cycle later loses an
+  update, because the merge has already read the accumulated value.
+* The receiver computes what it owes at the peer's rise from its occupancy
+  after that cycle's arrival and drain. It keeps taking updates while the peer
+  is down, because they were sent on valid credits, and none can arrive after
+  it has seen the fall. A transmitter spends a credit from the cycle after it
+  arrives.
+* When a lookup may keep allocations stopped while it waits for a SET to its
+  vertex, it issues up to six cycles after the stop. The design does not count
+  those cycles and lifts the stop while a SET is pending, so its stop lasts at
+  most five cycles.
+* The next group is taken in the cycle in which the last pending slot of the
+  current one is accepted, so two groups that reach one vertex can be one cycle
+  apart.
+
+Verification
+------------
+
+The top-level testbench drives the tile through its ports only. Each run
+replays a program generated from the reference model, matches every result by
+tag against its expected value, and checks the handshake rules of every port
+in every cycle. A model of the neighbor tile sits on the link with its own
+buffer, credits and up bit, and can hold, drain slowly or go down. Our own
+behavioral models stand in for the macros and the clock gate cell in our
+simulations. Runs are chosen with ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - run
+     - what it exercises
+   * - full_load
+     - dense intersection on every lane, the power window for full load, and
+       the bank duty figures
+   * - one_lane
+     - one lane busy, the power window for the one-lane target
+   * - idle
+     - clock running with empty queues and no port activity, the idle power
+       window
+   * - throughput
+     - interleaved 256-key pairs on every lane, ``intersect_cycles``
+   * - mbist
+     - BIST start refused under traffic, a passing run on an idle tile,
+       requests and link updates held during BIST
+   * - reset_core
+     - register map, core reset in mid-traffic and in every cycle of a
+       register transfer, an access in the first cycle after
+   * - reset_axi
+     - AXI reset in every cycle of a register transfer with the core busy,
+       both resets together at random offsets
+   * - backpressure
+     - random ready on the result port and the AXI response channels, more
+       distinct updates than the banks can take, each result exactly once
+   * - link
+     - credit exhaustion, received updates applied and dropped, own sends
+       stuck while received updates drain, the peer going down, this tile
+       reset while the neighbor holds its credits
+   * - hazards
+     - two updates to one vertex at every spacing from 0 to 7 cycles, runs of
+       GET and SET on one vertex, SET and edge write ordering around FENCE and
+       descriptors, a pointer lookup on a saturated bank
+   * - arrival
+     - the first request and the first link update at a tile that has been
+       idle
+
+So far the testbench has run on the RTL only. ``signoff run
+signoff/douse_tile.toml --only bench`` at three lanes passes every run (commit
+310483b), with ``intersect_cycles`` at 135. No run has been made on a
+synthesized or final netlist.
+
+Sign-off and own checks
+-----------------------
+
+``signoff`` judges the level ``douse_tile`` in all three modes. It runs the
+testbench on the RTL and on the synthesized and final netlists, coverage and
+mutants, equivalence, clock-domain crossings, setup and hold at SS and FF with
+extracted parasitics and 5% OCV, the port budgets and skew at the port
+registers, slew, capacitance and fanout, placement, routing, antennas, the
+power grid, power on the full_load run, static IR drop, DRC and LVS, and the
+throughput goal.
+
+Our own scripts cover the rest: utilization and outline, pin sides, macro
+orientation and keep-outs, routing layers, chain count and balance, a scan
+shift simulation through every chain, a four-state Icarus run in which no
+control output is unknown after reset, insertion delay and skew at every core
+flop and macro, the SLVT share, the share of gated flops, the idle and one-lane
+power ratios, and the IR map at full load.
