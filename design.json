@@ -73,7 +73,8 @@
       "+test=backpressure",
       "+test=link",
       "+test=hazards",
-      "+test=arrival"
+      "+test=arrival",
+      "+test=random"
     ],
     "timescale": "1ns/1ps"
   },

@@ -195,6 +195,10 @@ class Tile:
             if not self.pending[vertex]:
                 del self.pending[vertex]
 
+    def expect_link(self, vertex, op):
+        # a received update can arrive at any time until the link settles
+        self._mark(vertex, "link", op)
+
     def unsettled(self, vertex):
         return bool(self.pending.get(vertex))
 

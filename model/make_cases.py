@@ -10,7 +10,7 @@ import zlib
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from douse_model import (  # noqa: E402
-    OP_ADD, OP_MIN, MASK32, MASK22, OKAY, SLVERR,
+    OP_ADD, OP_MIN, MASK32, MASK22, OKAY, SLVERR, VERTICES,
     REG_ID, REG_TILE_ID, REG_NEIGHBOR_ID, REG_STATUS, REG_BIST_CTRL, REG_BIST_STATUS,
     COUNTER_ADDRESS, Tile, make_key, key_vertex, make_pointer, make_vertex_word,
     desc_flit, edge_flit, get_flit, set_flit, fence_flit, getr_flit, link_message,
@@ -44,6 +44,7 @@ LATENCY = 0x17
 WAIT_ALL = 0x18
 SAMPLE = 0x19
 BURST = 0x1A
+AXI_RACE = 0x1B
 
 # neighbor commands
 NB_DRAIN = 0
@@ -58,6 +59,7 @@ NB_CHECK_COUNT = 8
 NB_WAIT_COUNT = 9
 NB_CHECK_OCCUPANCY = 10
 NB_WAIT_SENT = 11
+NB_SETTLE_TIMED = 12
 
 # read compare modes
 RD_EQUAL = 0
@@ -254,6 +256,14 @@ class Program:
         self.emit(AXI_RD, a=address, b=flags,
                   data=((high & MASK32) << 64) | ((mask & MASK32) << 32) | (value & MASK32))
 
+    def axi_race(self, address, first, second, count, write_first):
+        """Writes alternate between two values while reads of the same register run."""
+        old, _ = self.tile.axi_read(address)
+        for index in range(count):
+            self.tile.axi_write(address, second if index % 2 else first)
+        self.emit(AXI_RACE, a=address, b=count | int(write_first) << 16,
+                  data=(old << 96) | (MASK22 << 64) | (second << 32) | first)
+
     def configure(self, tile_id=TILE, neighbor_id=PEER):
         self.axi_read(REG_ID)
         self.axi_write(REG_TILE_ID, tile_id)
@@ -261,8 +271,9 @@ class Program:
         self.axi_read(REG_TILE_ID, mask=MASK22)
         self.axi_read(REG_NEIGHBOR_ID, mask=MASK22)
 
-    def check_counters(self, loose=False):
-        """Reads every counter. Loose: updates may have coalesced or combined."""
+    def check_counters(self, loose=False, loose_link=False):
+        """Reads every counter. Loose: updates may have coalesced or combined.
+        Loose link: remote matches to one key may have combined in dispatch."""
         counter = self.tile.counter
         for name, address in sorted(COUNTER_ADDRESS.items(), key=lambda item: item[1]):
             if name == "update" and loose:
@@ -271,6 +282,9 @@ class Program:
             elif name == "coalesce" and loose:
                 self.axi_read(address, value=0, mode=RD_RANGE,
                               high=counter["update"] - len(self.tile.touched))
+            elif name == "link_tx" and loose_link:
+                self.axi_read(address, value=len(self.tile.link_sent), mode=RD_RANGE,
+                              high=counter["link_tx"])
             else:
                 self.axi_read(address)
 
@@ -375,6 +389,14 @@ def interleaved_lists(owner, base):
         side_b += b
     to_key = lambda values: [make_key(owner, value) for value in values]
     return to_key(side_a), to_key(side_b), to_key(common)
+
+
+def alternating_lists(owner, words):
+    """Last keys alternate between the sides and nothing matches, so a merge
+    takes 2 x words - 1 steps."""
+    side_a = [make_key(owner, 8 * (index // 4) + index % 4) for index in range(4 * words)]
+    side_b = [key + 4 for key in side_a]
+    return side_a, side_b
 
 
 def vertices_of(keys):
@@ -959,6 +981,30 @@ def run_hazards(p):
     p.emit(LATENCY, a=loaded, b=baseline, data=32)
     p.settle()
     p.get_all(flood)
+
+    # Every lane is busy when the last descriptor is resolved, and the last
+    # lane runs longest. The descriptor must take the first lane that frees,
+    # so its DONE comes before those of the longer pairs.
+    p.note("hazards: first free lane")
+    for short_lane in (0, 1):
+        p.fence(wait=True)
+        p.reuse_pointer_vertices()
+        lengths = [50] * p.lanes
+        lengths[short_lane] = 10
+        lengths[-1] = 64
+        pairs = []
+        for lane, words in enumerate(lengths):
+            pairs.append(p.pair(2 * lane, 2 * lane + 1, 0, *alternating_lists(STRANGER, words)))
+        extra = p.pair(0, 1, 128, [make_key(STRANGER, 1)], [make_key(STRANGER, 1)])
+        p.fence(wait=True)
+        tags = [p.desc(u, v, OP_ADD, 1) for u, v in pairs]
+        last = p.desc(*extra, OP_ADD, 1)
+        p.wait_tag(last)
+        for lane, tag in enumerate(tags):
+            if lane != short_lane:
+                p.emit(CHECK_PENDING, a=tag)
+        p.wait_tags(tags)
+    p.fence(wait=True)
     p.check_counters(loose=True)
     p.finish()
 
@@ -1198,6 +1244,419 @@ def run_reset_axi(p):
         p.fence(wait=True)
         p.get_all(commons)
         p.check_counters()
+
+    # a write and a read that wait together after an AXI reset
+    p.note("reset_axi: write and read race")
+    for delay in (0, 3, 6):
+        p.axi_reset(8, delay)
+        p.wait_resets()
+        p.axi_race(REG_NEIGHBOR_ID, PEER ^ (0x2AAAAA >> delay), PEER, 6, write_first=True)
+        p.axi_read(REG_NEIGHBOR_ID, mask=MASK22)
+    p.finish()
+
+
+# random run: vertices below RANDOM_POINTERS hold properties, the rest list pointers
+RANDOM_EPOCHS = 2
+SHARED_ROUNDS = 4
+RANDOM_POINTERS = 896
+# keys of this owner are 2^31 and above, so list order depends on unsigned compares
+HIGH_OWNER = 0x2ABCDE
+# unroutable keys that sort below every local key
+LOW_OWNER = 0x000042
+
+
+class EdgeSpace:
+    """Words of the allowed banks, handed out at most once between two FENCEs."""
+
+    def __init__(self, rng, banks):
+        self.rng = rng
+        self.banks = list(banks)
+        self.cursor = {bank: rng.randrange(256) for bank in self.banks}
+        self.used = {bank: 0 for bank in self.banks}
+
+    def place(self, words, bank=None):
+        if bank is None or self.used[bank] + words + 2 > 256:
+            bank = self.rng.choice([b for b in self.banks if self.used[b] + words + 2 <= 256])
+        start = self.cursor[bank]
+        step = words + self.rng.randrange(3)
+        self.cursor[bank] = (start + step) % 256
+        self.used[bank] += step
+        return bank, start
+
+    def room(self, words):
+        return any(self.used[b] + words + 2 <= 256 for b in self.banks)
+
+
+def random_list_size(rng):
+    shape = rng.random()
+    if shape < 0.08:
+        return 0
+    if shape < 0.32:
+        return rng.randint(1, 4)
+    if shape < 0.52:
+        return rng.randint(5, 8)
+    if shape < 0.88:
+        return rng.randint(9, 32)
+    return rng.randint(33, 72)
+
+
+def random_extra_keys(rng, count, exclude, owners=None):
+    keys = set()
+    while len(keys) < count:
+        roll = rng.random()
+        if owners:
+            owner = rng.choice(owners)
+        elif roll < 0.6:
+            owner = TILE
+        elif roll < 0.75:
+            owner = PEER
+        elif roll < 0.85:
+            owner = STRANGER
+        elif roll < 0.95:
+            owner = HIGH_OWNER
+        else:
+            owner = rng.getrandbits(22)
+        key = make_key(owner, rng.randrange(1024))
+        if key not in exclude:
+            keys.add(key)
+    return keys
+
+
+def random_common_keys(rng, count, local_vertices):
+    keys = set()
+    for _ in range(count):
+        roll = rng.random()
+        if roll < 0.8 and local_vertices:
+            keys.add(make_key(TILE, rng.choice(local_vertices)))
+        elif roll < 0.9:
+            keys.add(make_key(PEER, rng.randrange(1024)))
+        elif roll < 0.96:
+            keys.add(make_key(STRANGER, rng.randrange(1024)))
+        else:
+            keys.add(make_key(HIGH_OWNER, rng.randrange(1024)))
+    return keys
+
+
+def random_pair_keys(rng, local_vertices, lopsided=0.1, dense=0.25):
+    """Two sorted lists whose common keys are local vertices of one operation,
+    remote keys and unroutable keys. Some pairs are dense, and in a lopsided
+    pair one word of low keys ends the merge while the other list still streams."""
+    roll = rng.random()
+    if roll < lopsided:
+        if local_vertices:
+            common = {make_key(TILE, rng.choice(local_vertices)) for _ in range(rng.randint(0, 3))}
+        else:
+            common = {make_key(LOW_OWNER, rng.randrange(1024)) for _ in range(rng.randint(0, 3))}
+        short = set(common)
+        short |= random_extra_keys(rng, max(rng.randint(1, 4) - len(common), 0), common,
+                                   owners=[TILE])
+        long = set(common)
+        long |= random_extra_keys(rng, rng.randint(8, 120), short,
+                                  owners=[PEER, STRANGER, HIGH_OWNER])
+        side_a, side_b = (short, long) if rng.random() < 0.5 else (long, short)
+    elif roll < lopsided + dense:
+        common = random_common_keys(rng, rng.randint(1, 28), local_vertices)
+        side_a = set(common) | random_extra_keys(rng, rng.randrange(3), common)
+        side_b = set(common) | random_extra_keys(rng, rng.randrange(3), side_a)
+    else:
+        size_a, size_b = random_list_size(rng), random_list_size(rng)
+        common = random_common_keys(rng, rng.randint(0, min(size_a, size_b, 24)),
+                                    local_vertices)
+        side_a = set(common)
+        side_a |= random_extra_keys(rng, max(size_a - len(common), 0), common)
+        side_b = set(common)
+        side_b |= random_extra_keys(rng, max(size_b - len(common), 0), side_a)
+    return sorted(side_a), sorted(side_b)
+
+
+def random_storms(p):
+    """One descriptor per lane, sent together, with every common key in one or
+    two vertex banks and no vertex twice. No update can meet another, so the
+    counters are exact afterwards."""
+    rng = p.rng
+    groups = [(0,), (1,), (2,), (3,)] + rng.sample([(0, 2), (1, 3), (0, 1), (2, 3)], 2)
+    rng.shuffle(groups)
+
+    # A GET or a received update to another row of a stormed bank takes turns
+    # with dispatch, so it must not wait for the storm to pass.
+    probes = {bank: rng.randrange(RANDOM_POINTERS // 4) * 4 + bank for bank in range(4)}
+    for vertex in probes.values():
+        p.set(vertex, rng.getrandbits(32), rng.getrandbits(22))
+    p.fence(wait=True)
+
+    def received_batch(banks):
+        # eight updates at once, one to each stormed bank and the rest elsewhere
+        others = [v for v in range(RANDOM_POINTERS) if v % 4 not in banks
+                  and v not in probes.values()]
+        targets = [probes[bank] for bank in banks] + rng.sample(others, 8 - len(banks))
+        rng.shuffle(targets)
+        for vertex in targets:
+            p.link_in(make_key(TILE, vertex), OP_ADD, rng.getrandbits(32))
+
+    received_batch((0,))
+    p.neighbor(NB_SETTLE_TIMED, 0)
+    p.tile.settle_link()
+
+    for banks in groups:
+        p.note("random: storm on banks %s" % "".join(str(b) for b in banks))
+        space = EdgeSpace(rng, range(p.banks))
+        pointers = list(range(RANDOM_POINTERS, VERTICES))
+        rows = [v for v in range(RANDOM_POINTERS) if v % 4 in banks and v not in probes.values()]
+        rng.shuffle(rows)
+        uniform = rng.random() < 0.5
+        descriptors = []
+        for lane in range(p.lanes):
+            keys = sorted(make_key(TILE, v) for v in rows[32 * lane:32 * lane + rng.randint(12, 32)])
+            op = OP_ADD if uniform else rng.randrange(2)
+            bank, start = space.place((len(keys) + 3) // 4)
+            u = pointers.pop()
+            p.set(u, rng.getrandbits(32), p.write_list(bank, start, keys))
+            if rng.random() < 0.4:
+                v = u
+            else:
+                # the second copy goes to the same bank now and then
+                bank, start = space.place((len(keys) + 3) // 4, bank if rng.random() < 0.3 else None)
+                v = pointers.pop()
+                p.set(v, rng.getrandbits(32), p.write_list(bank, start, keys))
+            descriptors.append((u, v, op))
+        baselines = [p.get(probes[bank]) for bank in banks]
+        p.wait_tags(baselines)
+        for u, v, op in descriptors:
+            p.desc(u, v, op, rng.getrandbits(32))
+
+        # Each received update and GET waits at most one turn plus a few cycles
+        # for port slots on a stormed bank, so 32 cycles over the idle figure is ample.
+        p.wait(32)
+        received_batch(banks)
+        p.neighbor(NB_SETTLE_TIMED, 32)
+        p.tile.settle_link()
+        for bank, baseline in zip(banks, baselines):
+            loaded = p.get(probes[bank])
+            p.wait_tag(loaded)
+            p.emit(LATENCY, a=loaded, b=baseline, data=32)
+
+        # more received updates, to other rows of the stormed banks
+        used = 32 * p.lanes
+        for index, vertex in enumerate(rows[used:used + 24]):
+            op = OP_ADD if uniform else rng.randrange(2)
+            p.link_in(make_key(TILE, vertex), op, rng.getrandbits(32), gap=rng.randrange(3))
+        p.settle()
+        p.fence(wait=True)
+    p.check_counters()
+
+
+class RandomEpoch:
+    def __init__(self, p, epoch, edge_banks, lopsided):
+        self.p = p
+        self.rng = p.rng
+        self.space = EdgeSpace(p.rng, edge_banks)
+        self.lopsided = lopsided
+        self.pointers = list(range(RANDOM_POINTERS, VERTICES))
+        self.rng.shuffle(self.pointers)
+        self.pairs = []
+
+        # most vertices of the epoch sit in two vertex banks, rows apart
+        hot = {epoch % 4, self.rng.randrange(4)}
+        hot_vertices = [v for v in range(RANDOM_POINTERS) if v % 4 in hot]
+        self.pool = set(self.rng.sample(hot_vertices, 36))
+        self.pool |= set(self.rng.sample(range(RANDOM_POINTERS), 10))
+        self.pool = sorted(self.pool)
+        self.op = {vertex: self.rng.randrange(2) for vertex in self.pool}
+        self.by_op = [[v for v in self.pool if self.op[v] == op] for op in (OP_ADD, OP_MIN)]
+        self.link_targets = self.rng.sample(self.pool, 10)
+        self.quiet = [v for v in range(RANDOM_POINTERS) if v not in self.op]
+        self.quiet_set = []
+
+    def new_pair(self, gap=0):
+        p = self.p
+        op = self.rng.randrange(2)
+        while True:
+            keys_a, keys_b = random_pair_keys(self.rng, self.by_op[op], self.lopsided)
+            words_a = (len(keys_a) + 3) // 4
+            words_b = (len(keys_b) + 3) // 4
+            if self.space.room(words_a + words_b):
+                break
+        bank_a, start_a = self.space.place(words_a)
+        # both lists of a pair share a bank now and then
+        same = self.rng.random() < 0.25
+        bank_b, start_b = self.space.place(words_b, bank_a if same else None)
+        vertices = []
+        for bank, start, keys, other in ((bank_a, start_a, keys_a, keys_b),
+                                         (bank_b, start_b, keys_b, keys_a)):
+            if keys:
+                pointer = p.write_list(bank, start, keys, gap=gap, pool=other)
+            else:
+                pointer = make_pointer(bank, start, 0)
+            vertex = self.pointers.pop()
+            p.set(vertex, self.rng.getrandbits(32), pointer)
+            vertices.append(vertex)
+        self.pairs.append((vertices[0], vertices[1], op))
+        return self.pairs[-1]
+
+    def noc_gap(self):
+        return 0 if self.rng.random() < 0.7 else self.rng.randint(1, 4)
+
+    def descriptor(self, pair=None, gap=None):
+        u, v, op = pair or self.rng.choice(self.pairs)
+        if self.rng.random() < 0.5:
+            u, v = v, u
+        operand = self.rng.getrandbits(32)
+        if op == OP_MIN and self.rng.random() < 0.5:
+            operand >>= self.rng.randrange(32)
+        return self.p.desc(u, v, op, operand, gap=self.noc_gap() if gap is None else gap)
+
+    def burst(self):
+        # more descriptors than lanes, so each lane starts its next pair as soon
+        # as it ends one, often while the last words of a list are still read
+        pairs = list(self.pairs)
+        self.rng.shuffle(pairs)
+        for pair in pairs[:self.p.lanes + self.rng.randint(2, 5)]:
+            self.descriptor(pair, gap=0)
+
+    def link_update(self):
+        roll = self.rng.random()
+        if roll < 0.8:
+            vertex = self.rng.choice(self.link_targets)
+            key, op = make_key(TILE, vertex), self.op[vertex]
+        elif roll < 0.9:
+            key, op = make_key(PEER, self.rng.randrange(1024)), self.rng.randrange(2)
+        else:
+            key, op = make_key(STRANGER, self.rng.randrange(1024)), self.rng.randrange(2)
+        self.p.link_in(key, op, self.rng.getrandbits(32), gap=self.rng.randrange(4))
+
+    def set_quiet(self):
+        # no received update of this epoch reaches the vertex, so the SET is ordered
+        candidates = [v for v in self.pool if v not in self.link_targets
+                      and not self.p.tile.unsettled(v)]
+        if self.rng.random() < 0.5 or not candidates:
+            vertex = self.rng.choice(self.quiet)
+        else:
+            vertex = self.rng.choice(candidates)
+        self.p.set(vertex, self.rng.getrandbits(32), self.rng.getrandbits(22),
+                   gap=self.noc_gap())
+        if vertex in self.quiet:
+            self.quiet_set.append(vertex)
+        if self.rng.random() < 0.5:
+            self.p.get(vertex)
+
+    def get_any(self):
+        roll = self.rng.random()
+        if roll < 0.6:
+            vertex = self.rng.choice(self.pool)
+        elif roll < 0.8:
+            vertex = self.rng.choice([v for pair in self.pairs for v in pair[:2]])
+        else:
+            vertex = self.rng.randrange(RANDOM_POINTERS)
+        self.p.get(vertex, gap=self.noc_gap())
+
+    def bad_flit(self):
+        kind = self.rng.choice([0x0, 0x6, 0x7, 0x8, 0xC, 0xF])
+        self.p.raw((kind << 252) | self.rng.getrandbits(252), gap=self.noc_gap())
+
+
+def random_shared_banks(p):
+    """Every list of a burst sits in one edge bank, so all operands share its
+    reads and a lane often ends a pair while a list of it is still being read.
+    The next pair on that lane then waits behind it in the same bank. Most
+    pairs are dense, so both lists of a pair run out together."""
+    rng = p.rng
+    for _ in range(SHARED_ROUNDS):
+        banks = list(range(p.banks))
+        rng.shuffle(banks)
+        for bank in banks:
+            p.note("random: all lists in bank %d" % bank)
+            space = EdgeSpace(rng, [bank])
+            pointers = list(range(RANDOM_POINTERS, VERTICES))
+            pairs = []
+            for _ in range(2):
+                keys_a, keys_b = random_pair_keys(rng, [], lopsided=0.0, dense=0.9)
+                vertices = []
+                for keys, other in ((keys_a, keys_b), (keys_b, keys_a)):
+                    words = (len(keys) + 3) // 4
+                    _, start = space.place(words)
+                    vertex = pointers.pop()
+                    pointer = p.write_list(bank, start, keys, pool=other) if keys else \
+                        make_pointer(bank, start, 0)
+                    p.set(vertex, rng.getrandbits(32), pointer)
+                    vertices.append(vertex)
+                pairs.append(vertices)
+            tags = []
+            for _ in range(4 * p.lanes):
+                u, v = rng.choice(pairs)
+                if rng.random() < 0.5:
+                    u, v = v, u
+                tags.append(p.desc(u, v, rng.randrange(2), rng.getrandbits(32)))
+            p.wait_tags(tags)
+            p.fence(wait=True)
+
+
+def run_random(p):
+    p.param(P_WATCHDOG, 60000)
+    p.configure()
+    p.neighbor(NB_DRAIN, 1)
+    random_storms(p)
+    random_shared_banks(p)
+
+    # every other epoch keeps all its lists in two edge banks
+    p.emit(READY, a=60, b=80)
+    for epoch in range(RANDOM_EPOCHS):
+        if epoch % 2:
+            edge_banks = p.rng.sample(range(p.banks), 2)
+            p.note("random: epoch %d on banks %d%d" % (epoch, *edge_banks))
+            work = RandomEpoch(p, epoch, edge_banks, lopsided=0.5)
+        else:
+            p.note("random: epoch %d" % epoch)
+            work = RandomEpoch(p, epoch, range(p.banks), lopsided=0.1)
+        p.neighbor(NB_DRAIN, 1 + p.rng.randrange(3))
+
+        # properties first, fenced, so that no received update can pass a SET
+        for vertex in work.pool:
+            if p.tile.prop[vertex] is None or p.rng.random() < 0.3:
+                p.set(vertex, p.rng.getrandbits(32), p.rng.getrandbits(22))
+        p.fence(wait=True)
+        for vertex in work.link_targets:
+            p.tile.expect_link(vertex, work.op[vertex])
+
+        for _ in range(8):
+            work.new_pair(gap=work.noc_gap())
+        actions = (["desc"] * 10 + ["burst"] * 2 + ["get"] * 6 + ["set"] * 4 + ["link"] * 12
+                   + ["fence"] + ["pair"] * 2 + ["axi"] * 2 + ["bad"])
+        p.rng.shuffle(actions)
+        for action in actions:
+            if action == "desc":
+                work.descriptor()
+            elif action == "burst":
+                work.burst()
+            elif action == "get":
+                work.get_any()
+            elif action == "set":
+                work.set_quiet()
+            elif action == "link":
+                work.link_update()
+            elif action == "fence":
+                p.fence(gap=work.noc_gap())
+            elif action == "pair":
+                # new lists and pointers, used at once with no FENCE between
+                work.descriptor(work.new_pair())
+            elif action == "axi":
+                p.axi_read(COUNTER_ADDRESS[p.rng.choice(["match", "update", "drop"])],
+                           mode=RD_IGNORE)
+            else:
+                work.bad_flit()
+
+        p.settle()
+        p.fence(wait=True)
+        p.get_all(work.pool + work.quiet_set)
+        p.get_all(p.rng.sample([v for pair in work.pairs for v in pair[:2]], 4))
+        if epoch % 2:
+            # a register read waits for the slave, so the race needs bready and rready high
+            p.emit(READY, a=60, b=100)
+            p.axi_race(REG_NEIGHBOR_ID, p.rng.getrandbits(22), PEER, 4, write_first=False)
+            p.emit(READY, a=60, b=80)
+
+    p.check_counters(loose=True, loose_link=True)
+    p.emit(WAIT_ALL)
+    p.check_status(0b011, 0b111)
     p.finish()
 
 
@@ -1213,6 +1672,7 @@ RUNS = {
     "link": run_link,
     "hazards": run_hazards,
     "arrival": run_arrival,
+    "random": run_random,
 }
 
 

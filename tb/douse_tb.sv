@@ -29,6 +29,7 @@ module douse_tb;
   localparam logic [7:0] OP_WAIT_ALL = 8'h18;
   localparam logic [7:0] OP_SAMPLE = 8'h19;
   localparam logic [7:0] OP_BURST = 8'h1A;
+  localparam logic [7:0] OP_AXI_RACE = 8'h1B;
 
   // parameters set by the program
   localparam int P_FIGURES = 0;
@@ -211,6 +212,7 @@ module douse_tb;
   int unsigned credit_total;
 
   int          neighbor_errors;
+  int          settle_baseline;
 
   link_neighbor u_neighbor (
     .clk(clk),
@@ -722,6 +724,26 @@ module douse_tb;
                             u_neighbor.tx_queue.size(), u_neighbor.tx_credits));
         end
       end
+      12: begin
+        // Settle time of the messages just queued. Argument 0 records it as
+        // the idle figure, otherwise it is the allowance over that figure.
+        while (!u_neighbor.settled()) begin
+          @(posedge clk);
+          waited = waited + 1;
+          if (waited > TIMEOUT)
+            fatal("link to the tile did not settle");
+        end
+        if (argument == 0) begin
+          settle_baseline = waited;
+          $display("note: link messages settled in %0d cycles on an idle tile", waited);
+        end else begin
+          $display("note: link messages settled in %0d cycles against %0d on an idle tile", waited,
+                   settle_baseline);
+          if (waited - settle_baseline > int'(argument))
+            fail($sformatf("link messages took %0d cycles more to settle than on an idle tile, bound %0d",
+                           waited - settle_baseline, argument));
+        end
+      end
       7: u_neighbor.received = 0;
       8: begin
         if (u_neighbor.received != argument)
@@ -812,9 +834,9 @@ module douse_tb;
     int baseline;
     latency = int'(arrival_cycle[tag]) - int'(accept_cycle[tag]);
     baseline = int'(arrival_cycle[base]) - int'(accept_cycle[base]);
-    $display("note: descriptor latency %0d cycles against %0d on an idle tile", latency, baseline);
+    $display("note: tag %0d took %0d cycles against %0d on an idle tile", tag, latency, baseline);
     if (latency - baseline > int'(bound))
-      fail($sformatf("descriptor took %0d cycles more than on an idle tile, bound %0d",
+      fail($sformatf("tag %0d took %0d cycles more than on an idle tile, bound %0d", tag,
                      latency - baseline, bound));
   endtask
 
@@ -870,6 +892,62 @@ module douse_tb;
     if (differs)
       fail($sformatf("lane starts on an idle tile are%s cycles apart, the lists assume %0d", seen,
                      spacing));
+  endtask
+
+  // A write stream and a read stream to one register start in the same cycle.
+  // Each keeps one access waiting, so the slave must take them in turn, and
+  // every read returns the value of the write taken just before it.
+  task automatic run_axi_race(input logic [31:0] a, input logic [31:0] b, input logic [255:0] data);
+    int count;
+    string order;
+    string expected;
+    logic [31:0] mask;
+    logic [31:0] value [$];
+    logic [31:0] write_value;
+    logic [31:0] read_value;
+    logic [31:0] want;
+    logic [1:0] write_resp;
+    logic [1:0] read_resp;
+    bit write_aborted;
+    bit read_aborted;
+    count = int'(b[15:0]);
+    mask = data[95:64];
+    order = "";
+    fork
+      for (int index = 0; index < count; index++) begin
+        write_value = (index % 2 == 0) ? data[31:0] : data[63:32];
+        axi_write(a[11:0], write_value, 4'hF, write_resp, write_aborted);
+        if (write_aborted || write_resp != 2'b00)
+          fail($sformatf("AXI write %0d of a race to %h: response %0d", index, a[11:0], write_resp));
+        order = {order, "W"};
+      end
+      for (int index = 0; index < count; index++) begin
+        axi_read(a[11:0], read_value, read_resp, read_aborted);
+        if (read_aborted || read_resp != 2'b00)
+          fail($sformatf("AXI read %0d of a race to %h: response %0d", index, a[11:0], read_resp));
+        value.push_back(read_value);
+        order = {order, "R"};
+      end
+    join
+    $display("note: AXI race on %h taken in order %s", a[11:0], order);
+
+    // after an AXI reset the write goes first
+    expected = "";
+    for (int index = 0; index < count; index++)
+      expected = (b[16] || order.getc(0) == "W") ? {expected, "WR"} : {expected, "RW"};
+    if (order != expected)
+      fail($sformatf("AXI write and read taken in order %s, expected %s", order, expected));
+    for (int index = 0; index < count && index < value.size(); index++) begin
+      if (order.getc(0) == "W")
+        want = (index % 2 == 0) ? data[31:0] : data[63:32];
+      else if (index == 0)
+        want = data[127:96];
+      else
+        want = (index % 2 == 1) ? data[31:0] : data[63:32];
+      if (((value[index] ^ want) & mask) != 0)
+        fail($sformatf("AXI read %0d of a race to %h: %h, expected %h", index, a[11:0],
+                       value[index], want));
+    end
   endtask
 
   task automatic note(input logic [255:0] data);
@@ -969,6 +1047,7 @@ module douse_tb;
         OP_WAIT_ALL: wait_for_all();
         OP_SAMPLE: sample_register(a[11:0], int'(b), int'(data[31:0]));
         OP_BURST: check_burst(int'(a), int'(b), int'(data[31:0]));
+        OP_AXI_RACE: run_axi_race(a, b, data);
         default: fatal($sformatf("unknown opcode %h at program line %0d", op, pc));
       endcase
       if (op == OP_PARAM && a == P_WATCHDOG)
@@ -1171,6 +1250,7 @@ module douse_tb;
     axi_low_samples = 0;
     ready_high_total = 0;
     credit_total = 0;
+    settle_baseline = 0;
 
     rst_n = 1'b0;
     axi_rst_n = 1'b0;

@@ -215,7 +215,6 @@ module isect_lane_tb #(
     .busy(dispatch_busy)
   );
 
-  // ---------------------------------------------------------------------------------------
   // reference model state
 
   typedef struct {
@@ -232,9 +231,10 @@ module isect_lane_tb #(
     bit done;
   } descriptor_t;
 
+  // Sized for eight lanes: Verilator mishandles an unpacked array of three queues.
   descriptor_t descriptors[$];
-  int waiting[LANES][$];
-  int accepted[LANES][$];
+  int waiting[8][$];
+  int accepted[8][$];
 
   // expected keys of each descriptor: 1 expected, 2 seen
   int expect_state[longint];
@@ -288,7 +288,6 @@ module isect_lane_tb #(
     end
   endfunction
 
-  // ---------------------------------------------------------------------------------------
   // drivers
 
   task automatic write_edge(int bank, int address, logic [127:0] data);
@@ -389,7 +388,6 @@ module isect_lane_tb #(
     rmt_ready = 32'($urandom_range(99)) < remote_ready_pct;
   end
 
-  // ---------------------------------------------------------------------------------------
   // monitors
 
   always @(posedge clk) begin
@@ -594,11 +592,13 @@ module isect_lane_tb #(
 
   always @(posedge clk) begin
     if (!rst) begin
-      merges += $countones(u_dispatch.g_level[0].absorb) + $countones(u_dispatch.g_level[1].absorb);
+      for (int i = 0; i < 2 * LANES; i++) begin
+        merges += $countones(u_dispatch.g_level[0].absorb[i])
+                  + $countones(u_dispatch.g_level[1].absorb[i]);
+      end
     end
   end
 
-  // ---------------------------------------------------------------------------------------
   // phase control
 
   task automatic clear_phase();
@@ -687,7 +687,6 @@ module isect_lane_tb #(
   endtask
 
 
-  // ---------------------------------------------------------------------------------------
   // list makers
 
   function automatic logic [31:0] owner_key(logic [21:0] owner, int low);
@@ -708,7 +707,6 @@ module isect_lane_tb #(
     end
   endfunction
 
-  // ---------------------------------------------------------------------------------------
   // tests
 
   task automatic random_round(int round, int descriptor_count);
@@ -980,7 +978,8 @@ module isect_lane_tb #(
       share = 1000 * both_pops[l] / any_pop[l];
       worst_both = share < worst_both ? share : worst_both;
     end
-    $display("full load: %0d descriptors a lane, lowest edge bank read duty %0d.%0d%%, lowest share of pops on both sides %0d.%0d%%",
+    $display("full load: %0d descriptors a lane, lowest edge bank read duty %0d.%0d%%, ",
+             "lowest share of pops on both sides %0d.%0d%%",
              per_lane, worst_duty / 10, worst_duty % 10, worst_both / 10, worst_both % 10);
     if (worst_duty < 950) begin
       $display("ERROR full load: edge bank read duty below 95%%");
@@ -988,8 +987,7 @@ module isect_lane_tb #(
     end
   endtask
 
-  // ---------------------------------------------------------------------------------------
-
+  // test sequence
   initial begin
     string test;
     if (!$value$plusargs("test=%s", test)) begin
@@ -1024,7 +1022,8 @@ module isect_lane_tb #(
       done_ready_pct = 100;
     end
 
-    $display("events: %0d cancels, %0d discards, %0d queued contexts, %0d match FIFO stalls, %0d shared bank cycles, %0d merged updates",
+    $display("events: %0d cancels, %0d discards, %0d queued contexts, %0d match FIFO stalls, ",
+             "%0d shared bank cycles, %0d merged updates",
              cancels, discards, queued_sends, match_stalls, shared_banks, merges);
     if (test == "all" && (cancels == 0 || discards == 0 || queued_sends == 0 || match_stalls == 0
                           || shared_banks == 0 || merges == 0)) begin
