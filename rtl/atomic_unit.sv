@@ -185,9 +185,16 @@ module atomic_unit
   assign side_active = side_has && (!group_has || side_turn);
   assign group_active = group_has && !side_active;
 
+  // The side group keeps its turn until all its slots are in the table. Handing the turn back
+  // each cycle let dispatch allocate a bank every other cycle, and the bank's write slots then
+  // closed every side turn, so received updates starved.
+  logic side_done;
+
+  assign side_done = (!side_host_valid || slot_take[0]) && (!rx_valid || slot_take[1]);
+
   always_ff @(posedge clk) begin
     if (rst) side_turn <= 1'b0;
-    else if (side_active) side_turn <= 1'b0;
+    else if (side_active) side_turn <= !side_done;
     else if (group_active) side_turn <= 1'b1;
   end
 

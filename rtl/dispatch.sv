@@ -78,12 +78,12 @@ module dispatch
   localparam int LAST = LEVELS + 1;
 
   logic [LAST:0][SLOTS-1:0] entry_valid;
-  logic [SLOTS-1:0][31:0] entry_key;
+  logic [31:0] entry_key [SLOTS];
   logic [LAST:0][SLOTS-1:0] entry_op;
   logic [LAST:0][SLOTS-1:0][31:0] entry_operand;
   logic [LAST:1][SLOTS-1:0][9:0] entry_vertex;
   logic [LAST:1][SLOTS-1:0] entry_remote;
-  logic [LEVELS:1][SLOTS-1:0][SLOTS-1:0] entry_equal;
+  logic [SLOTS-1:0] entry_equal [1:LEVELS][SLOTS];
   logic [LAST:0] stage_full;
   logic [LAST:0] stage_free;
   logic output_done;
@@ -102,29 +102,32 @@ module dispatch
   logic take_enable;
   assign take_enable = stage_free[0];
 
-  always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      match_take[l][0] = match_valid[l][0] && take_enable;
-      match_take[l][1] = match_valid[l][1] && match_valid[l][0] && take_enable;
-    end
+  for (genvar l = 0; l < LANES; l++) begin : g_take
+    assign match_take[l][0] = match_valid[l][0] && take_enable;
+    assign match_take[l][1] = match_valid[l][1] && match_valid[l][0] && take_enable;
   end
+
+  // lane slots in entry order
+  logic [SLOTS-1:0][31:0] offered_key;
+  logic [SLOTS-1:0] taken;
+
+  assign offered_key = match_key;
+  assign taken = match_take;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       entry_valid[0] <= '0;
     end else if (stage_free[0]) begin
-      entry_valid[0] <= match_take;
+      entry_valid[0] <= taken;
     end
   end
 
   always_ff @(posedge clk) begin
     if (take_enable) begin
-      for (int l = 0; l < LANES; l++) begin
-        for (int s = 0; s < 2; s++) begin
-          entry_key[2*l+s] <= match_key[l][s];
-          entry_op[0][2*l+s] <= lane_op[l];
-          entry_operand[0][2*l+s] <= lane_operand[l];
-        end
+      for (int i = 0; i < SLOTS; i++) begin
+        entry_key[i] <= offered_key[i];
+        entry_op[0][i] <= lane_op[i/2];
+        entry_operand[0][i] <= lane_operand[i/2];
       end
     end
   end
@@ -144,11 +147,11 @@ module dispatch
 
   // Key compares for every level at once, since merging changes no key. Each pair of
   // entries from different lanes meets at exactly one level.
-  logic [SLOTS-1:0][SLOTS-1:0] pair_equal;
+  logic [SLOTS-1:0] pair_equal [SLOTS];
 
   always_comb begin
-    pair_equal = '0;
     for (int i = 0; i < SLOTS; i++) begin
+      pair_equal[i] = '0;
       for (int j = 0; j < SLOTS; j++) begin
         if (pair_level(i, j) >= 0) begin
           pair_equal[i][j] = entry_key[i] == entry_key[j] && entry_op[0][i] == entry_op[0][j];
@@ -173,7 +176,9 @@ module dispatch
       entry_remote[1] <= owner_remote;
       entry_op[1] <= entry_op[0];
       entry_operand[1] <= entry_operand[0];
-      entry_equal[1] <= pair_equal;
+      for (int i = 0; i < SLOTS; i++) begin
+        entry_equal[1][i] <= pair_equal[i];
+      end
     end
   end
 
@@ -198,7 +203,7 @@ module dispatch
 
   // merge levels, from stage d + 1 to stage d + 2
   for (genvar d = 0; d < LEVELS; d++) begin : g_level
-    logic [SLOTS-1:0][SLOTS-1:0] absorb;
+    logic [SLOTS-1:0] absorb [SLOTS];
     logic [SLOTS-1:0] absorbed;
     logic [SLOTS-1:0] absorbing;
     logic [SLOTS-1:0][31:0] partner_operand;
@@ -208,8 +213,8 @@ module dispatch
     // Entries of one group carry distinct key and operation pairs, so an entry absorbs at
     // most one entry of its partner group.
     always_comb begin
-      absorb = '0;
       for (int i = 0; i < SLOTS; i++) begin
+        absorb[i] = '0;
         for (int j = 0; j < SLOTS; j++) begin
           if (pair_level(i, j) == d) begin
             absorb[i][j] = entry_valid[d+1][i] && entry_valid[d+1][j] && entry_equal[d+1][i][j];
@@ -269,7 +274,9 @@ module dispatch
     if (d + 2 <= LEVELS) begin : g_carry_equal
       always_ff @(posedge clk) begin
         if (stage_free[d+2]) begin
-          entry_equal[d+2] <= entry_equal[d+1];
+          for (int i = 0; i < SLOTS; i++) begin
+            entry_equal[d+2][i] <= entry_equal[d+1][i];
+          end
         end
       end
     end
@@ -455,7 +462,7 @@ module dispatch
     taken_total = '0;
     drop_total = '0;
     for (int i = 0; i < SLOTS; i++) begin
-      taken_total = taken_total + 4'(match_take[i/2][i%2]);
+      taken_total = taken_total + 4'(taken[i]);
       drop_total = drop_total + 4'(owner_drop[i]);
     end
   end

@@ -63,8 +63,8 @@ module isect_lane
   localparam int ACCEPT_LEAD = 8;
 
   // start decode
-  logic [1:0][31:0] start_pointer;
-  logic [1:0][10:0] start_count;
+  logic [31:0] start_pointer [2];
+  logic [10:0] start_count [2];
   logic [1:0][2:0] start_bank;
   logic [1:0][7:0] start_addr;
   logic [1:0][8:0] start_words;
@@ -97,15 +97,15 @@ module isect_lane
   // descriptor slots
   logic [1:0] slot_valid;
   logic [1:0] slot_ended;
-  logic [1:0][1:0] slot_pending;
+  logic [1:0] slot_pending [2];
   logic [1:0][10:0] slot_matches;
   logic [1:0] slot_op;
   logic [1:0][31:0] slot_operand;
   logic [1:0][15:0] slot_tag;
-  logic [1:0][1:0][2:0] slot_bank;
-  logic [1:0][1:0][7:0] slot_addr;
-  logic [1:0][1:0][8:0] slot_words;
-  logic [1:0][1:0][1:0] slot_tail;
+  logic [2:0] slot_bank [2][2];
+  logic [7:0] slot_addr [2][2];
+  logic [8:0] slot_words [2][2];
+  logic [1:0] slot_tail [2][2];
   logic [1:0] slot_empty;
   logic alloc_slot;
   logic merge_slot;
@@ -122,20 +122,22 @@ module isect_lane
       slot_op[alloc_slot] <= start_op;
       slot_operand[alloc_slot] <= start_operand;
       slot_tag[alloc_slot] <= start_tag;
-      slot_bank[alloc_slot] <= start_bank;
-      slot_addr[alloc_slot] <= start_addr;
-      slot_words[alloc_slot] <= start_words;
-      slot_tail[alloc_slot] <= start_tail;
+      for (int s = 0; s < 2; s++) begin
+        slot_bank[alloc_slot][s] <= start_bank[s];
+        slot_addr[alloc_slot][s] <= start_addr[s];
+        slot_words[alloc_slot][s] <= start_words[s];
+        slot_tail[alloc_slot][s] <= start_tail[s];
+      end
     end
   end
 
   // operand FIFOs
-  logic [1:0][DEPTH-1:0][127:0] fifo_word;
-  logic [1:0][DEPTH-1:0][3:0] fifo_mask;
-  logic [1:0][DEPTH-1:0] fifo_last;
-  logic [1:0][DEPTH-1:0] read_select;
-  logic [1:0][DEPTH-1:0] write_select;
-  logic [1:0][2:0] fifo_count;
+  logic [127:0] fifo_word [2][DEPTH];
+  logic [3:0] fifo_mask [2][DEPTH];
+  logic [DEPTH-1:0] fifo_last [2];
+  logic [DEPTH-1:0] read_select [2];
+  logic [DEPTH-1:0] write_select [2];
+  logic [2:0] fifo_count [2];
 
   // receive tracking per side
   logic [1:0] receive_active;
@@ -258,7 +260,7 @@ module isect_lane
   logic [1:0] arrive;
   logic [1:0] arrive_last;
   logic [1:0][1:0] arrive_tail;
-  logic [1:0][127:0] arrive_word;
+  logic [127:0] arrive_word [2];
   logic [1:0][3:0] arrive_mask;
 
   // In a short last word the last valid key is copied into key 3, which the merge compares,
@@ -274,15 +276,15 @@ module isect_lane
         case (arrive_tail[s])
           2'd1: begin
             arrive_mask[s] = 4'b0001;
-            arrive_word[s][127:96] = opnd_data[s][31:0];
+            arrive_word[s][127:96] = arrive_word[s][31:0];
           end
           2'd2: begin
             arrive_mask[s] = 4'b0011;
-            arrive_word[s][127:96] = opnd_data[s][63:32];
+            arrive_word[s][127:96] = arrive_word[s][63:32];
           end
           2'd3: begin
             arrive_mask[s] = 4'b0111;
-            arrive_word[s][127:96] = opnd_data[s][95:64];
+            arrive_word[s][127:96] = arrive_word[s][95:64];
           end
           default: begin
             arrive_mask[s] = 4'b1111;
@@ -306,7 +308,7 @@ module isect_lane
 
   // FIFO pointers. A cancel flushes the side; a word arriving in that cycle is written but
   // left outside the FIFO.
-  logic [1:0][DEPTH-1:0] next_write_select;
+  logic [DEPTH-1:0] next_write_select [2];
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
@@ -427,7 +429,7 @@ module isect_lane
   // returned credit, at least five cycles later.
   logic compare_valid;
   logic compare_slot;
-  logic [1:0][DEPTH-1:0] compare_select;
+  logic [DEPTH-1:0] compare_select [2];
   logic [1:0][127:0] compare_word;
   logic [1:0][3:0] compare_mask;
   logic [3:0] compare_hit;
@@ -442,7 +444,8 @@ module isect_lane
 
   always_ff @(posedge clk) begin
     if (merge_go) begin
-      compare_select <= read_select;
+      compare_select[0] <= read_select[0];
+      compare_select[1] <= read_select[1];
       compare_slot <= merge_slot;
     end
   end
@@ -605,14 +608,15 @@ module isect_lane
   // slot state
   logic [1:0] next_slot_valid;
   logic [1:0] next_slot_ended;
-  logic [1:0][1:0] next_slot_pending;
+  logic [1:0] next_slot_pending [2];
   logic [1:0][10:0] next_slot_matches;
   logic next_alloc_slot;
 
   always_comb begin
     next_slot_valid = slot_valid;
     next_slot_ended = slot_ended;
-    next_slot_pending = slot_pending;
+    next_slot_pending[0] = slot_pending[0];
+    next_slot_pending[1] = slot_pending[1];
     next_slot_matches = slot_matches;
 
     if (start_take) begin
@@ -651,7 +655,8 @@ module isect_lane
     if (rst) begin
       slot_valid <= '0;
       slot_ended <= '0;
-      slot_pending <= '0;
+      slot_pending[0] <= '0;
+      slot_pending[1] <= '0;
       slot_matches <= '0;
       alloc_slot <= 1'b0;
       merge_slot <= 1'b0;
@@ -659,7 +664,8 @@ module isect_lane
     end else begin
       slot_valid <= next_slot_valid;
       slot_ended <= next_slot_ended;
-      slot_pending <= next_slot_pending;
+      slot_pending[0] <= next_slot_pending[0];
+      slot_pending[1] <= next_slot_pending[1];
       slot_matches <= next_slot_matches;
       alloc_slot <= next_alloc_slot;
       merge_slot <= merge_slot ^ merge_end;
@@ -714,7 +720,8 @@ module isect_lane
     end
   end
 
-  assign busy = slot_valid != '0 || done_valid || fifo_count != '0 || receive_active != '0
+  assign busy = slot_valid != '0 || done_valid || fifo_count[0] != 3'd0 || fifo_count[1] != 3'd0
+                || receive_active != '0
                 || discard != '0 || drain_count != '0 || compare_valid || pack_valid
                 || match_fill != '0
                 || ctx_valid != '0 || opnd_pop != '0;
