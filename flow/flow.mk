@@ -1,0 +1,92 @@
+# Flow from RTL to global route, included by the top Makefile
+THREADS ?= 8
+LANES ?= 3
+FLOW_BUILD := build/flow
+FLOW_RTL ?= rtl/douse_pkg.sv $(filter-out rtl/douse_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FLOW_HOME ?= /opt/orfs/flow
+
+ORFS_WORK := $(FLOW_BUILD)/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/douse_tile/base
+ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/douse_tile/base
+
+# The platform sets DONT_USE_CELLS with '=', so only the command line can add DFFHQx4, which has no scan twin.
+ORFS_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+OPENROAD_STEP = mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports && \
+	FLOW_BUILD=$(FLOW_BUILD) THREADS=$(THREADS) QT_QPA_PLATFORM=offscreen \
+	env time -f '%e s, %M kB' -o $(FLOW_BUILD)/logs/$(1).time \
+	openroad -no_init -no_splash -exit -threads $(THREADS) flow/$(2).tcl > $(FLOW_BUILD)/logs/$(1).log 2>&1 \
+	|| { tail -n 20 $(FLOW_BUILD)/logs/$(1).log; rm -f $@; false; }
+
+# A stage reruns only when the content of its inputs changes: each stamp holds a hash of the stage's
+# inputs, settings and the stamp of the stage before, and is rewritten only when that hash differs.
+define STAMP
+	@mkdir -p $(FLOW_BUILD)
+	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
+endef
+
+OPENROAD_COMMON := flow/load.tcl constraints/func.sdc constraints/interfaces.sdc
+
+.PHONY: synth floorplan place groute flow-clean FORCE
+
+synth: $(FLOW_BUILD)/1_synth.v
+floorplan: $(FLOW_BUILD)/2_floorplan.odb
+place: $(FLOW_BUILD)/3_place.odb
+groute: $(FLOW_BUILD)/4_groute.odb
+
+# Synthesis
+$(FLOW_BUILD)/synth.stamp: FORCE
+	$(call STAMP,$(FLOW_RTL) flow/config.mk flow/synth.tcl flow/fold_reset.v constraints/func.sdc,LANES=$(LANES) RTL=$(FLOW_RTL))
+
+$(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/synth.stamp
+	rm -rf $(ORFS_RESULTS) $(ORFS_REPORTS)
+	mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	env time -f '%e s, %M kB' -o $(FLOW_BUILD)/logs/1_synth.time \
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(ORFS_WORK)) \
+		NUM_CORES=$(THREADS) LANES=$(LANES) RTL_FILES="$(abspath $(FLOW_RTL))" DONT_USE_CELLS="$(ORFS_DONT_USE)" \
+		$(abspath $(ORFS_RESULTS))/1_2_yosys.v > $(FLOW_BUILD)/logs/1_synth.log 2>&1
+	cp $(ORFS_REPORTS)/synth_stat.txt $(FLOW_BUILD)/reports/synth_stat.txt
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+
+# Floorplan: outline, macros, pins, taps and grid
+$(FLOW_BUILD)/2_1_floorplan.stamp: $(FLOW_BUILD)/synth.stamp FORCE
+	$(call STAMP,$< flow/floorplan.tcl flow/scan_swap.tcl $(OPENROAD_COMMON),)
+
+$(FLOW_BUILD)/2_1_floorplan.odb: $(FLOW_BUILD)/2_1_floorplan.stamp $(FLOW_BUILD)/1_synth.v
+	$(call OPENROAD_STEP,2_1_floorplan,floorplan)
+
+$(FLOW_BUILD)/2_2_macros.stamp: $(FLOW_BUILD)/2_1_floorplan.stamp FORCE
+	$(call STAMP,$< flow/macros.tcl $(OPENROAD_COMMON),)
+
+$(FLOW_BUILD)/2_2_macros.odb: $(FLOW_BUILD)/2_2_macros.stamp $(FLOW_BUILD)/2_1_floorplan.odb
+	$(call OPENROAD_STEP,2_2_macros,macros)
+
+$(FLOW_BUILD)/2_3_pins.stamp: $(FLOW_BUILD)/2_2_macros.stamp FORCE
+	$(call STAMP,$< flow/pins.tcl $(OPENROAD_COMMON),)
+
+$(FLOW_BUILD)/2_3_pins.odb: $(FLOW_BUILD)/2_3_pins.stamp $(FLOW_BUILD)/2_2_macros.odb
+	$(call OPENROAD_STEP,2_3_pins,pins)
+
+$(FLOW_BUILD)/2_floorplan.stamp: $(FLOW_BUILD)/2_3_pins.stamp FORCE
+	$(call STAMP,$< flow/pdn.tcl $(OPENROAD_COMMON),)
+
+$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/2_floorplan.stamp $(FLOW_BUILD)/2_3_pins.odb
+	$(call OPENROAD_STEP,2_4_pdn,pdn)
+
+# Placement and repair
+$(FLOW_BUILD)/3_place.stamp: $(FLOW_BUILD)/2_floorplan.stamp FORCE
+	$(call STAMP,$< flow/place.tcl flow/reports.tcl $(OPENROAD_COMMON),)
+
+$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_place.stamp $(FLOW_BUILD)/2_floorplan.odb
+	$(call OPENROAD_STEP,3_place,place)
+
+# Global route for the congestion map
+$(FLOW_BUILD)/4_groute.stamp: $(FLOW_BUILD)/3_place.stamp FORCE
+	$(call STAMP,$< flow/groute.tcl flow/images.tcl flow/reports.tcl $(OPENROAD_COMMON),)
+
+$(FLOW_BUILD)/4_groute.odb: $(FLOW_BUILD)/4_groute.stamp $(FLOW_BUILD)/3_place.odb
+	$(call OPENROAD_STEP,4_groute,groute)
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)
