@@ -1,9 +1,9 @@
 // Dispatch turns the lanes' matches into vertex updates. It takes up to two matches a lane in a
 // cycle, sorts each key by owner (local, remote or dropped) and merges updates with the same key
-// and operation in a tree over the lanes, one level a cycle: all key compares come first, then
-// at each level an entry absorbs the equal entry of its partner group through its own add/min
-// unit. The last stage hands out up to four local updates a cycle as one group to the atomic
-// unit and one remote update to the link.
+// and operation in a tree over the lanes. All key compares come first, then each level of the
+// tree takes a cycle, in which an entry absorbs the equal entry of its partner group through its
+// own add/min unit. The last stage hands out up to four local updates a cycle as one group to
+// the atomic unit and one remote update to the link.
 module dispatch
   import douse_pkg::*;
 #(
@@ -372,7 +372,7 @@ module dispatch
   assign output_done = (local_left == 4'd0 || (group_room && local_left <= 4'd4))
                        && (remote_left == 4'd0 || (remote_room && remote_left == 4'd1));
 
-  // Group and remote queues of two entries each: the head drives the outputs and a push is
+  // Group and remote queues of two entries each. The head drives the outputs, and a push is
   // allowed only while the spare entry is free, so no push waits for the ready input.
   logic group_head_valid;
   logic group_spare_valid;
@@ -454,7 +454,7 @@ module dispatch
   assign rmt_key = {neighbor_id, remote_head[REMOTE_BITS-1 -: 10]};
   assign {rmt_op, rmt_operand} = remote_head[32:0];
 
-  // counter pulses: matches as taken, drops before any merging
+  // counter pulses, matches as taken and drops before any merging
   logic [3:0] taken_total;
   logic [3:0] drop_total;
 

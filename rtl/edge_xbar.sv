@@ -1,6 +1,6 @@
-// Edge-bank crossbar: a read register per bank, then an 8:1 select per lane operand into its
-// operand register. Each operand listens to the bank of its current list, taken from the lane's
-// stream context, and keeps only the words tagged with its own index.
+// Edge-bank crossbar. Every bank has a read register, and every lane operand selects one bank
+// into its operand register. Each operand listens to the bank of its current list, taken from
+// the lane's stream context, and keeps only the words tagged with its own index.
 module edge_xbar #(
   parameter int LANES = 4,
   localparam int BANKS = 2 * LANES,

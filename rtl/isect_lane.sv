@@ -186,8 +186,8 @@ module isect_lane
   assign exhausted = merge_pop & head_last;
   assign merge_end = merge_skip || exhausted != 2'b00;
 
-  // Leftover words of the side that did not run out: discarded from the FIFO when the whole
-  // list is in, otherwise the rest of its reads are cancelled.
+  // Leftover words of the side that did not run out are discarded from the FIFO when the
+  // whole list is in. Otherwise the rest of its reads are cancelled.
   logic [1:0] leftover;
   logic [1:0] received_all;
   logic [1:0] start_discard;
@@ -306,8 +306,8 @@ module isect_lane
     end
   end
 
-  // FIFO pointers. A cancel flushes the side; a word arriving in that cycle is written but
-  // left outside the FIFO.
+  // FIFO pointers. A cancel flushes the side, and a word arriving in that cycle is written
+  // but left outside the FIFO.
   logic [DEPTH-1:0] next_write_select [2];
 
   always_comb begin
@@ -425,7 +425,7 @@ module isect_lane
   end
 
   // Compare stage, then pack stage. Both read the popped words from the FIFO, one and two
-  // cycles after the pop: a freed entry is written again only by a read issued against the
+  // cycles after the pop. A freed entry is written again only by a read issued against the
   // returned credit, at least five cycles later.
   logic compare_valid;
   logic compare_slot;
@@ -564,8 +564,9 @@ module isect_lane
     end
   end
 
-  // Room for the worst case: the matches in the pack stage, four from the pair in the
-  // compare stage and four from the step now being decided, with nothing taken meanwhile.
+  // The merge steps only with room for the worst case, which is the matches in the pack stage,
+  // four from the pair in the compare stage and four from the step being decided, with
+  // nothing taken meanwhile.
   logic [4:0] match_claim;
 
   assign match_claim = 5'(match_fill) + 5'(hit_count) + (compare_valid ? 5'd4 : 5'd0);
@@ -673,7 +674,8 @@ module isect_lane
     end
   end
 
-  // accept window: words left on the two sides, halved while both sides pop together
+  // Accept window. Steps left are estimated from the words left on both sides, halved while
+  // both sides pop together.
   logic [1:0][8:0] popped;
   logic both_popped;
   logic [1:0][8:0] words_left;

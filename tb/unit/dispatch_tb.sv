@@ -243,8 +243,7 @@ module dispatch_tb;
 
   task automatic expect_updates(string name, int group_updates, int group_count, int remote_count);
     if (group_log.size() != group_updates || groups != group_count || remotes != remote_count) begin
-      $display("ERROR %s: %0d local updates in %0d groups and %0d remote, ",
-               "expected %0d in %0d and %0d",
+      $display("ERROR %s: %0d locals, %0d groups, %0d remotes, expected %0d, %0d, %0d",
                name, group_log.size(), groups, remotes, group_updates, group_count, remote_count);
       errors++;
     end

@@ -1,4 +1,6 @@
 // Intersection path testbench: lanes, address generators, crossbar and dispatch
+
+// behavioural edge bank, read data valid the cycle after ce
 module sram_edge (
   input  logic clk,
   input  logic test_en,
@@ -978,8 +980,7 @@ module isect_lane_tb #(
       share = 1000 * both_pops[l] / any_pop[l];
       worst_both = share < worst_both ? share : worst_both;
     end
-    $display("full load: %0d descriptors a lane, lowest edge bank read duty %0d.%0d%%, ",
-             "lowest share of pops on both sides %0d.%0d%%",
+    $display("full load: %0d descriptors a lane, bank read duty %0d.%0d%%, both popped %0d.%0d%%",
              per_lane, worst_duty / 10, worst_duty % 10, worst_both / 10, worst_both % 10);
     if (worst_duty < 950) begin
       $display("ERROR full load: edge bank read duty below 95%%");
@@ -1022,8 +1023,7 @@ module isect_lane_tb #(
       done_ready_pct = 100;
     end
 
-    $display("events: %0d cancels, %0d discards, %0d queued contexts, %0d match FIFO stalls, ",
-             "%0d shared bank cycles, %0d merged updates",
+    $display("events: %0d cancels, %0d discards, %0d queued, %0d stalls, %0d shared, %0d merges",
              cancels, discards, queued_sends, match_stalls, shared_banks, merges);
     if (test == "all" && (cancels == 0 || discards == 0 || queued_sends == 0 || match_stalls == 0
                           || shared_banks == 0 || merges == 0)) begin
