@@ -120,9 +120,11 @@ and every fix is part of the specification. Bench runs are named by their
        it, so neither buffer drains.
      - high
      - Received updates enter the atomic unit on their own path and take
-       turns with dispatch.
+       turns with dispatch. Their group keeps its turn until its slots are in
+       the table, because plain alternation starved them behind a bank that
+       dispatch allocated every other cycle.
      - link (the tile's own sends are stuck while 24 received updates must
-       drain)
+       drain), random (single-bank update storms with received updates)
    * - R2-3
      - An AXI reset clears the crossing payload while the core captures it, so
        a core register gets a mix of old and cleared bits.

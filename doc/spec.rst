@@ -248,9 +248,14 @@ Updates come from two places. Dispatch offers a group of four. Host requests
 and received link updates form a second group, the host request in slot 0 and
 the link update in slot 1. The link slot waits only when the host slot holds
 the same vertex, and a waiting GET does not hold it up. When both groups wait,
-they take turns every cycle, so a received update waits at most one cycle for
-its turn, plus any stall on a hit of its own, and never waits behind this
-tile's dispatch or link transmitter. Without that share two tiles that mostly update
+they take turns, and the second group keeps its turn until every one of its
+slots has entered the table. A received update therefore waits at most one
+cycle for its turn, plus any stall on a hit of its own and the few cycles until
+its bank's write slots open, and never waits behind this tile's dispatch or link
+transmitter. Handing the turn back every cycle is not enough: dispatch
+allocating one bank every other cycle closes that bank's write slot in exactly
+the cycles of the other group's turns, and the random run of the testbench saw
+received updates wait over 200 cycles that way before the rule was added. Without that share two tiles that mostly update
 each other's vertices could each hold a remote update in dispatch waiting for a
 credit, with the received updates stuck behind it, and both would hang.
 
@@ -937,11 +942,17 @@ simulations. Runs are chosen with ``+test=NAME``.
    * - arrival
      - the first request and the first link update at a tile that has been
        idle
+   * - random
+     - random descriptors with lists in shared banks, lists of zero to 72 keys,
+       GET, SET and FENCE interleaved, received updates, random ready, and
+       single-bank update storms with received updates and GETs to the busy
+       bank
 
 So far the testbench has run on the RTL only. ``signoff run
-signoff/douse_tile.toml --only bench`` at three lanes passes every run (commit
-310483b), with ``intersect_cycles`` at 135. No run has been made on a
-synthesized or final netlist.
+signoff/douse_tile.toml --only bench`` at three lanes passes all twelve runs
+(commit eeba58e), with ``intersect_cycles`` at 135, and the mutation check
+catches 27 of 30 mutants over all modules and 18 of 20 in control logic. No run
+has been made on a synthesized or final netlist.
 
 Sign-off and own checks
 -----------------------

@@ -38,6 +38,9 @@ step flow make THREADS="$THREADS" place
 step early signoff_step early --early build/flow/3_place.odb
 step floorplan python3 scripts/check_floorplan.py build/flow
 
+# The floorplan check must fail on a bad placement.
+step floorplan-bad-input bash -c '! python3 scripts/check_floorplan.py --facts tests/cases/floorplan_check_bad.json'
+
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,0 +1,65 @@
+Runs
+====
+
+One row for each run that decided something. Timing is the slow corner (SS, 0.63 V, 100 C)
+with 5% derates, ideal clocks and estimated parasitics until a clock tree exists. WNS and TNS
+are for ``core_clk``. Area is cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - cell area (um2)
+     - instances
+     - record
+   * - trial synthesis, 4 lanes
+     - 9219984
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 15,355
+     - 112,633 cells
+     - trial_synthesis.rst
+   * - trial synthesis, 3 lanes
+     - 9219984
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 12,566
+     - 86,368 cells
+     - trial_synthesis.rst
+   * - first placement, 4 lanes
+     - 9219984 (flow scripts before 792bc88)
+     - placement and repair, stopped at check_setup
+     - +0.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - 17,423
+     - 118,743
+     - place_lanes3.rst
+   * - placement, 3 lanes
+     - 792bc88
+     - global route
+     - +65.9 (placed +113.7)
+     - 0
+     - not run
+     - 0
+     - not run
+     - 13,575
+     - 91,616
+     - place_lanes3.rst
