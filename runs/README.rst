@@ -55,11 +55,11 @@ are for ``core_clk``. Area is cell area without macros.
    * - placement, 3 lanes
      - 792bc88
      - global route
-     - +65.9 (placed +113.7)
+     - +56.9 (placed +103.8)
      - 0
      - not run
      - 0
      - not run
-     - 13,575
-     - 91,616
+     - 13,572
+     - 92,171
      - place_lanes3.rst

@@ -21,15 +21,15 @@ which pass on commit 792bc88 and later.
 |---|---|---|---|
 | lane time, two 256-key lists | at most 140 cycles | 135 cycles | bench `test=throughput`, commit 310483b |
 | full-load bank duty, edge / vertex | at least 95% | 100% / 100% | bench `test=full_load`, commit 310483b |
-| core clock | 800 MHz at SS, 5% OCV | +65.9 ps at global route, ideal clock | runs/place_lanes3.rst |
-| AXI clock | 400 MHz at SS | +616 ps at global route, ideal clock | runs/place_lanes3.rst |
-| utilization | 53% | 53.01% at floorplan, 52.62% placed | runs/place_lanes3.rst |
+| core clock | 800 MHz at SS, 5% OCV | +56.9 ps at global route, ideal clock | runs/place_lanes3.rst |
+| AXI clock | 400 MHz at SS | +597 ps at global route, ideal clock | runs/place_lanes3.rst |
+| utilization | 53% | 52.92% at floorplan, 52.55% placed | runs/place_lanes3.rst |
 | width to height | 1.3 | 1.3001 (die 255.2 x 196.3 um) | runs/place_lanes3.rst |
-| placed instances | about 50,000 | 91,616 | runs/place_lanes3.rst |
+| placed instances | about 50,000 | 92,171 | runs/place_lanes3.rst |
 | clock insertion, skew | 350 ps, 80 ps | not measured (no clock tree) | |
 | static IR drop at full load | 2.4% | not measured | |
 | idle / one-lane power | 15% / 40% of full load | not measured | |
-| SLVT share, gated flops | at most 28%, at least 90% | 12.8%, 99.4% of synthesized cells and flops (not yet the project's own check) | runs/place_lanes3.rst |
+| SLVT share, gated flops | at most 28%, at least 90% | 12.2% of synthesized cells; gated share not measured yet | runs/place_lanes3.rst |
 | mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `signoff --only mutants`, commit eeba58e |
 
 ## Layout of the repository
