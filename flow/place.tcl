@@ -1,7 +1,6 @@
 # Global placement, electrical repair and setup repair
 source flow/load.tcl
 load_design 2_floorplan
-set block [ord::get_db_block]
 
 # M8 and M9 carry power only
 set_routing_layers -signal M2-M7 -clock M4-M7
