@@ -51,6 +51,11 @@ Results
      - 
      - 12.2%
 
+The table is the ``func`` mode. The ``mbist`` mode, timed on the same placed database with its
+own SDC (BIST active held at 1) and placement parasitics, gives ``core_clk`` +139.6 ps and
+``axi_clk`` +645.8 ps. The ``scan_shift`` mode was not timed for slack, since the chains are not
+stitched.
+
 The four-lane run stopped at its own ``check_setup`` test with 22,066 unconstrained endpoints.
 They were the scan inputs of the swapped flops and the two reset ports, which the run then
 taught us to count apart (open SI pins until stitching) and to give a zero input delay
