@@ -172,6 +172,10 @@ class Tile:
     def run_bist(self, fail_mask=0):
         self.forget_memories()
         self.pending = {}
+        if not fail_mask:
+            # March C- ends with down(r1, w0) and up(r0), so a passing run leaves zeros
+            self.prop = [0] * VERTICES
+            self.pointer = [0] * VERTICES
         self.bist_status = 1 | ((1 << 1) if fail_mask else 0) | ((fail_mask & 0xFFF) << 4)
 
     # ordering bookkeeping
@@ -301,8 +305,12 @@ class Tile:
         self.source += 1
         source = self.source
         used = set()
-        common = sorted(set(self.list_keys(self.pointer[u], used)) &
-                        set(self.list_keys(self.pointer[v], used)))
+        if pointer_fields(self.pointer[u])[2] == 0 or pointer_fields(self.pointer[v])[2] == 0:
+            # an empty list ends the pair whatever the other pointer holds
+            common = []
+        else:
+            common = sorted(set(self.list_keys(self.pointer[u], used)) &
+                            set(self.list_keys(self.pointer[v], used)))
         self.words_in_use |= used
         routes = [self.route(key, op, operand, source) for key in common]
         self.counter["match"] += len(common)

@@ -581,6 +581,25 @@ def run_mbist(p):
     p.axi_read(REG_BIST_STATUS)
     p.check_counters()
 
+    # One lane runs a long pair without matches while the others are idle, so
+    # the tile is not idle and a BIST start is refused.
+    p.note("mbist: one lane busy")
+    short = [p.pair(2 * lane, 2 * lane + 1, 0, *alternating_lists(STRANGER, 24))
+             for lane in range(p.lanes - 1)]
+    long = p.pair(2 * p.lanes - 2, 2 * p.lanes - 1, 128, *alternating_lists(STRANGER, 64))
+    p.fence(wait=True)
+    for lane in range(p.lanes):
+        tags = [p.desc(*pair, OP_ADD, 1) for pair in short[:lane]]
+        last = p.desc(*long, OP_ADD, 1)
+        p.wait_tags(tags)
+        p.emit(CHECK_PENDING, a=last)
+        p.check_status(0b000, 0b001)
+        p.axi_write(REG_BIST_CTRL, 1, resp=SLVERR)
+        p.emit(CHECK_PENDING, a=last)
+        p.wait_tag(last)
+    p.fence(wait=True)
+    p.check_counters()
+
     p.note("mbist: start on an idle tile")
     p.settle()
     p.emit(WAIT_ALL)
@@ -598,6 +617,7 @@ def run_mbist(p):
     p.emit(BIST_POLL, a=400, data=(MASK32 << 32) | 0x1)
     p.settle()
     p.get_all(link_targets)
+    p.get_all([0, 1, 2, 3, 513, 1020, 1021, 1022, 1023])
 
     p.note("mbist: traffic after BIST")
     p.reuse_pointer_vertices()
@@ -651,6 +671,22 @@ def run_backpressure(p):
     p.wait_tags(tags)
     p.fence(wait=True)
     p.get_all(commons)
+
+    # results pile up behind a held port until the result queue is full
+    p.note("backpressure: result port held")
+    empties = list(range(840, 840 + p.lanes))
+    for lane, vertex in enumerate(empties):
+        p.set(vertex, 0, make_pointer(2 * lane, 0, 0))
+    p.fence(wait=True)
+    p.emit(READY, a=0, b=100)
+    tags = [p.desc(empties[index % p.lanes], empties[index % p.lanes], OP_ADD, 1)
+            for index in range(10)]
+    tags.append(p.get(quiet_vertices[0]))
+    p.wait(200)
+    p.emit(READY, a=50, b=50)
+    p.wait_tags(tags)
+    p.fence(wait=True)
+
     p.check_counters()
     p.neighbor(NB_CHECK_COUNT, p.tile.link_messages - messages_before)
     p.finish()
@@ -794,26 +830,32 @@ def run_hazards(p):
     p.configure()
     p.neighbor(NB_DRAIN, 1)
 
+    # every pair of operations at every spacing, on each vertex bank
     p.note("hazards: link pairs")
-    combos = [(OP_ADD, OP_ADD), (OP_MIN, OP_MIN), (OP_ADD, OP_MIN), (OP_MIN, OP_ADD)]
-    targets = []
-    vertex = 200
-    for first_op, second_op in combos:
-        for spacing in range(1, 8):
-            targets.append(vertex)
-            p.set(vertex, 0x40000000 + p.rng.getrandbits(20))
-            vertex += 1
-    same_vertex = 260
+    combos = [(OP_ADD, OP_ADD, False), (OP_MIN, OP_MIN, True), (OP_MIN, OP_MIN, False),
+              (OP_ADD, OP_MIN, False), (OP_MIN, OP_ADD, False)]
+    cases = [(first_op, second_op, lower, spacing, bank) for first_op, second_op, lower in combos
+             for spacing in range(1, 8) for bank in range(4)]
+    targets = [200 + index for index in range(len(cases))]
+    for vertex in targets:
+        p.set(vertex, 0x40000000 + p.rng.getrandbits(20))
+    same_vertex = 200 + len(cases)
     p.set(same_vertex, 0x7FFFFFFF)
     targets.append(same_vertex)
     p.fence(wait=True)
-    index = 0
-    for first_op, second_op in combos:
-        for spacing in range(1, 8):
-            key = make_key(TILE, targets[index])
-            p.link_in(key, first_op, 0x3FFFFFFF + p.rng.getrandbits(24), gap=16)
-            p.link_in(key, second_op, 0x40000000 + p.rng.getrandbits(24), gap=spacing - 1)
-            index += 1
+    for (first_op, second_op, lower, spacing, bank), vertex in zip(cases, targets):
+        assert vertex % 4 == bank
+        key = make_key(TILE, vertex)
+        first = 0x3FFFFFFF + p.rng.getrandbits(24)
+        # a lower second MIN shows if it is lost, a higher one tries the other compare
+        if lower:
+            second = first - 1 - p.rng.getrandbits(16)
+        elif first_op == second_op == OP_MIN:
+            second = first + 1 + p.rng.getrandbits(16)
+        else:
+            second = 0x40000000 + p.rng.getrandbits(24)
+        p.link_in(key, first_op, first, gap=16)
+        p.link_in(key, second_op, second, gap=spacing - 1)
     for spacing in range(8):
         op = OP_ADD if spacing % 2 == 0 else OP_MIN
         p.link_in(make_key(TILE, same_vertex), op, 0x01000000 + p.rng.getrandbits(24),
@@ -821,12 +863,15 @@ def run_hazards(p):
     p.settle()
     p.get_all(targets)
 
-    # spacing zero: two lanes with equal lists meet on every key in one cycle
+    # Spacing zero. The second lane starts one burst spacing after the first, so
+    # its lists skip that many words and both lanes reach each shared key in one cycle.
     p.note("hazards: same cycle")
-    keys = [make_key(TILE, 400 + 3 * index) for index in range(24)]
-    pair_one = p.pair(0, 1, 0, keys, keys[::2] + [make_key(TILE, 999)])
-    pair_two = p.pair(2, 3, 0, keys, keys[::2] + [make_key(TILE, 999)])
-    common = sorted(vertices_of(keys[::2]))
+    side_a, side_b, common_keys = dense_lists(TILE, 16, first=400)
+    skip = 4 * START_SPACING
+    pair_one = p.pair(0, 1, 0, side_a, side_b)
+    pair_two = p.pair(2, 3, 0, side_a[skip:], side_b[skip:])
+    common = sorted(vertices_of(common_keys))
+    shared = set(vertices_of(common_keys[2 * START_SPACING:]))
     start = {}
     for vertex in common:
         start[vertex] = 1000000 + p.rng.getrandbits(16)
@@ -836,10 +881,11 @@ def run_hazards(p):
     p.wait_tags(tags)
     p.fence(wait=True)
     p.get_all(common)
-    tags = [p.desc(*pair_one, OP_MIN, 1000100), p.desc(*pair_two, OP_MIN, 1000200)]
-    p.wait_tags(tags)
-    p.fence(wait=True)
-    p.get_all(common)
+    for first, second in ((1000100, 1000200), (1000050, 1000010)):
+        tags = [p.desc(*pair_one, OP_MIN, first), p.desc(*pair_two, OP_MIN, second)]
+        p.wait_tags(tags)
+        p.fence(wait=True)
+        p.get_all(common)
     for vertex in common:
         p.set(vertex, start[vertex])
     p.fence(wait=True)
@@ -849,7 +895,10 @@ def run_hazards(p):
     for vertex in common:
         add_first = min(start[vertex] + 40000, 1020000)
         min_first = min(start[vertex], 1020000) + 40000
-        p.get(vertex, alternative=(add_first, min_first))
+        if vertex in shared:
+            p.get(vertex, alternative=(add_first, min_first))
+        else:
+            p.get(vertex)
     for vertex in common:
         p.set(vertex, start[vertex])
 
@@ -958,6 +1007,62 @@ def run_hazards(p):
     p.wait_tags(tags)
     p.fence(wait=True)
     p.get_all(range(900, 940))
+
+    # A GET that misses the table waits only for its bank's port slots, and one
+    # update on the bank can cost it at most one cycle (allocations three apart).
+    # The received update reaches the table at every offset around the GET.
+    p.note("hazards: GET beside a pending row")
+    for bank in range(4):
+        pending, beside = 4 * 90 + bank, 4 * 91 + bank
+        p.set(pending, p.rng.getrandbits(31))
+        p.set(beside, p.rng.getrandbits(32), p.rng.getrandbits(22))
+        p.fence(wait=True)
+        baseline = p.get(beside)
+        p.wait_tag(baseline)
+        for offset in range(14):
+            p.wait_tag(p.get(beside))
+            p.link_in(make_key(TILE, pending), OP_ADD, offset + 1, gap=4)
+            tag = p.get(beside, gap=offset)
+            p.wait_tag(tag)
+            p.emit(LATENCY, a=tag, b=baseline, data=1)
+            p.settle()
+        p.get_all([pending, beside])
+
+    # a list pointer may name a bank this tile lacks; the other list is empty
+    p.note("hazards: list on a missing bank")
+    p.reuse_pointer_vertices()
+    missing, empty = p.pointer_vertex(), p.pointer_vertex()
+    p.set(missing, 0, make_pointer(7, 64, 5))
+    p.set(empty, 0, make_pointer(0, 0, 0))
+    p.fence(wait=True)
+    p.wait_tags([p.desc(missing, empty, OP_ADD, 1), p.desc(empty, missing, OP_MIN, 1)])
+
+    # A pair with one empty list on each lane in turn. Long pairs hold the lower
+    # lanes, since a descriptor takes the lowest free lane.
+    p.note("hazards: one empty list per lane")
+    holders = [p.pair(2 * lane, 2 * lane + 1, 0, *alternating_lists(STRANGER, 40))
+               for lane in range(p.lanes - 1)]
+    listed = p.pointer_vertex()
+    p.set(listed, 0, p.write_list(2 * p.lanes - 1, 128, [make_key(TILE, 1000 + index)
+                                                          for index in range(6)]))
+    p.fence(wait=True)
+    for lane in range(p.lanes):
+        for u, v in ((empty, listed), (listed, empty)):
+            tags = [p.desc(*pair, OP_ADD, 1) for pair in holders[:lane]]
+            tags.append(p.desc(u, v, OP_ADD, 1))
+            p.wait_tags(tags)
+
+    # One list ends the merge while the other is already whole in its FIFO, and
+    # the next pair on the lane reads its lists from the same banks meanwhile.
+    p.note("hazards: next pair behind a leftover")
+    p.fence(wait=True)
+    p.reuse_pointer_vertices()
+    for words in (3, 5):
+        low = [make_key(STRANGER, index) for index in range(4 * words)]
+        high = [make_key(STRANGER, 512 + index) for index in range(4 * words)]
+        pair = p.pair(0, 1, 16 * words, high, low)
+        p.fence(wait=True)
+        p.wait_tags([p.desc(*pair, OP_ADD, 1) for _ in range(3 * p.lanes)])
 
     # a pointer lookup on a bank that link updates keep saturated
     p.note("hazards: lookup on busy bank")

@@ -33,7 +33,7 @@ signoff_step() {
 
 mkdir -p build
 
-step function signoff_step function --only lock,design,bench,mutants
+step function signoff_step function --only lock,design,bench,mutants,coverage
 step flow make THREADS="$THREADS" place
 step early signoff_step early --early build/flow/3_place.odb
 step floorplan python3 scripts/check_floorplan.py build/flow
