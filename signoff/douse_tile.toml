@@ -1,5 +1,5 @@
 # Sign-off configuration of the tile; limits come from the specification's locked file
-include = "signoff/douse_tile.limits.toml"
+include = ["signoff/douse_tile.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 patience = 4
 
@@ -53,6 +53,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched in the back end; functional mode holds both scan controls low"
 
+# scan lockup latch between the AXI and core parts of chain 7
+[[allow]]
+what = "latch"
+names = ["scan_lockup_7"]
+reason = "lockup latch on the AXI clock where scan chain 7 passes from the AXI flops to the core flops; it holds the shifted bit for half a cycle against the skew between the two trees"
+
 # crossings
 [[crossing]]
 scheme = "reset"
@@ -63,3 +69,14 @@ reason = "each reset is asserted from outside at any time and synchronized in it
 [power]
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
+
+# coverage
+[[coverage.exclude]]
+module = "axi_slave"
+text = ["default: state_next = RELEASE;"]
+reason = "state_q resets to RELEASE and only ever loads one of the five named states, so the three spare codes of its 3-bit encoding never occur"
+
+[[coverage.exclude]]
+module = "mbist"
+text = ["else if (bist_start | bist_active) bist_active", "else if (bist_start | bist_active) bist_done"]
+reason = "mbist is clocked through bist_gate, whose enable is the reset, the start or BIST active, so with scan_en low these registers never see an edge in which the hold arm would run"
