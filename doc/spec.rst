@@ -816,12 +816,19 @@ Test
 Scan uses ASAP7 SDFH flops. An odb script swaps every plain flop for the SDFH
 of the same drive and threshold at the start of floorplan, before the outline
 is sized, and a second script stitches them by location after global placement
-into eight balanced chains from ``scan_in[i]`` to ``scan_out[i]``. SDFH has only a
-QN output, so each stage inverts and the shift test expects the inversion.
-Where a chain passes between the AXI and core clock subtrees a lockup latch is
-inserted, so the hold time across the skew between them is met in shift. No
-chain ends on the first stage of a synchronizer. In scan_shift ``scan_mode``
-selects ``clk`` for the AXI domain, so every chain shifts on ``scan_clk``.
+into eight chains from ``scan_in[i]`` to ``scan_out[i]``. SDFH has only a QN
+output, so each stage inverts and the shift test expects the inversion.
+
+The core flops are cut into eight vertical strips of equal flop count. Inside a
+strip the chain runs in six narrow columns, south and then north in turn, so it
+starts and ends at the north edge next to its scan pins. The 77 AXI flops open
+chain 7, followed by a lockup latch (``DLLx1``, open while its clock is low)
+on the AXI clock after the test clock mux, and then the core flops of the
+eastern strip. The latch holds the last AXI bit for half a cycle, which covers
+the skew between the two trees in shift. A synchronizer's second stage always
+follows its own first stage in the chain, so a first stage feeds nothing but
+its partner and no chain ends on one. In scan_shift ``scan_mode`` selects
+``clk`` for the AXI domain, so every chain shifts on ``scan_clk``.
 
 Memory BIST runs March C- on all macros in parallel at 800 MHz:
 up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0), with

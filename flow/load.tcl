@@ -12,17 +12,23 @@ foreach macro {fakeram_256x128 fakeram_256x64} {
   read_lef $platform/lef/$macro.lef
 }
 
-# Slow corner timing views
+# Timing views
+# Setup is repaired at the slow corner and hold at the fast one. The fakeram macros have one typical view,
+# which serves both corners under the SDC's macro derate.
 # The kit's combinational libraries carry timing groups on output pins that OpenSTA warns about by the hundred.
 suppress_message STA 1212
-# The cell libraries come first, so that the SDC is read in their units (ps, fF).
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*] 0]
+define_corners slow fast
+# The cell libraries come first, so that the SDC is read in their units (ps, fF). Where the kit holds two
+# releases of a library, the earlier one is read, as in the platform's corner lists.
+foreach {corner tag} {slow SS fast FF} {
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      read_liberty -corner $corner [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*]] 0]
+    }
   }
-}
-foreach macro {fakeram_256x128 fakeram_256x64} {
-  read_liberty $platform/lib/NLDM/$macro.lib
+  foreach macro {fakeram_256x128 fakeram_256x64} {
+    read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+  }
 }
 
 proc load_design {stage} {

@@ -22,6 +22,9 @@ foreach port {scan_en scan_mode} {
 # Timing-driven global placement
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 
+# Scan chains by location
+source flow/scan_stitch.tcl
+
 # Tie cells near their loads
 foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
   set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
@@ -46,20 +49,16 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # Constraints and supplies
 # A placed run stops on an unconstrained endpoint, an unclocked register or a supply that falls apart.
-# Scan inputs stay open until the chains are stitched, so SI pins are counted apart.
 check_setup -verbose -unconstrained_endpoints -no_clock > $build/reports/place_check_setup.txt
 set setup_file [open $build/reports/place_check_setup.txt]
 set unchecked 0
-set open_scan_inputs 0
 foreach line [split [read $setup_file] "\n"] {
-  if {[regexp {^\s+\S+/SI$} $line]} {
-    incr open_scan_inputs
-  } elseif {[regexp {^\s+\S} $line]} {
+  if {[regexp {^\s+\S} $line]} {
     incr unchecked
   }
 }
 close $setup_file
-puts "check_setup: $unchecked unconstrained endpoints or unclocked registers, $open_scan_inputs open scan inputs"
+puts "check_setup: $unchecked unconstrained endpoints or unclocked registers"
 check_power_grid -net VDD -dont_require_terminals -error_file $build/reports/place_grid_vdd.rpt
 check_power_grid -net VSS -dont_require_terminals -error_file $build/reports/place_grid_vss.rpt
 

@@ -56,23 +56,32 @@ def scan_chains(block):
         end = None
         net = bterm.getNet()
         seen = set()
-        while net is not None and net.getId() not in seen:
-            seen.add(net.getId())
+        while net is not None and end is None:
+            # Breadth first through buffers and inverters, since repair may buffer a QN that also drives logic
             next_net = None
-            for bterm_out in net.getBTerms():
-                if bterm_out.getName().startswith("scan_out"):
-                    end = bterm_out.getName()
-            for iterm in net.getITerms():
-                name = iterm.getMTerm().getName()
-                master = iterm.getInst().getMaster().getName()
-                if name == "SI":
-                    length += 1
-                    next_net = iterm.getInst().findITerm("QN").getNet()
-                    break
-                if re.match(r"(BUF|INV|HB)", master) and iterm.isInputSignal():
-                    for output in iterm.getInst().getITerms():
-                        if output.isOutputSignal():
-                            next_net = output.getNet()
+            queue = [net]
+            while queue and next_net is None and end is None:
+                current = queue.pop(0)
+                if current is None or current.getId() in seen:
+                    continue
+                seen.add(current.getId())
+                for bterm_out in current.getBTerms():
+                    if bterm_out.getName().startswith("scan_out"):
+                        end = bterm_out.getName()
+                for iterm in current.getITerms():
+                    name = iterm.getMTerm().getName()
+                    master = iterm.getInst().getMaster().getName()
+                    if name == "SI":
+                        length += 1
+                        next_net = iterm.getInst().findITerm("QN").getNet()
+                        break
+                    if master.startswith("DLL") and name == "D":
+                        next_net = iterm.getInst().findITerm("Q").getNet()
+                        break
+                    if re.match(r"(BUF|INV|HB)", master) and iterm.isInputSignal():
+                        for output in iterm.getInst().getITerms():
+                            if output.isOutputSignal():
+                                queue.append(output.getNet())
             net = next_net
         chains.append({"start": bterm.getName(), "end": end, "length": length})
     return stitched, chains
@@ -261,6 +270,9 @@ def check(facts):
         if lengths:
             detail += f", lengths {min(lengths)} to {max(lengths)}"
         record("scan chains", len(complete) == SCAN_CHAINS and sum(lengths) == facts["scan_inputs_connected"], detail)
+        if lengths:
+            spread = max(lengths) - min(lengths)
+            record("scan balance", spread <= 0.01 * max(lengths), f"longest and shortest chain differ by {spread} flops")
     return results
 
 
