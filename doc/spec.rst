@@ -663,6 +663,20 @@ because a gate costs about as much as a flop. A macro clock passes the gate of
 its bank pair or of the atomic unit, then its wrapper's gate, and no clock path
 has more than two gates. Every gate's test enable is ``scan_en``.
 
+The registers behind one gate can spread over a whole lane, and a buffer tree
+below each gate (the tree builder's default) put a flop behind two gates at
+about 520 ps at SS. So every gate is cloned once for each group of at most 20
+of its sinks within 25 um, and the clone is placed among them. Fine gates are
+cloned first, so a coarse gate's clones then drive groups of fine clones, and
+a coarse gate's flops form groups of their own. Each clone drives its group
+directly (``ICGx5`` in SLVT), and the tree builder buffers only the two root
+nets, from the clock port and from the test clock mux, with the clones as its
+sinks. A flop behind one gate or none would then be 60 or 120 ps early, so a
+clone that drives flops straight from a root net gets two small buffers at its
+clock input, and flops on a root net get four. A macro is taken off its
+wrapper's gate while the tree is built and put back after, so the wrapper's
+gate drives the macro alone.
+
 =========================  ============
 segment                    budget (ps)
 =========================  ============
@@ -676,10 +690,10 @@ insertion delay            310
 
 The limit is 350 ps of insertion delay at every core flop and macro at SS, with
 skew within 80 ps, because the 64 tiles share one balanced clock without
-deskew. The budget leaves 40 ps. Clock buffers are LVT, with SLVT on the trunk
-if the insertion budget needs it. The idle power target needs the coarse gates
-and the insertion cap needs a short tree, so the tree is built by our script
-rather than left to the defaults.
+deskew. The budget leaves 40 ps. In the kit a gate takes 45 to 85 ps at SS
+and a buffer stage 25 to 50 ps, so all clock cells are SLVT. The idle power
+target needs the coarse gates and the insertion cap needs a short tree, so the
+tree is built by our script rather than left to the defaults.
 
 Power grid and IR
 -----------------

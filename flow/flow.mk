@@ -28,12 +28,17 @@ endef
 
 OPENROAD_COMMON := flow/load.tcl constraints/func.sdc constraints/interfaces.sdc
 
-.PHONY: synth floorplan place groute flow-clean FORCE
+.PHONY: synth floorplan place groute cts route final gds views flow-clean FORCE
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 place: $(FLOW_BUILD)/3_place.odb
 groute: $(FLOW_BUILD)/4_groute.odb
+cts: $(FLOW_BUILD)/4_cts.odb
+route: $(FLOW_BUILD)/5_route.odb
+final: $(FLOW_BUILD)/6_final.odb
+gds: $(FLOW_BUILD)/6_final.gds
+views: $(FLOW_BUILD)/douse_tile_slow.lib $(FLOW_BUILD)/douse_tile_fast.lib
 
 # Synthesis
 $(FLOW_BUILD)/synth.stamp: FORCE
@@ -76,7 +81,7 @@ $(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/2_floorplan.stamp $(FLOW_BUILD)/2_3
 
 # Placement and repair
 $(FLOW_BUILD)/3_place.stamp: $(FLOW_BUILD)/2_floorplan.stamp FORCE
-	$(call STAMP,$< flow/place.tcl flow/reports.tcl $(OPENROAD_COMMON),)
+	$(call STAMP,$< flow/place.tcl flow/scan_stitch.tcl flow/reports.tcl $(OPENROAD_COMMON),)
 
 $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_place.stamp $(FLOW_BUILD)/2_floorplan.odb
 	$(call OPENROAD_STEP,3_place,place)
@@ -87,6 +92,50 @@ $(FLOW_BUILD)/4_groute.stamp: $(FLOW_BUILD)/3_place.stamp FORCE
 
 $(FLOW_BUILD)/4_groute.odb: $(FLOW_BUILD)/4_groute.stamp $(FLOW_BUILD)/3_place.odb
 	$(call OPENROAD_STEP,4_groute,groute)
+
+# Clock tree and repair
+$(FLOW_BUILD)/4_cts.stamp: $(FLOW_BUILD)/3_place.stamp FORCE
+	$(call STAMP,$< flow/cts.tcl flow/clock_gates.tcl flow/reports.tcl $(OPENROAD_COMMON),)
+
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/4_cts.stamp $(FLOW_BUILD)/3_place.odb
+	$(call OPENROAD_STEP,4_cts,cts)
+
+# Fill and routing
+$(FLOW_BUILD)/5_route.stamp: $(FLOW_BUILD)/4_cts.stamp FORCE
+	$(call STAMP,$< flow/route.tcl flow/reports.tcl $(OPENROAD_COMMON),)
+
+$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_route.stamp $(FLOW_BUILD)/4_cts.odb
+	$(call OPENROAD_STEP,5_route,route)
+
+# Final database, extraction, reports and views
+$(FLOW_BUILD)/6_final.stamp: $(FLOW_BUILD)/5_route.stamp FORCE
+	$(call STAMP,$< flow/final.tcl flow/reports.tcl $(OPENROAD_COMMON),)
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.stamp $(FLOW_BUILD)/5_route.odb
+	$(call OPENROAD_STEP,6_final,final)
+
+# GDS, streamed by the kit's layer table from the folder that holds the DEF
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
+	tail -n +2 signoff/bumps.toml | cmp - $(FLOW_BUILD)/bumps.toml
+	cp $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(FLOW_BUILD)/klayout_tech.lef
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $(FLOW_BUILD)/klayout.lyt --reference-dir $(abspath $(FLOW_BUILD)) \
+		--lef-files $(abspath $(FLOW_BUILD))/klayout_tech.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+		$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+	GDS_ALLOW_EMPTY='fakeram.*' env time -f '%e s, %M kB' -o $(FLOW_BUILD)/logs/6_gds.time \
+	klayout -zz -rd design_name=douse_tile -rd in_def=$(abspath $(FLOW_BUILD))/6_final.def \
+		-rd in_files="$(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+		-rd seal_file= -rd out_file=$(abspath $@) -rd tech_file=$(abspath $(FLOW_BUILD))/klayout.lyt \
+		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_BUILD)/logs/6_gds.log 2>&1 \
+		|| { tail -n 20 $(FLOW_BUILD)/logs/6_gds.log; rm -f $@; false; }
+	! grep -i "error\|warning.*via" $(FLOW_BUILD)/logs/6_gds.log
+
+# Timing views, one corner a session
+$(FLOW_BUILD)/douse_tile_%.lib: $(FLOW_BUILD)/6_final.odb flow/views.tcl
+	mkdir -p $(FLOW_BUILD)/logs && FLOW_BUILD=$(FLOW_BUILD) THREADS=$(THREADS) VIEW_CORNER=$* \
+	openroad -no_init -no_splash -exit -threads $(THREADS) flow/views.tcl > $(FLOW_BUILD)/logs/7_view_$*.log 2>&1 \
+	|| { tail -n 20 $(FLOW_BUILD)/logs/7_view_$*.log; rm -f $@; false; }
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)

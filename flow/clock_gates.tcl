@@ -1,0 +1,174 @@
+# Clock gates cloned by location
+# A gate's registers can spread over a whole lane, and a tree below each gate put a flop behind two gates at
+# about 520 ps at SS. Instead every gate is cloned once for each group of at most 20 of its sinks, with the
+# clone among them, so each gate drives its group directly and all buffering sits in the root tree above.
+# Fine gates go first, so that the coarse gates then group the fine clones.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set gate_master [$db findMaster ICGx5_ASAP7_75t_SL]
+set group_size 20
+set dbu [$block getDbUnitsPerMicron]
+set group_span [expr {25 * $dbu}]
+
+proc sink_location {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Split a group along its longer side until every part holds at most group_size sinks within group_span.
+proc split_sinks {sinks} {
+  global group_size group_span
+  set entries [lmap iterm $sinks {list $iterm {*}[sink_location $iterm]}]
+  set xs [lmap entry $entries {lindex $entry 1}]
+  set ys [lmap entry $entries {lindex $entry 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= 1 || ([llength $sinks] <= $group_size && max($width, $height) <= $group_span)} {
+    return [list $sinks]
+  }
+  set entries [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $entries]
+  set half [expr {[llength $entries] / 2}]
+  set first [lmap entry [lrange $entries 0 [expr {$half - 1}]] {lindex $entry 0}]
+  set second [lmap entry [lrange $entries $half end] {lindex $entry 0}]
+  return [concat [split_sinks $first] [split_sinks $second]]
+}
+
+proc gate_sinks {gate} {
+  set output [[$gate findITerm GCLK] getNet]
+  if {$output eq "NULL"} { return {} }
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} { lappend sinks $iterm }
+  }
+  return $sinks
+}
+
+proc drives_gates {gate} {
+  foreach iterm [gate_sinks $gate] {
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
+
+set fine {}
+set coarse {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {[drives_gates $inst]} { lappend coarse $inst } else { lappend fine $inst }
+}
+
+set clones 0
+foreach gate [concat $fine $coarse] {
+  $gate swapMaster $gate_master
+  set sinks [gate_sinks $gate]
+  set gate_sinks {}
+  set other_sinks {}
+  foreach iterm $sinks {
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend gate_sinks $iterm
+    } else {
+      lappend other_sinks $iterm
+    }
+  }
+  set groups {}
+  foreach part [list $gate_sinks $other_sinks] {
+    if {[llength $part] > 0} { set groups [concat $groups [split_sinks $part]] }
+  }
+  if {[llength $groups] <= 1} continue
+  set output [[$gate findITerm GCLK] getNet]
+  set index 0
+  foreach group $groups {
+    if {$index == 0} {
+      set clone $gate
+      set net $output
+    } else {
+      set name "[$gate getName]_clone_$index"
+      set clone [odb::dbInst_create $block $gate_master $name]
+      foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block $name]
+      $net setSigType CLOCK
+      [$clone findITerm GCLK] connect $net
+      incr clones
+    }
+    set x 0
+    set y 0
+    foreach iterm $group {
+      lassign [sink_location $iterm] sink_x sink_y
+      incr x $sink_x
+      incr y $sink_y
+      if {$net ne $output} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    $clone setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $clone setPlacementStatus PLACED
+    incr index
+  }
+}
+puts "clock gates: [llength $fine] fine, [llength $coarse] coarse, $clones clones"
+
+# Balance by gate count
+# A flop behind two gates sees two gate delays of about 60 ps each at SS. A gate that drives flops and sits
+# straight on a root net gets two small buffers at its clock input in place of the missing gate, and flops
+# on a root net get four, in groups by location.
+set delay_master [$db findMaster BUFx4f_ASAP7_75t_SL]
+set delays 0
+proc delay_chain {net sinks count prefix} {
+  global block delay_master delays
+  set x 0
+  set y 0
+  foreach iterm $sinks {
+    lassign [sink_location $iterm] sink_x sink_y
+    incr x $sink_x
+    incr y $sink_y
+  }
+  set x [expr {$x / [llength $sinks]}]
+  set y [expr {$y / [llength $sinks]}]
+  set input $net
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set buffer [odb::dbInst_create $block $delay_master ${prefix}_$stage]
+    set output [odb::dbNet_create $block ${prefix}_$stage]
+    $output setSigType CLOCK
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    set input $output
+    incr delays
+  }
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $input
+  }
+}
+
+set test_clock_mux [lindex [get_cells -of_objects [get_pins -of_objects [get_nets axi_clk] -filter "direction == input"]] 0]
+set root_nets [list [$block findNet clk] [$block findNet [get_name [get_nets -of_objects [get_pins -of_objects $test_clock_mux -filter "direction == output"]]]]]
+set chain_index 0
+foreach root $root_nets {
+  set flops {}
+  set gates {}
+  foreach iterm [$root getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} continue
+    if {[string match ICG* [$master getName]]} {
+      if {![drives_gates [$iterm getInst]]} { lappend gates $iterm }
+    } elseif {[$master isSequential] || [string match SDF* [$master getName]] || [string match DLL* [$master getName]]} {
+      lappend flops $iterm
+    }
+  }
+  foreach iterm $gates {
+    delay_chain $root [list $iterm] 2 clkdelay_$chain_index
+    incr chain_index
+  }
+  foreach group [split_sinks $flops] {
+    delay_chain $root $group 4 clkdelay_$chain_index
+    incr chain_index
+  }
+}
+
+puts "clock balance: $delays delay buffers"

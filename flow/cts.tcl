@@ -1,0 +1,69 @@
+# Clock tree, then setup and hold repair against the built tree
+source flow/load.tcl
+load_design 3_place
+set block [ord::get_db_block]
+set_routing_layers -signal M2-M7 -clock M4-M7
+unset_case_analysis [get_ports {scan_en scan_mode}]
+
+# Macro clocks
+# The tree builder would put the 10 macros on a macro tree of their own and clock them well before the
+# flops. Each macro clock pin is taken off its wrapper's gate here and put back after the tree, so the
+# wrapper's gate drives its macro alone, one leaf stage ahead of the flops, which helps their 50 ps hold.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm clk]
+    lappend macro_clocks $pin [$pin getNet]
+    $pin disconnect
+  }
+}
+
+# Gates cloned among their sinks, delays in place of missing gates
+source flow/clock_gates.tcl
+
+# Root tree
+# The builder works only on the two root nets, the clock port's and the test clock mux output's, and
+# treats the gates as sinks. SLVT buffers, because the gates alone take about 120 ps of the 350 at SS.
+# The root and trunk nets get the builder's non-default rule (double spacing), and clock nets route on
+# M4 to M7, where the wire estimate is M5's.
+set test_clock_mux [lindex [get_cells -of_objects [get_pins -of_objects [get_nets axi_clk] -filter "direction == input"]] 0]
+set axi_root [get_name [get_nets -of_objects [get_pins -of_objects $test_clock_mux -filter "direction == output"]]]
+clock_tree_synthesis -clk_nets [list clk $axi_root] -root_buf BUFx12f_ASAP7_75t_SL \
+  -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 60 -apply_ndr root_only
+
+foreach {pin net} $macro_clocks {
+  $pin connect $net
+}
+detailed_placement
+check_placement
+
+# Budgets against the built tree
+# The port budgets follow the mean clock arrival at the port registers, which exists only now.
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports {scan_en scan_mode}]
+estimate_parasitics -placement
+report_clock_skew > $build/reports/cts_skew.txt
+report_clock_latency -include_internal_latency > $build/reports/cts_latency.txt
+
+# Electrical repair
+# The gate clones share their enable nets, which now need buffer trees.
+repair_design
+
+# Setup at the slow corner, then hold at both
+# Scan controls stay free, so the shift paths from QN to SI get their hold buffers here too.
+repair_timing -setup -repair_tns 100 -setup_margin 10
+repair_timing -hold -hold_margin 15 -max_buffer_percent 25
+detailed_placement
+check_placement
+global_connect
+
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+write_db $build/4_cts.odb
+
+source flow/reports.tcl
+write_timing_report $build/reports/cts_timing.txt
+report_worst_slack -min -digits 1 >> $build/reports/cts_timing.txt
+report_tns -min -digits 1 >> $build/reports/cts_timing.txt

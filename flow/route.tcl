@@ -1,0 +1,32 @@
+# Fill, global and detailed routing
+source flow/load.tcl
+load_design 4_cts
+set_propagated_clock [all_clocks]
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Fill
+# Filler and decap go in before routing, so the router sees the final rows.
+# Each threshold flavour has its own implant, so every flavour needs its own fill.
+set fill_masters {}
+foreach vt {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_masters
+global_connect
+check_placement
+
+# Global route
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_report_file $build/reports/route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+source flow/reports.tcl
+write_timing_report $build/reports/route_groute_timing.txt
+
+# Detailed route
+# ASAP7 carries no antenna rules, so there is no antenna repair.
+detailed_route -output_drc $build/reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+  -droute_end_iter 64 -verbose 1
+check_antennas
+write_db $build/5_route.odb
