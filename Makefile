@@ -9,6 +9,8 @@ all: place
 
 -include flow/flow.mk
 -include model/model.mk
+-include tb/gate/gate.mk
+-include scripts/checks.mk
 
 # test inputs from the reference model
 cases:

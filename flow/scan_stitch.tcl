@@ -2,7 +2,7 @@
 # Eight chains of equal length, each in a vertical strip of the core, run in a serpentine of narrow columns so
 # that each starts and ends at the north edge next to its scan_in and scan_out pins. The AXI domain's flops
 # open the last chain and are followed by a lockup latch on the AXI clock. A synchronizer's second stage
-# follows its first stage, so no chain ends on a first stage and each first stage feeds only its own pair.
+# follows its first stage, so each first stage feeds only its own pair.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -24,7 +24,6 @@ foreach cell [all_registers -clock axi_clk -cells] {
 }
 set axi_names [lmap inst $axi_flops {$inst getName}]
 set core_flops {}
-set second_stages {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   if {[$inst getName] in $axi_names} continue
@@ -71,7 +70,6 @@ proc pull_second_stages {flops} {
 lassign [pull_second_stages $core_flops] core_flops core_pairs
 lassign [pull_second_stages $axi_flops] axi_flops axi_pairs
 set pairs [dict merge $core_pairs $axi_pairs]
-set second_stages [dict values $pairs]
 puts "scan: [llength $core_flops] core and [llength $axi_flops] AXI flops, [dict size $pairs] synchronizers"
 
 proc put_back_second_stages {order pairs} {
@@ -127,15 +125,16 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 # The AXI flops open the last chain, ordered north to south by location.
 set axi_order [put_back_second_stages [serpentine $axi_flops 1] $axi_pairs]
 
-# A chain must not end on a synchronizer stage: move such flops up behind the chain's last plain flop.
-proc end_on_plain_flop {order} {
-  set tail {}
-  while {[llength $order] > 0 && ([string match *stage1_q* [[lindex $order end] getName]] || [lindex $order end] in $::second_stages)} {
-    set tail [linsert $tail 0 [lindex $order end]]
-    set order [lrange $order 0 end-1]
+# A chain ends on a flop with a synchronous reset (Yosys names them $_SDFF*), moved from near the end of its
+# order. So scan_out is known once reset has acted, and no chain ends on a synchronizer stage.
+proc end_on_reset_flop {order} {
+  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+    set inst [lindex $order $index]
+    if {$inst ne "lockup" && [string match {*$_SDFF*} [$inst getName]]} {
+      return [concat [lreplace $order $index $index] [list $inst]]
+    }
   }
-  if {[llength $tail] == 0} { return $order }
-  return [concat [lrange $order 0 end-1] $tail [list [lindex $order end]]]
+  error "scan: no flop with a reset to end a chain on"
 }
 
 # Scan ports: the net behind an input buffer, the net in front of an output buffer
@@ -165,7 +164,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   if {$chain == $chains - 1} {
     set order [concat $axi_order [list lockup] $order]
   }
-  set order [end_on_plain_flop $order]
+  set order [end_on_reset_flop $order]
 
   set previous [port_side_net "scan_in\[$chain\]" input]
   set flops 0
