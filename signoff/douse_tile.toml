@@ -46,6 +46,13 @@ modes = ["scan_shift"]
 input_ns = [0.0, 1.1]
 output_ns = [0.0, 1.1]
 
+# scan chain ends: half the core period outside the tile, in every mode
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "scan_shift", "mbist"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+
 # scan chains are stitched after placement
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
