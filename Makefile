@@ -3,7 +3,7 @@ SHELL := /bin/bash
 THREADS ?= 8
 SIGNOFF_CONFIG := signoff/douse_tile.toml
 
-.PHONY: all check bench mutants coverage early floorplan-check signoff model cases clean
+.PHONY: all check bench mutants coverage early floorplan-check signoff own-checks-bad xcheck-final model cases clean
 
 all: place
 
@@ -37,9 +37,25 @@ floorplan-check: place
 check:
 	bash scripts/ci_check.sh
 
-# full sign-off from a clean checkout
-signoff: final
-	signoff run $(SIGNOFF_CONFIG)
+# Full sign-off from a clean checkout: the layout and its views, the sign-off command, then our own
+# checks. Every step runs even when one before it fails, and the target fails if any of them did.
+OWN_CHECKS := outline-check vt-check gating-check clock-check xcheck xcheck-final scan-shift gate-vcd power-ratio ir-map
+OWN_BAD_INPUTS := outline-check-bad vt-check-bad gating-check-bad clock-check-bad xcheck-bad scan-shift-bad \
+	power-ratio-bad ir-map-bad
+
+signoff: gds views
+	@mkdir -p build
+	set -o pipefail; signoff run $(SIGNOFF_CONFIG) 2>&1 | tee build/signoff.log; echo $$? > build/signoff.status
+	set -o pipefail; $(MAKE) -k $(OWN_CHECKS) 2>&1 | tee build/own_checks.log; echo $$? > build/own_checks.status
+	@grep -E '^SIGNOFF ' build/signoff.log | tail -n 1
+	@grep -qE '^SIGNOFF PASS' build/signoff.log && [ "$$(cat build/own_checks.status)" = 0 ]
+
+# each own check, shown to fail on a bad input
+own-checks-bad:
+	$(MAKE) -k $(OWN_BAD_INPUTS)
+
+xcheck-final:
+	$(MAKE) xcheck NETLIST=build/flow/6_final.v GATE_BUILD=build/gate/final
 
 clean:
 	rm -rf build/*

@@ -26,7 +26,7 @@ write_timing_report $build/reports/route_groute_timing.txt
 
 # Detailed route
 # ASAP7 carries no antenna rules, so there is no antenna repair.
-detailed_route -output_drc $build/reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+detailed_route -output_drc $build/reports/route_drc.rpt \
   -droute_end_iter 64 -verbose 1
 check_antennas
 write_db $build/5_route.odb
