@@ -1,0 +1,107 @@
+# Physical and power checks of the tile, included by the top Makefile
+CHECKS_BUILD := build/checks
+CHECKS_PIPE := set -o pipefail;
+CHECKS_OPENROAD := openroad -no_init -no_splash -exit -threads 4
+CHECKS_PLACED ?= build/flow/3_place.odb
+CHECKS_FINAL := build/flow/6_final
+CLOCK_DATABASE ?= $(CHECKS_FINAL).odb
+CLOCK_PARASITICS ?= $(CHECKS_FINAL).spef
+IR_FOLDER ?= build/signoff/douse_tile/ir
+GATE_VCD ?= build/gate/vcd
+POWER_RUNS := full_load one_lane idle
+# Windows as NAME:FROM_NS:TO_NS. Left empty, each run's window comes from the FIGURE lines of
+# GATE_VCD/NAME.log.
+POWER_WINDOWS ?=
+
+.PHONY: checks clock-check vt-check gating-check outline-check power-ratio ir-map
+.PHONY: clock-check-bad vt-check-bad gating-check-bad outline-check-bad power-ratio-bad ir-map-bad
+
+checks: vt-check gating-check outline-check clock-check ir-map power-ratio
+
+# Runs a check that must fail and passes only when every FAIL line given is printed.
+# $(1) log name, $(2) command, $(3) expected FAIL items, one per word, with '+' for a space.
+define expect_failure
+	@mkdir -p $(CHECKS_BUILD)
+	@if $(2) > $(CHECKS_BUILD)/$(1).log 2>&1; then \
+		echo "$(1): the check passed on a bad input"; exit 1; fi
+	@grep -E '^(PASS|FAIL)' $(CHECKS_BUILD)/$(1).log
+	@for line in $(3); do \
+		grep -q "^FAIL $${line//+/ }" $(CHECKS_BUILD)/$(1).log || \
+			{ echo "$(1): no 'FAIL $${line//+/ }' line, see $(CHECKS_BUILD)/$(1).log"; exit 1; }; \
+	done
+	@echo "$(1): failed as it must"
+endef
+
+# Vt mix
+VT_CHECK = CHECK_DATABASE=$(CHECKS_PLACED) CHECK_SLVT_MAX_PCT=$(1) $(CHECKS_OPENROAD) scripts/check_vt_mix.tcl
+
+vt-check:
+	@mkdir -p $(CHECKS_BUILD)
+	$(CHECKS_PIPE) $(call VT_CHECK,28) 2>&1 | tee $(CHECKS_BUILD)/vt_check.log
+
+vt-check-bad:
+	$(call expect_failure,vt_check_bad,$(call VT_CHECK,2),slvt+share)
+
+# Clock gating
+GATING_CHECK = CHECK_DATABASE=$(CHECKS_PLACED) CHECK_MIN_GATED_PCT=$(1) CHECK_MAX_GATES=$(2) \
+	$(CHECKS_OPENROAD) scripts/check_gating.tcl
+
+gating-check:
+	@mkdir -p $(CHECKS_BUILD)
+	$(CHECKS_PIPE) $(call GATING_CHECK,90,2) 2>&1 | tee $(CHECKS_BUILD)/gating_check.log
+
+gating-check-bad:
+	$(call expect_failure,gating_check_bad,$(call GATING_CHECK,100,1),gated+flops gates+per+clock+path)
+
+# Outline
+OUTLINE_CHECK = CHECK_DATABASE=$(CHECKS_PLACED) CHECK_ASPECT=$(1) CHECK_CORE_MARGIN_UM=$(2) \
+	$(CHECKS_OPENROAD) scripts/check_outline.tcl
+
+outline-check:
+	@mkdir -p $(CHECKS_BUILD)
+	$(CHECKS_PIPE) $(call OUTLINE_CHECK,1.3,3.24) 2>&1 | tee $(CHECKS_BUILD)/outline_check.log
+
+outline-check-bad:
+	$(call expect_failure,outline_check_bad,$(call OUTLINE_CHECK,1.25,3.0),die+ratio core+margin)
+
+# Clock tree
+CLOCK_CHECK = CHECK_DATABASE=$(CLOCK_DATABASE) CHECK_PARASITICS=$(CLOCK_PARASITICS) \
+	CHECK_MAX_INSERTION_PS=$(1) CHECK_MAX_SKEW_PS=$(2) CHECK_LATENCY_REPORT=$(CHECKS_BUILD)/$(3).latency.txt \
+	$(CHECKS_OPENROAD) scripts/check_clock_tree.tcl
+
+clock-check:
+	@mkdir -p $(CHECKS_BUILD)
+	$(CHECKS_PIPE) $(call CLOCK_CHECK,350,80,clock_check) 2>&1 | tee $(CHECKS_BUILD)/clock_check.log
+
+clock-check-bad:
+	$(call expect_failure,clock_check_bad,$(call CLOCK_CHECK,100,5,clock_check_bad),insertion+delay skew)
+
+# IR map
+ir-map:
+	@mkdir -p $(CHECKS_BUILD)
+	$(CHECKS_PIPE) python3 scripts/ir_map.py --vdd $(IR_FOLDER)/VDD.voltage.csv --vss $(IR_FOLDER)/VSS.voltage.csv \
+		--out $(CHECKS_BUILD)/ir_map.png 2>&1 | tee $(CHECKS_BUILD)/ir_map.log
+
+ir-map-bad:
+	$(call expect_failure,ir_map_bad,python3 scripts/ir_map.py --vdd tests/cases/ir_map_bad/VDD.voltage.csv \
+		--vss tests/cases/ir_map_bad/VSS.voltage.csv --out $(CHECKS_BUILD)/ir_map_bad.png,VDD+voltages VSS+voltages)
+	$(call expect_failure,ir_map_missing,python3 scripts/ir_map.py --vdd $(CHECKS_BUILD)/no_such.voltage.csv \
+		--vss tests/cases/ir_map_bad/empty.voltage.csv --out $(CHECKS_BUILD)/ir_map_bad.png,VDD+voltages VSS+voltages)
+
+# Power ratios
+POWER_WINDOW_ARGUMENTS = $(if $(POWER_WINDOWS),$(foreach window,$(POWER_WINDOWS),--window $(subst :, ,$(window))),\
+	$(foreach run,$(POWER_RUNS),--window-log $(run) $(GATE_VCD)/$(run).log))
+
+power-ratio:
+	@mkdir -p $(CHECKS_BUILD)
+	$(CHECKS_PIPE) python3 scripts/power_ratio.py --database $(CHECKS_FINAL).odb --spef $(CHECKS_FINAL).spef \
+		--sdc $(CHECKS_FINAL).sdc --scope douse_tb/dut $(foreach run,$(POWER_RUNS),--run $(run) $(GATE_VCD)/$(run).vcd) \
+		$(POWER_WINDOW_ARGUMENTS) --out $(CHECKS_BUILD)/power 2>&1 | tee $(CHECKS_BUILD)/power_ratio.log
+
+# The full-load VCD ends before its window, the idle one names an undeclared signal, and no
+# one-lane VCD is given.
+power-ratio-bad:
+	$(call expect_failure,power_ratio_bad,python3 scripts/power_ratio.py --database $(CHECKS_FINAL).odb \
+		--spef $(CHECKS_FINAL).spef --sdc $(CHECKS_FINAL).sdc \
+		--run full_load tests/cases/power_ratio_bad/full_load.vcd --run idle tests/cases/power_ratio_bad/idle.vcd \
+		--window full_load 0 2.5 --window idle 0 2.5 --out $(CHECKS_BUILD)/power_bad,one_lane+run full_load+window idle+window)
