@@ -220,7 +220,7 @@ corner. Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output drives
      - 8
      - clk
      - 625
-     - chain outputs, tied low in the RTL
+     - chain outputs, tied low in the RTL and stitched in the back end, known once reset has acted
 
 Every input is registered at the boundary and every output comes from a flop,
 with three exceptions. ``noc_out_ready``, ``s_axi_bready`` and

@@ -87,7 +87,7 @@ foreach gate [concat $fine $coarse] {
       foreach pin {CLK ENA SE} {
         [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
       }
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_clock]
       $net setSigType CLOCK
       [$clone findITerm GCLK] connect $net
       incr clones
@@ -130,7 +130,7 @@ proc delay_chain {net sinks count prefix} {
   set input $net
   for {set stage 0} {$stage < $count} {incr stage} {
     set buffer [odb::dbInst_create $block $delay_master ${prefix}_$stage]
-    set output [odb::dbNet_create $block ${prefix}_$stage]
+    set output [odb::dbNet_create $block ${prefix}_${stage}_clock]
     $output setSigType CLOCK
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
