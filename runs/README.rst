@@ -63,3 +63,25 @@ are for ``core_clk``. Area is cell area without macros.
      - 13,572
      - 92,171
      - place_lanes3.rst
+   * - clock tree trials on the placed tile
+     - 3a89b86
+     - clock tree (placement estimate)
+     - -82 to -455 before repair
+     - n/a
+     - -477.5 to -53.4 before repair
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - clock_tree.rst
+   * - first full pass
+     - 4bd265b, c09c4a7
+     - routed, GDS, sign-off in groups
+     - +19.0
+     - 0
+     - -31.3 (func, FF), -110.6 (scan_shift)
+     - 0
+     - 0 (router)
+     - 15,243 before fill
+     - 109,086 before fill
+     - first_pass.rst

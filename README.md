@@ -7,74 +7,107 @@ arrives and results leave on a 256-bit NoC port, updates for the neighbor tile's
 on a 96-bit credit link, and registers sit behind AXI4-Lite. The tile is built flat in ASAP7 at
 800 MHz (`douse_tile`, `LANES = 3`: 6 edge banks of 256x128 and 4 vertex banks of 256x64).
 
-![placed tile](runs/img/place_lanes3.png)
+![routed tile](runs/img/first_pass_routing.png)
 
-The design is **not signed off**. It has been laid out through global placement, timing repair
-and global route only: no scan chains, clock tree, detailed routing or GDS exist yet, so most
-sign-off checks have not run. Only a `signoff` verdict of SIGNOFF PASS signs the tile off. CI
-runs the groups function (design, bench, mutants) and the early checks of the placed database,
-which pass on commit 792bc88 and later.
+The design is **not signed off**. The first full pass (runs/first_pass.rst) took it through
+scan stitching, the clock tree, fill and routing; its open items are listed below and in
+`signoff/pending`. Only a `signoff` verdict of SIGNOFF PASS signs the tile off. The RTL is not
+frozen yet, so the outline is not part of the locked limits.
 
 ## Targets and measured results
 
+Figures come from the first full pass (runs/first_pass.rst) unless the run column says otherwise.
+Timing is at SS for setup and FF for hold, with 5% derates, on extracted parasitics.
+
 | target | specification | measured | run |
 |---|---|---|---|
-| lane time, two 256-key lists | at most 140 cycles | 135 cycles | bench `test=throughput`, commit 310483b |
-| full-load bank duty, edge / vertex | at least 95% | 100% / 100% | bench `test=full_load`, commit 310483b |
-| core clock | 800 MHz at SS, 5% OCV | +56.9 ps at global route, ideal clock | runs/place_lanes3.rst |
-| AXI clock | 400 MHz at SS | +597 ps at global route, ideal clock | runs/place_lanes3.rst |
-| utilization | 53% | 52.92% at floorplan, 52.55% placed | runs/place_lanes3.rst |
-| width to height | 1.3 | 1.3001 (die 255.2 x 196.3 um) | runs/place_lanes3.rst |
-| placed instances | about 50,000 | 92,171 | runs/place_lanes3.rst |
-| clock insertion, skew | 350 ps, 80 ps | not measured (no clock tree) | |
-| static IR drop at full load | 2.4% | not measured | |
-| idle / one-lane power | 15% / 40% of full load | not measured | |
-| SLVT share, gated flops | at most 28%, at least 90% | 12.2% of synthesized cells; gated share not measured yet | runs/place_lanes3.rst |
-| mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `signoff --only mutants`, commit eeba58e |
+| lane time, two 256-key lists | at most 140 cycles | 135 cycles | bench `test=throughput`, sign-off function group |
+| full-load bank duty, edge / vertex | at least 95% | 100% / 100% | bench `test=full_load` |
+| core clock setup | 800 MHz | +19.0 ps in func, +43.7 ps in mbist, +842.9 ps in scan_shift (sign-off) | first pass |
+| hold at SS, TT and FF | no negative slack | -31.3 ps in func at FF (870 endpoints); -110.6 ps in scan_shift at SS, at the chain inputs (sign-off) | first pass |
+| AXI clock | 400 MHz | +586.7 ps (flow's extraction) | first pass |
+| clock insertion at every core flop and macro | at most 350 ps | 231.8 to 342.8 ps | `make clock-check`, first pass |
+| clock skew | at most 80 ps | 111.0 ps | `make clock-check`, first pass |
+| utilization | 53% | 52.56% placed | first pass |
+| width to height | 1.3 | 1.3001 (die 255.204 x 196.290 um) | first pass |
+| placed instances | about 50,000 | 92,173 placed, 109,086 after the clock tree and hold repair (taps included, no fill) | first pass |
+| static IR drop at 1.25 x full load | 3% per rail (2.4% at full load) | 4.65% on VDD, 4.93% on VSS at full load (sign-off), over the 2.4% that stands for 3% at 1.25 x | first pass |
+| idle standard-cell power | at most 15% of full load | 19.2% (4.31 of 22.44 mW, TT) | `make power-ratio`, first pass |
+| one-lane standard-cell power | at most 40% of full load | 63.7% (14.29 of 22.44 mW, TT) | `make power-ratio`, first pass |
+| SLVT share | at most 28% of cells | 8.40% | `make vt-check`, first pass |
+| flops behind clock gates | at least 90% | 99.39%, at most 2 gates on a path | `make gating-check`, first pass |
+| coverage, lines / branches | at least 90% | 100% / 100% | sign-off function group, commit 19bccd8 |
+| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | sign-off function group, commit 19bccd8 |
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `douse_tile.sv` is the top |
-| `tb/` | top-level testbench (`douse_tb.sv`), neighbor-tile model, unit testbenches in `tb/unit/`, behavioural cell and SRAM models for our own simulations in `tb/models/` |
+| `tb/` | top-level testbench (`douse_tb.sv`), neighbor-tile model, unit testbenches in `tb/unit/`, behavioural cell and SRAM models in `tb/models/`, gate-level harnesses in `tb/gate/` |
 | `model/` | Python reference model and case generator, Murphi models of the link and the pending-address table |
-| `tests/cases/` | stimulus and expected results generated by `model/make_cases.py` |
+| `tests/cases/` | stimulus generated by `model/make_cases.py`, and the bad inputs of our own checks |
 | `constraints/` | SDC for the modes `func`, `scan_shift` and `mbist` |
-| `flow/` | synthesis settings and the Tcl stages from floorplan to global route |
-| `signoff/` | sign-off configuration; `douse_tile.limits.toml` is the specification's locked limits |
+| `flow/` | synthesis settings and the Tcl stages from floorplan to GDS and timing views |
+| `scripts/` | our own checks, the gate-level simulation driver and CI's step list |
+| `signoff/` | sign-off configuration; `douse_tile.limits.toml` is the specification's locked limits, `bumps.toml` the bump landing points |
 | `doc/` | specification, interface, design review |
 | `runs/` | run table and run records |
 
 ## Tools and commands
 
 The project needs the machine's `signoff` command (the sign-off tool), OpenROAD-flow-scripts
-with OpenROAD and Yosys, Verilator, Python 3, and Debian's `rumur` for the protocol models.
+with OpenROAD and Yosys, KLayout, Verilator, Icarus Verilog, Python 3, and Debian's `rumur` for
+the protocol models.
 
 | command | what it does |
 |---|---|
-| `make check` | the test command that CI runs: bench and mutants through `signoff`, the flow to global placement, `signoff --early` on the placed database, and the floorplan check |
+| `make check` | the test command that CI runs: bench, mutants and coverage through `signoff`, the flow to global placement, `signoff --early` on the placed database, and the floorplan check with its bad input |
 | `make bench` | the testbench on the RTL (`signoff run signoff/douse_tile.toml --only lock,design,bench`) |
-| `make place` | synthesis, floorplan, macros, pins, power grid, scan swap, global placement and repair in `build/flow/` |
-| `make groute` | global route of the placed design and its congestion report |
+| `make place` | synthesis, floorplan, macros, pins, power grid, scan swap, global placement, scan stitching and repair in `build/flow/` |
+| `make gds` | clock tree and repair, fill, routing, the final database with its DEF, netlist, SDC, abstract LEF and SPEF, and the GDS |
+| `make views` | Liberty timing views of the routed tile, one corner a session |
+| `make signoff` | all of the above from a clean checkout, then `signoff run signoff/douse_tile.toml` and every own check below |
+| `make own-checks-bad` | every own check on its bad input, each of which must fail |
 | `make model` | the Murphi models (outside CI) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
+
+Our own checks, for what the sign-off command does not measure: `outline-check`, `vt-check`,
+`gating-check`, `clock-check` (insertion and skew at SS on the extracted routed tile),
+`xcheck` and `xcheck-final` (four-state Icarus runs of the synthesized and final netlists),
+`scan-shift` (all eight chains), `gate-vcd` and `power-ratio` (idle and one-lane power against
+full load at TT), `ir-map` (the picture of the sign-off IR drop), and the floorplan check
+`scripts/check_floorplan.py` that CI runs.
 
 `build/` may be a link to a folder elsewhere; every result in it is rebuilt from committed files.
 
 ## Open items
 
-The pending list is `signoff/pending`; its one row is the floorplan check's scan-chain item.
-Besides it, these are known and not yet done:
+Every miss of the first full pass stands in `signoff/pending` with its figure and cause (own
+checks under keys without a colon). In short:
 
-- Clock tree, routing, GDS, scan stitching and the whole `make signoff` (the next step).
+- Hold at FF misses by up to 31.3 ps in `func` and 110.6 ps in `scan_shift`; there is no ECO
+  stage on the routed database yet.
+- Slew on the clock gates' test-enable pins (380 ps against 320 ps at SS) and six scan ports
+  without a port buffer.
+- Clock skew 111 ps against 80 ps.
+- Idle power 19.2% and one-lane power 63.7% of full load, against 15% and 40%. The one-lane
+  figure needs RTL work on the gate enables (any operand pop opens every address-generator
+  gate), and the idle figure a cheaper clock network than 1,299 gate clones.
+- The final netlist's `scan_out` is unknown after reset on six chains; the stitching is fixed
+  for the next run.
+
+Also known and not yet done:
+
+- RTL freeze has not been declared, because the power ratios above call for RTL changes.
+- `make signoff` has not run from a clean checkout; the first pass ran its stages in the work
+  tree and the sign-off command in groups.
 - The placed instance count is far above the plan's 50,000 (see runs/trial_synthesis.rst).
 - BIST start samples the idle state three cycles late, so the host must stop NoC traffic before
   it starts BIST (specification, section Test).
-- Any operand pop opens every address-generator clock gate, which works against the one-lane
-  power target.
-- Three mutants survive in the all-modules draw and two in the control draw (above the bars):
-  an address generator's one-word grant compare, the pending table's row compare (which now
-  only delays a GET behind another vertex of its bank), a vertex bank's chip enable stuck on,
-  the lookup turn's reset value and the BIST data register's enable. Each needs a better test.
-- No testbench run has been made on a synthesized or final netlist.
+- Two mutants survive in the all-modules draw and one in the control draw (above the bars): an
+  address generator's one-word grant timing, a vertex bank's chip enable stuck on (visible only
+  in power), and the lookup turn's reset value (order only). Another draw (`--seed 2`) catches
+  25 of 30, below its bar.
+- Timing figures that touch the fakeram macros rest on their typical-only views and are
+  estimates.
