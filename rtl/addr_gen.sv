@@ -256,6 +256,17 @@ module addr_gen
     .bist_wd(bist_wd)
   );
 
-  assign busy = stream_words != '0 || queued_words != '0 || bank_ce || read_valid || rd_valid;
+  // An operand owes this bank credits while words it issued are in flight or in the lane's FIFO.
+  // Pops of an operand that owes nothing leave every counter here saturated, so they need no clock.
+  logic credits_owed;
+
+  always_comb begin
+    credits_owed = 1'b0;
+    for (int k = 0; k < OPERANDS; k++) begin
+      if (credits[k] != CREDITS) credits_owed = 1'b1;
+    end
+  end
+
+  assign busy = stream_words != '0 || queued_words != '0 || credits_owed || bank_ce || read_valid || rd_valid;
 
 endmodule

@@ -122,9 +122,11 @@ module dispatch
     end
   end
 
+  // An entry's data loads only with its valid bit, so the slots of idle lanes keep their clocks off.
+  // No key, operation or operand of an invalid entry is ever used.
   always_ff @(posedge clk) begin
-    if (take_enable) begin
-      for (int i = 0; i < SLOTS; i++) begin
+    for (int i = 0; i < SLOTS; i++) begin
+      if (take_enable && taken[i]) begin
         entry_key[i] <= offered_key[i];
         entry_op[0][i] <= lane_op[i/2];
         entry_operand[0][i] <= lane_operand[i/2];
@@ -169,14 +171,12 @@ module dispatch
   end
 
   always_ff @(posedge clk) begin
-    if (stage_free[1]) begin
-      for (int i = 0; i < SLOTS; i++) begin
+    for (int i = 0; i < SLOTS; i++) begin
+      if (stage_free[1] && entry_valid[0][i]) begin
         entry_vertex[1][i] <= entry_key[i][9:0];
-      end
-      entry_remote[1] <= owner_remote;
-      entry_op[1] <= entry_op[0];
-      entry_operand[1] <= entry_operand[0];
-      for (int i = 0; i < SLOTS; i++) begin
+        entry_remote[1][i] <= owner_remote[i];
+        entry_op[1][i] <= entry_op[0][i];
+        entry_operand[1][i] <= entry_operand[0][i];
         entry_equal[1][i] <= pair_equal[i];
       end
     end
@@ -259,11 +259,13 @@ module dispatch
     end
 
     always_ff @(posedge clk) begin
-      if (stage_free[d+2]) begin
-        entry_vertex[d+2] <= entry_vertex[d+1];
-        entry_remote[d+2] <= entry_remote[d+1];
-        entry_op[d+2] <= entry_op[d+1];
-        entry_operand[d+2] <= merged_operand;
+      for (int i = 0; i < SLOTS; i++) begin
+        if (stage_free[d+2] && merged_valid[i]) begin
+          entry_vertex[d+2][i] <= entry_vertex[d+1][i];
+          entry_remote[d+2][i] <= entry_remote[d+1][i];
+          entry_op[d+2][i] <= entry_op[d+1][i];
+          entry_operand[d+2][i] <= merged_operand[i];
+        end
       end
     end
 
@@ -273,8 +275,8 @@ module dispatch
 
     if (d + 2 <= LEVELS) begin : g_carry_equal
       always_ff @(posedge clk) begin
-        if (stage_free[d+2]) begin
-          for (int i = 0; i < SLOTS; i++) begin
+        for (int i = 0; i < SLOTS; i++) begin
+          if (stage_free[d+2] && merged_valid[i]) begin
             entry_equal[d+2][i] <= entry_equal[d+1][i];
           end
         end

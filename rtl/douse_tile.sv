@@ -443,7 +443,8 @@ module douse_tile #(
   end
 
   // Address generators with their edge banks, one gate per bank pair.
-  // Every generator keeps a credit count for every operand, so any pop opens all pairs.
+  // Every generator keeps a credit count for every operand, but a pop changes a count only where the
+  // operand owes credits, and that generator is then busy. So operand pops do not open the gate.
   for (genvar p = 0; p < LANES; p++) begin : bank_pairs
     logic pair_clk;
     logic context_hit;
@@ -460,7 +461,7 @@ module douse_tile #(
 
     clock_gate gate (
       .clk(clk),
-      .enable((|bank_busy[2 * p +: 2]) | context_hit | write_hit | (|opnd_pop) | bist_active | rst),
+      .enable((|bank_busy[2 * p +: 2]) | context_hit | write_hit | bist_active | rst),
       .test_en(scan_en),
       .gclk(pair_clk)
     );
