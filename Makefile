@@ -39,9 +39,9 @@ check:
 
 # Full sign-off from a clean checkout: the layout and its views, the sign-off command, then our own
 # checks. Every step runs even when one before it fails, and the target fails if any of them did.
-OWN_CHECKS := outline-check vt-check gating-check clock-check xcheck xcheck-final scan-shift gate-vcd power-ratio ir-map
+OWN_CHECKS := outline-check vt-check gating-check clock-check xcheck xcheck-final scan-shift gate-vcd power-ratio macro-check ir-map
 OWN_BAD_INPUTS := outline-check-bad vt-check-bad gating-check-bad clock-check-bad xcheck-bad scan-shift-bad \
-	power-ratio-bad ir-map-bad
+	power-ratio-bad macro-check-bad ir-map-bad
 
 signoff: gds views
 	@mkdir -p build

@@ -13,8 +13,8 @@ POWER_RUNS := full_load one_lane idle
 # GATE_VCD/NAME.log.
 POWER_WINDOWS ?=
 
-.PHONY: checks clock-check vt-check gating-check outline-check power-ratio ir-map
-.PHONY: clock-check-bad vt-check-bad gating-check-bad outline-check-bad power-ratio-bad ir-map-bad
+.PHONY: checks clock-check vt-check gating-check outline-check power-ratio ir-map macro-check
+.PHONY: clock-check-bad vt-check-bad gating-check-bad outline-check-bad power-ratio-bad ir-map-bad macro-check-bad
 
 checks: vt-check gating-check outline-check clock-check ir-map power-ratio
 
@@ -105,3 +105,22 @@ power-ratio-bad:
 		--spef $(CHECKS_FINAL).spef --sdc $(CHECKS_FINAL).sdc \
 		--run full_load tests/cases/power_ratio_bad/full_load.vcd --run idle tests/cases/power_ratio_bad/idle.vcd \
 		--window full_load 0 2.5 --window idle 0 2.5 --out $(CHECKS_BUILD)/power_bad,one_lane+run full_load+window idle+window)
+
+# Macro enables
+# $(1) runs, $(2) folder of their VCDs, $(3) folder of the one_lane programs, $(4) window arguments
+MACRO_CHECK = python3 scripts/check_macro_enables.py --netlist $(CHECKS_FINAL).v --scope douse_tb/dut \
+	--one-lane-cases $(3) $(foreach run,$(1),--run $(run) $(2)/$(run).vcd) $(4)
+
+macro-check:
+	@mkdir -p $(CHECKS_BUILD)
+	$(CHECKS_PIPE) $(call MACRO_CHECK,$(POWER_RUNS),$(GATE_VCD),tests/cases/one_lane,$(POWER_WINDOW_ARGUMENTS)) \
+		2>&1 | tee $(CHECKS_BUILD)/macro_check.log
+
+# A macro clock edge without chip enable in the idle window, a read on an unused bank pair and a
+# repeated list word in the one-lane window, and no full-load VCD.
+MACRO_BAD := tests/cases/macro_check_bad
+
+macro-check-bad:
+	$(call expect_failure,macro_check_bad,$(call MACRO_CHECK,idle one_lane,$(MACRO_BAD),$(MACRO_BAD)/one_lane,\
+		--window-log idle $(MACRO_BAD)/idle.log --window-log one_lane $(MACRO_BAD)/one_lane.log),\
+		idle+clocks idle+edge_bank2+enables one_lane+unused+banks one_lane+reads full_load+run)

@@ -76,7 +76,8 @@ Our own checks, for what the sign-off command does not measure: `outline-check`,
 `gating-check`, `clock-check` (insertion and skew at SS on the extracted routed tile),
 `xcheck` and `xcheck-final` (four-state Icarus runs of the synthesized and final netlists),
 `scan-shift` (all eight chains), `gate-vcd` and `power-ratio` (idle and one-lane power against
-full load at TT), `ir-map` (the picture of the sign-off IR drop), and the floorplan check
+full load at TT), `macro-check` (macro clock edges against chip enables in the
+same three windows), `ir-map` (the picture of the sign-off IR drop), and the floorplan check
 `scripts/check_floorplan.py` that CI runs.
 
 `build/` may be a link to a folder elsewhere; every result in it is rebuilt from committed files.
