@@ -296,8 +296,9 @@ macro sits behind a wrapper (``sram_edge``, ``sram_vertex``) that holds the
 BIST port mux and the macro's clock gate, whose enable is the selected chip
 enable. The chip enable is asserted only in a cycle that carries a write or a
 read whose data is used. The kit's Verilog model ORs write data into the old
-word and drives X in a cycle without chip enable, so our simulations use our
-own behavioral model. Macro timing, macro power and every IR figure rest on
+word and drives X in a cycle without chip enable, so our gate-level
+simulations use our own behavioral model. The sign-off command's RTL runs use
+the kit's model. Macro timing, macro power and every IR figure rest on
 these abstracts, so they are estimates.
 
 Clocks
@@ -639,7 +640,7 @@ first cycle of a hand-off.
      - start valid, start ready low, operand words arriving
    * - ``bank_pairs[p].gate``
      - two address generators and their edge macros
-     - a context or edge write for the pair, any operand pop, BIST
+     - a context or edge write for the pair, credits owed to the pair, BIST
    * - ``xbar_gate``
      - ``edge_xbar``
      - bank reads and words in flight, operand words, contexts
@@ -671,11 +672,22 @@ cloned first, so a coarse gate's clones then drive groups of fine clones, and
 a coarse gate's flops form groups of their own. Each clone drives its group
 directly (``ICGx5`` in SLVT), and the tree builder buffers only the two root
 nets, from the clock port and from the test clock mux, with the clones as its
-sinks. A flop behind one gate or none would then be 60 or 120 ps early, so a
-clone that drives flops straight from a root net gets two small buffers at its
-clock input, and flops on a root net get four. A macro is taken off its
-wrapper's gate while the tree is built and put back after, so the wrapper's
-gate drives the macro alone.
+sinks. A flop behind one gate or none would then be 60 or 120 ps early, so
+the clones that drive flops straight from a root net get two small buffers in
+front of them, shared by up to 20 clones within 25 um as a coarse clone is
+shared by its fine clones, and flops on a root net get four. A chain of its
+own for every such clone came to 850 buffers on the first pass, which toggle in
+every cycle and took about 2.5 mW of the 4.3 mW that the idle tile drew. A
+macro is taken off its wrapper's gate while the tree is built and put back
+after, so the wrapper's gate drives the macro alone.
+
+Once the tree is built, the leaves are balanced by measured arrival. A gate or
+delay chain whose earliest sink arrives more than 45 ps before the latest sink
+of the tile gets delay buffers at its clock input, as many as its own latest
+sink leaves room for. Coarse gates and chains are balanced first, so that a
+whole early subtree shares its buffers, and then each leaf gate. On the first
+pass's tree, at the placement estimate, this took the spread of flop arrivals
+from 116 ps (249 to 366 ps) to 66 ps (300 to 366 ps).
 
 =========================  ============
 segment                    budget (ps)
@@ -818,11 +830,19 @@ give the activity. At least 90% of flops sit behind clock gates, and no macro
 is enabled in a cycle without an access. SLVT cells are at most 28% of all
 cells, LVT is unrestricted.
 
-Note that, as first built, every address generator keeps a credit count for
-every operand and sees every pop, so any pop opens every bank-pair gate. With
-one lane busy all pairs then clock nearly every cycle, which works against the
-one-lane target. The fix belongs in the address generator, which should only
-react to pops of operands that have a context on its bank.
+Every address generator keeps a credit count for every operand and sees every
+pop, but a count changes only while its operand owes the bank credits, and the
+generator counts as busy then. So a bank pair's gate opens for a pop only
+where the pop returns a credit, and with one lane busy the other pairs stay
+off. In dispatch, each entry's key, operand and vertex load only with the
+entry's valid bit, so the slots of idle lanes keep their clocks off as well.
+
+With one lane busy the update path still runs at close to its full rate. The
+one_lane run's dense lists give about as many updates a cycle as the four
+lanes of full_load give after dispatch has combined their common keys, so the
+atomic unit and the output side of dispatch draw nearly their full-load power.
+On the first routed pass the atomic unit took 2.9 mW with one lane against
+3.3 mW at full load.
 
 Test
 ----
@@ -841,8 +861,18 @@ on the AXI clock after the test clock mux, and then the core flops of the
 eastern strip. The latch holds the last AXI bit for half a cycle, which covers
 the skew between the two trees in shift. A synchronizer's second stage always
 follows its own first stage in the chain, so a first stage feeds nothing but
-its partner and no chain ends on one. In scan_shift ``scan_mode`` selects
-``clk`` for the AXI domain, so every chain shifts on ``scan_clk``.
+its partner and no chain ends on one. Every chain ends on a flop with a
+synchronous reset, so ``scan_out`` is known once reset has acted. A scan port
+that the port buffering left bare, because it had no load or only a tie cell
+at the time, gets its own ``BUFx4`` when the chain is stitched. In scan_shift
+``scan_mode`` selects ``clk`` for the AXI domain, so every chain shifts on
+``scan_clk``.
+
+In functional mode the AXI flops run on ``axi_clk``, so the chain paths into
+and out of them are crossings without a hold check, and functional hold repair
+never sees them. On the first routed pass they missed hold in scan_shift by up
+to 110.6 ps. So after the clock tree stage a second step loads the scan_shift
+constraints and repairs hold there.
 
 Memory BIST runs March C- on all macros in parallel at 800 MHz:
 up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0), with
@@ -921,8 +951,9 @@ replays a program generated from the reference model, matches every result by
 tag against its expected value, and checks the handshake rules of every port
 in every cycle. A model of the neighbor tile sits on the link with its own
 buffer, credits and up bit, and can hold, drain slowly or go down. Our own
-behavioral models stand in for the macros and the clock gate cell in our
-simulations. Runs are chosen with ``+test=NAME``.
+behavioral models stand in for the macros and the clock gate cell in the
+gate-level simulations, while the sign-off command's RTL runs use the kit's
+models. Runs are chosen with ``+test=NAME``.
 
 .. list-table::
    :header-rows: 1
@@ -969,11 +1000,25 @@ simulations. Runs are chosen with ``+test=NAME``.
        single-bank update storms with received updates and GETs to the busy
        bank
 
-So far the testbench has run on the RTL only. ``signoff run
-signoff/douse_tile.toml --only bench`` at three lanes passes all twelve runs
-(commit eeba58e), with ``intersect_cycles`` at 135, and the mutation check
-catches 27 of 30 mutants over all modules and 18 of 20 in control logic. No run
-has been made on a synthesized or final netlist.
+The testbench passes all twelve runs on the RTL, with ``intersect_cycles`` at
+135, and the sign-off command's gate-level runs passed 24 of 24 on the
+synthesized and final netlists of the first routed pass. The mutation check
+catches 28 of 30 mutants over all modules and 19 of 20 in control logic. We
+built each of the three survivors by hand and compared the port traces of all
+twelve runs against the unmutated RTL:
+
+- A queued list on a bank that waits one cycle too long after the current
+  list's last read (``addr_gen``) changes no port trace in the twelve runs,
+  because the round robin and the credit loop absorb the bubble. Of eleven
+  back-to-back pairs built to show it, one gave a result one cycle late. The
+  specification gives no cycle figure for a descriptor that follows another on
+  the same lane, so no run holds that timing.
+- A vertex macro whose chip enable is stuck high only makes reads that nothing
+  uses. The rule that a macro is enabled only for an access is in this
+  specification, but no run checks it. The RTL bench sees the ports only, and
+  in the gate-level models the macro clock is gated by the same enable.
+- The reset value of the turn between the two waiting pointer lookups changes
+  at most the first contested choice after reset, and that order is free.
 
 Sign-off and own checks
 -----------------------

@@ -111,13 +111,18 @@ foreach gate [concat $fine $coarse] {
 puts "clock gates: [llength $fine] fine, [llength $coarse] coarse, $clones clones"
 
 # Balance by gate count
-# A flop behind two gates sees two gate delays of about 60 ps each at SS. A gate that drives flops and sits
-# straight on a root net gets two small buffers at its clock input in place of the missing gate, and flops
-# on a root net get four, in groups by location.
+# A flop behind two gates sees two gate delays of about 60 ps each at SS. Gates that drive flops and sit
+# straight on a root net get two small buffers in place of the missing gate, shared by the gates of one group
+# by location as a coarse clone is shared by its fine clones. Flops on a root net get four, also in groups.
+# A chain of its own for every such gate came to 850 buffers that toggle in every cycle, about 2.5 mW at TT
+# and most of the idle power.
+# The last stage of a chain drives a whole group, up to 20 gate clock pins of 2.2 fF and their wire, so it is
+# a large buffer. A BUFx4f there gave a 75 ps slew and made those gates the latest sinks of the tile.
 set delay_master [$db findMaster BUFx4f_ASAP7_75t_SL]
+set drive_master [$db findMaster BUFx12f_ASAP7_75t_SL]
 set delays 0
 proc delay_chain {net sinks count prefix} {
-  global block delay_master delays
+  global block delay_master drive_master delays
   set x 0
   set y 0
   foreach iterm $sinks {
@@ -129,7 +134,8 @@ proc delay_chain {net sinks count prefix} {
   set y [expr {$y / [llength $sinks]}]
   set input $net
   for {set stage 0} {$stage < $count} {incr stage} {
-    set buffer [odb::dbInst_create $block $delay_master ${prefix}_$stage]
+    set master [expr {$stage == $count - 1 && [llength $sinks] > 4 ? $drive_master : $delay_master}]
+    set buffer [odb::dbInst_create $block $master ${prefix}_$stage]
     set output [odb::dbNet_create $block ${prefix}_${stage}_clock]
     $output setSigType CLOCK
     $buffer setLocation $x $y
@@ -161,10 +167,13 @@ foreach root $root_nets {
       lappend flops $iterm
     }
   }
-  foreach iterm $gates {
-    delay_chain $root [list $iterm] 2 clkdelay_$chain_index
-    incr chain_index
+  if {[llength $gates] > 0} {
+    foreach group [split_sinks $gates] {
+      delay_chain $root $group 2 clkdelay_$chain_index
+      incr chain_index
+    }
   }
+  if {[llength $flops] == 0} continue
   foreach group [split_sinks $flops] {
     delay_chain $root $group 4 clkdelay_$chain_index
     incr chain_index

@@ -22,19 +22,38 @@ foreach inst [$block getInsts] {
 source flow/clock_gates.tcl
 
 # Root tree
-# The builder works only on the two root nets, the clock port's and the test clock mux output's, and
-# treats the gates as sinks. SLVT buffers, because the gates alone take about 120 ps of the 350 at SS.
-# The root and trunk nets get the builder's non-default rule (double spacing), and clock nets route on
-# M4 to M7, where the wire estimate is M5's.
+# The builder works only on the two root nets, the clock port's and the test clock mux output's,
+# and treats the gates as sinks. SLVT buffers, because the gates alone take about 120 ps of the 350 at SS.
+# Clusters of at most 10 sinks within 30 um, because clusters of 20 within 60 um gave leaf buffers of
+# 90 to 100 ps at SS, most of it in their wire. The root and trunk nets get the builder's non-default rule
+# (double spacing), and clock nets route on M4 to M7, where the wire estimate is M5's.
 set test_clock_mux [lindex [get_cells -of_objects [get_pins -of_objects [get_nets axi_clk] -filter "direction == input"]] 0]
 set axi_root [get_name [get_nets -of_objects [get_pins -of_objects $test_clock_mux -filter "direction == output"]]]
 clock_tree_synthesis -clk_nets [list clk $axi_root] -root_buf BUFx12f_ASAP7_75t_SL \
   -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
-  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 60 -apply_ndr root_only
+  -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 30 -apply_ndr root_only
+
+# Clock port buffer
+# The port's driver (BUFx4 in the SDC) took 61 ps and a 100 ps slew at SS on the first tree, driving the
+# wire from the south edge to the builder's root buffer. A large buffer at the pin takes that wire instead.
+# It goes in after the tree, because the builder skips a net that a buffer already drives.
+set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
+set clock_box [$clock_pin getBBox]
+set dbu [$block getDbUnitsPerMicron]
+set clock_x [expr {double([$clock_box xMin] + [$clock_box xMax]) / 2 / $dbu}]
+set clock_y [expr {double([[$block getCoreArea] yMin]) / $dbu + 1.0}]
+insert_buffer -net clk -buffer_cell BUFx16f_ASAP7_75t_SL -buffer_name clk_port_buffer -net_name clk_root \
+  -location [list $clock_x $clock_y]
+set clock_port_buffer [[lindex [[$block findNet clk] getITerms] 0] getInst]
+[[$clock_port_buffer findITerm Y] getNet] setSigType CLOCK
 
 foreach {pin net} $macro_clocks {
   $pin connect $net
 }
+
+# Leaves balanced by measured arrival
+set_propagated_clock [all_clocks]
+source flow/clock_balance.tcl
 detailed_placement
 check_placement
 
@@ -49,8 +68,10 @@ report_clock_skew > $build/reports/cts_skew.txt
 report_clock_latency -include_internal_latency > $build/reports/cts_latency.txt
 
 # Electrical repair
-# The gate clones share their enable nets, which now need buffer trees.
-repair_design
+# The gate clones share their enable nets, and scan_en now reaches every clone, so both need new buffer
+# trees. The margin covers the routed wire over the placement estimate, which left the test enables of the
+# clones at 380 ps against 320 on the first routed pass.
+repair_design -slew_margin 20 -cap_margin 20
 
 # Setup at the slow corner, then hold at both
 # Scan controls stay free, so the shift paths from QN to SI get their hold buffers here too.
@@ -61,7 +82,7 @@ check_placement
 global_connect
 
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
-write_db $build/4_cts.odb
+write_db $build/4_1_cts.odb
 
 source flow/reports.tcl
 write_timing_report $build/reports/cts_timing.txt

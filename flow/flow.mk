@@ -95,10 +95,11 @@ $(FLOW_BUILD)/4_groute.odb: $(FLOW_BUILD)/4_groute.stamp $(FLOW_BUILD)/3_place.o
 
 # Clock tree and repair
 $(FLOW_BUILD)/4_cts.stamp: $(FLOW_BUILD)/3_place.stamp FORCE
-	$(call STAMP,$< flow/cts.tcl flow/clock_gates.tcl flow/reports.tcl $(OPENROAD_COMMON),)
+	$(call STAMP,$< flow/cts.tcl flow/clock_gates.tcl flow/clock_balance.tcl flow/scan_hold.tcl flow/reports.tcl constraints/scan_shift.sdc $(OPENROAD_COMMON),)
 
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/4_cts.stamp $(FLOW_BUILD)/3_place.odb
-	$(call OPENROAD_STEP,4_cts,cts)
+	$(call OPENROAD_STEP,4_1_cts,cts)
+	$(call OPENROAD_STEP,4_2_scan_hold,scan_hold)
 
 # Fill and routing
 $(FLOW_BUILD)/5_route.stamp: $(FLOW_BUILD)/4_cts.stamp FORCE

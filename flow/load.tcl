@@ -31,10 +31,10 @@ foreach {corner tag} {slow SS fast FF} {
   }
 }
 
-proc load_design {stage} {
+proc load_design {stage {mode func}} {
   global build platform
   read_db $build/$stage.odb
-  read_sdc constraints/func.sdc
+  read_sdc constraints/$mode.sdc
   source $platform/setRC.tcl
   # The platform's clock wire estimate is 51 ohm/um, while the trunk and taps route on M5 at 19.
   set_wire_rc -clock -layer M5

@@ -137,6 +137,18 @@ proc end_on_reset_flop {order} {
   error "scan: no flop with a reset to end a chain on"
 }
 
+# Port buffer for a scan port that buffer_ports left bare, because it had no load or a tied driver then
+proc port_buffer {port_name} {
+  global block db
+  set port [$block findBTerm $port_name]
+  set name "[string map {[ _ ] {}} $port_name]_buffer"
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] $name]
+  set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 # Scan ports: the net behind an input buffer, the net in front of an output buffer
 proc port_side_net {port_name direction} {
   global block
@@ -150,6 +162,13 @@ proc port_side_net {port_name direction} {
     if {$direction eq "output" && [$iterm isOutputSignal]} {
       return [[[$iterm getInst] findITerm A] getNet]
     }
+  }
+  if {$direction eq "input"} {
+    set buffer [port_buffer $port_name]
+    [$buffer findITerm A] connect $net
+    set output [odb::dbNet_create $block "[$buffer getName]_y"]
+    [$buffer findITerm Y] connect $output
+    return $output
   }
   return $net
 }
@@ -201,7 +220,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   if {$sink eq ""} {
     set tied $port_net
     $port disconnect
-    $port connect $previous
+    set buffer [port_buffer "scan_out\[$chain\]"]
+    set output [odb::dbNet_create $block "[$buffer getName]_y"]
+    $port connect $output
+    [$buffer findITerm Y] connect $output
+    [$buffer findITerm A] connect $previous
   } else {
     set tied [$sink getNet]
     $sink disconnect
