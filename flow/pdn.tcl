@@ -12,8 +12,10 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
   -halo_width_x 2.16 -halo_width_y 1.08
 
 # Strap pitches from the drop budget
-# Static drop is 2.4% of 0.7 V at the full-load power that sign-off measures (about 100 mW, 45 mW of it in
-# standard cells). It is split 0.4% along the followpins, 0.35% each along M5 and M6, and 1.2% on M8 and M9.
+# Static drop must stay within 2.4% of 0.7 V at full load. The pitches are sized for the 100 mW estimate,
+# 45 mW of it in standard cells, although sign-off's full-load run reads 66 mW with 23 mW in cells. The
+# headroom goes to local density, which reaches twice the average near the macros and the clock drivers.
+# The budget is split 0.4% along the followpins, 0.35% each along M5 and M6, and 1.2% on M8 and M9.
 # A rail fed at both ends by straps D apart and loaded by j A/um drops j r D^2 / 8 in the middle.
 set supply 0.70
 set full_load 0.100
@@ -46,6 +48,11 @@ set m7_pitch [expr {sqrt(8.0 * $m6_drop / ($full_density * $m6_pitch * 0.380 / $
 set m7_width 0.544
 set mesh_pitch 10.0
 
+# M8 and M9 carry power only, so their straps take the kit's maximum width. The model above leaves out the
+# vias and the M7 runs between M8 straps, which add about 2 mV at the peaks, and the wider mesh takes back
+# about 1 mV of that without using a signal track.
+set mesh_width 2.0
+
 proc snap_down {value step} {
   return [expr {floor($value / $step) * $step}]
 }
@@ -54,6 +61,59 @@ set m6_pitch [snap_down $m6_pitch 0.54]
 set m7_pitch [snap_down $m7_pitch 0.512]
 set m7_drop [expr {$full_density * $m7_pitch * 0.401 / $m7_width * $mesh_pitch * $mesh_pitch / 8.0}]
 
+# Straps at row ends
+# A followpin that ends at a macro halo or at the core edge is fed from one side only and drops j r L^2 / 2
+# over its last L um, which matches the two-sided budget at L = D / 2. Rows next to the macros hold the
+# macro pin logic and clock leaf buffers at about twice the average load, so an end may lie at most D / 3
+# from the first strap of its net. Where the regular pattern leaves it farther, a strap of that net goes
+# 0.5 um inside the row, moved inward where it would come within two widths of the other net's strap.
+set core_x [expr {double([$core xMin]) / $dbu}]
+set core_y [expr {double([$core yMin]) / $dbu}]
+set m5_offset 1.0
+set m5_straps {VSS {} VDD {}}
+for {set x [expr {$core_x + $m5_offset}]} {$x < double([$core xMax]) / $dbu} {set x [expr {$x + $m5_pitch}]} {
+  dict lappend m5_straps VSS $x
+  dict lappend m5_straps VDD [expr {$x + $m5_pitch / 2}]
+}
+set row_spans {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend row_spans [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
+}
+set end_limit [expr {$m5_pitch / 3}]
+set end_straps {VSS {} VDD {}}
+foreach span [lsort -unique $row_spans] {
+  lassign $span left right
+  foreach net {VSS VDD} other {VDD VSS} {
+    set inside [lsort -real [lmap x [dict get $m5_straps $net] {
+      if {$x - $m5_width < $left || $x + $m5_width > $right} continue
+      set x
+    }]]
+    set wanted {}
+    if {[llength $inside] == 0 && $right - $left <= 2 * $end_limit} {
+      lappend wanted [list [expr {($left + $right) / 2}] 1]
+    } else {
+      if {[llength $inside] == 0 || [lindex $inside 0] - $left > $end_limit} {
+        lappend wanted [list [expr {$left + 0.5}] 1]
+      }
+      if {[llength $inside] == 0 || $right - [lindex $inside end] > $end_limit} {
+        lappend wanted [list [expr {$right - 0.5}] -1]
+      }
+    }
+    foreach item $wanted {
+      lassign $item x inward
+      foreach y [dict get $m5_straps $other] {
+        if {abs($x - $y) < 2 * $m5_width} {
+          set x [expr {$y + $inward * 2 * $m5_width}]
+        }
+      }
+      set x [expr {round($x * 1000) / 1000.0}]
+      dict lappend m5_straps $net $x
+      dict lappend end_straps $net $x
+    }
+  }
+}
+
 set report [open $build/reports/pdn.txt w]
 puts $report [format "current density  cells %.3f uA/um2, full load %.3f uA/um2" \
   [expr {$cell_density * 1e6}] [expr {$full_density * 1e6}]]
@@ -61,7 +121,9 @@ puts $report [format "M5 pitch %6.2f um  width %.3f  (followpin drop %.2f mV)" $
 puts $report [format "M6 pitch %6.2f um  width %.3f  (M5 drop %.2f mV)" $m6_pitch $m6_width [expr {$m5_drop * 1e3}]]
 puts $report [format "M7 pitch %6.2f um  width %.3f  (M6 drop %.2f mV, M7 drop %.2f mV)" $m7_pitch $m7_width \
   [expr {$m6_drop * 1e3}] [expr {$m7_drop * 1e3}]]
-puts $report [format "M8 M9 pitch %.1f um width 1.6, VDD and VSS interleaved" $mesh_pitch]
+puts $report [format "M5 row-end straps: %d VDD, %d VSS (ends within %.2f um)" \
+  [llength [dict get $end_straps VDD]] [llength [dict get $end_straps VSS]] $end_limit]
+puts $report [format "M8 M9 pitch %.1f um width %.1f, VDD and VSS interleaved" $mesh_pitch $mesh_width]
 close $report
 
 # Supply nets
@@ -77,15 +139,22 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing [expr {$m5_pitch / 2 - $m5_width}] -pitch $m5_pitch -offset 1.0
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing [expr {$m5_pitch / 2 - $m5_width}] -pitch $m5_pitch \
+  -offset $m5_offset -starts_with GROUND
+dict for {net positions} $end_straps {
+  foreach x $positions {
+    add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset [expr {$x - $core_x}] \
+      -number_of_straps 1 -nets $net
+  }
+}
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing [expr {$m6_pitch / 2 - $m6_width}] -pitch $m6_pitch -offset 1.0
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] -pitch $m7_pitch -offset 1.0
-set core_x [expr {double([$core xMin]) / $dbu}]
-set core_y [expr {double([$core yMin]) / $dbu}]
 set m8_offset [expr {fmod(22.5 - $core_y + 100.0, $mesh_pitch)}]
 set m9_offset [expr {fmod(22.5 - $core_x + 100.0, $mesh_pitch)}]
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch $mesh_pitch -offset $m8_offset -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch $mesh_pitch -offset $m9_offset -starts_with POWER
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
+  -pitch $mesh_pitch -offset $m8_offset -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
+  -pitch $mesh_pitch -offset $m9_offset -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
