@@ -37,18 +37,24 @@ floorplan-check: place
 check:
 	bash scripts/ci_check.sh
 
-# Full sign-off from a clean checkout: the layout and its views, the sign-off command, then our own
-# checks. Every step runs even when one before it fails, and the target fails if any of them did.
-OWN_CHECKS := outline-check vt-check gating-check clock-check xcheck xcheck-final scan-shift gate-vcd power-ratio macro-check ir-map
+# Full sign-off from a clean checkout: the layout and its views, then the sign-off command and our own
+# checks side by side, and last the IR map, which draws the sign-off command's voltage files. Every step
+# runs even when one before it fails, and the target fails if any of them did.
+SIGNOFF_CORES ?= 8
+OWN_CHECKS := outline-check vt-check gating-check clock-check xcheck xcheck-final scan-shift gate-vcd power-ratio macro-check
 OWN_BAD_INPUTS := outline-check-bad vt-check-bad gating-check-bad clock-check-bad xcheck-bad scan-shift-bad \
 	power-ratio-bad macro-check-bad ir-map-bad
 
 signoff: gds views
 	@mkdir -p build
-	set -o pipefail; signoff run $(SIGNOFF_CONFIG) 2>&1 | tee build/signoff.log; echo $$? > build/signoff.status
-	set -o pipefail; $(MAKE) -k $(OWN_CHECKS) 2>&1 | tee build/own_checks.log; echo $$? > build/own_checks.status
-	@grep -E '^SIGNOFF ' build/signoff.log | tail -n 1
-	@grep -qE '^SIGNOFF PASS' build/signoff.log && [ "$$(cat build/own_checks.status)" = 0 ]
+	{ signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) > build/signoff.log 2>&1; echo $$? > build/signoff.status; } & \
+	{ $(MAKE) -k $(OWN_CHECKS) > build/own_checks.log 2>&1; echo $$? > build/own_checks.status; } & \
+	wait
+	set -o pipefail; $(MAKE) ir-map 2>&1 | tee build/ir_map.log; echo $$? > build/ir_map.status
+	@grep -E '^(PASS|FAIL|SIGNOFF) ' build/signoff.log | tail -n 60
+	@grep -E '^(PASS|FAIL) ' build/own_checks.log
+	@grep -qE '^SIGNOFF PASS' build/signoff.log && [ "$$(cat build/own_checks.status)" = 0 ] && \
+		[ "$$(cat build/ir_map.status)" = 0 ]
 
 # each own check, shown to fail on a bad input
 own-checks-bad:
