@@ -22,7 +22,11 @@ read_spef -corner slow $build/6_final.spef
 read_spef -corner fast $build/6_final.spef
 
 source flow/reports.tcl
-write_timing_report $build/reports/final_timing.txt
+# Plain reports here, because the shared summary's failing count breaks on a negative endpoint.
+report_worst_slack -max -digits 1 > $build/reports/final_timing.txt
+report_tns -digits 1 >> $build/reports/final_timing.txt
 report_worst_slack -min -digits 1 >> $build/reports/final_timing.txt
 report_tns -min -digits 1 >> $build/reports/final_timing.txt
 report_clock_skew -include_internal_latency -digits 1 >> $build/reports/final_timing.txt
+report_checks -path_delay max -group_path_count 5 -digits 1 >> $build/reports/final_timing.txt
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $build/reports/final_timing.txt

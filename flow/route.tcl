@@ -22,7 +22,11 @@ set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_report_file $build/reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 source flow/reports.tcl
-write_timing_report $build/reports/route_groute_timing.txt
+# Plain reports here, because the shared summary's failing count breaks on a negative endpoint.
+report_worst_slack -max -digits 1 > $build/reports/route_groute_timing.txt
+report_tns -digits 1 >> $build/reports/route_groute_timing.txt
+report_worst_slack -min -digits 1 >> $build/reports/route_groute_timing.txt
+report_checks -path_delay max -group_path_count 5 -digits 1 >> $build/reports/route_groute_timing.txt
 
 # Detailed route
 # ASAP7 carries no antenna rules, so there is no antenna repair.
