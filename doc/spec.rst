@@ -537,6 +537,27 @@ the outline is fixed only from the frozen RTL.
 At 53% the core is 24,781 / 0.53 = 46,760 um2, about 247 x 190 um. The
 figures below are given for this outline.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 6fa2865, after the last changes that the first
+routed pass called for (the bank-pair gate enables and the dispatch entry
+enables, for the one-lane power target). Its netlist has 87,547 cells and
+18,014 flops, and 13,534 um2 of standard cells after the scan swap. With
+245 um2 of taps and 11,236 um2 of macros at 53%, the floorplan script fixes
+this outline:
+
+=============  ===================  ==========
+outline        width x height (um)  area (um2)
+=============  ===================  ==========
+die            255.204 x 196.290    50,094
+core           248.724 x 189.810    47,210
+=============  ===================  ==========
+
+The die is 1.3001 to 1, with a 3.24 um margin around the core. From here on a
+change to the RTL or to the outline comes as an ECO, a patch in ``eco/`` that
+make applies to a copy, with its own sign-off configuration.
+
 The edge banks sit in one row along the north core edge as mirrored pairs (MY
 then R0), so each pair's pins face a shared channel of about 14 um that holds
 the two address generators and bank read registers. A pair is

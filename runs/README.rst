@@ -85,3 +85,14 @@ are for ``core_clk``. Area is cell area without macros.
      - 15,243 before fill
      - 109,086 before fill
      - first_pass.rst
+   * - second pass
+     - ee37723 (to the clock tree), ca54675 (routing on)
+     - routed, GDS; sign-off not finished
+     - -32.5
+     - -310.7
+     - -30.1 (func, FF)
+     - 0
+     - 0 (router)
+     - 15,252 after the clock tree
+     - 107,755 after the clock tree
+     - second_pass.rst

@@ -9,10 +9,12 @@ on a 96-bit credit link, and registers sit behind AXI4-Lite. The tile is built f
 
 ![routed tile](runs/img/first_pass_routing.png)
 
-The design is **not signed off**. The first full pass (runs/first_pass.rst) took it through
-scan stitching, the clock tree, fill and routing; its open items are listed below and in
-`signoff/pending`. Only a `signoff` verdict of SIGNOFF PASS signs the tile off. The RTL is not
-frozen yet, so the outline is not part of the locked limits.
+The design is **not signed off**. The RTL is frozen at commit 6fa2865 with the outline die
+255.204 x 196.290 um (50,094 um2) and core 248.724 x 189.810 um (47,210 um2); doc/spec.rst gives
+its derivation. The second pass (runs/second_pass.rst) is routed to GDS with 0 router violations,
+but misses setup by 32.5 ps and hold by 30.1 ps by the flow's extraction, and its sign-off run had
+not finished when it was recorded. The table below still gives the first pass. Open items are
+listed below and in `signoff/pending`. Only a `signoff` verdict of SIGNOFF PASS signs the tile off.
 
 ## Targets and measured results
 
@@ -100,7 +102,7 @@ checks under keys without a colon). In short:
 
 Also known and not yet done:
 
-- RTL freeze has not been declared, because the power ratios above call for RTL changes.
+- The second pass misses setup by 32.5 ps and hold by 30.1 ps (flow extraction); its paths are not read yet, and the ECO stage for hold is not part of the flow yet.
 - `make signoff` has not run from a clean checkout; the first pass ran its stages in the work
   tree and the sign-off command in groups.
 - The placed instance count is far above the plan's 50,000 (see runs/trial_synthesis.rst).
