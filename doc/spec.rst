@@ -773,12 +773,18 @@ M1 and M2 followpins between M5 straps     0.4%    2.8
 
 Bumps sit on a 50 um array aligned to the die origin (centers at 25 + 50i,
 25 + 50j um), VDD where i + j is even and VSS where it is odd. M8 runs
-horizontal and M9 vertical, with 1.6 um straps 5 um apart, VDD and VSS in turn,
+horizontal and M9 vertical, with 2 um straps (the kit's widest) 5 um apart, VDD and VSS in turn,
 so that every 16 um pad has two straps of its own net under it. Each bump lands
 on those two M9 straps at four points along each, and the landing points are
 the sources for the IR analysis. Below that, M7 straps tie to M8, M6 runs
 horizontal and M5 vertical, and over the macros M5 straps every 4.32 um join
 the macros' M4 power stripes to the core grid's M6.
+
+A followpin that ends at a macro halo or the core edge is fed from one side
+only, so the grid script adds an M5 strap of each net 0.5 um inside any row
+end that lies more than a third of the M5 pitch from a strap of that net. On
+the first pass these row ends carried the worst drop (32.5 mV on VDD and
+34.5 mV on VSS), because the macro pin logic and clock drivers sit there.
 
 The strap pitches come from the rail model. A rail with resistance r per um,
 held at the supply by straps a distance D apart and loaded with j amperes per
