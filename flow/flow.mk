@@ -28,7 +28,7 @@ endef
 
 OPENROAD_COMMON := flow/load.tcl constraints/func.sdc constraints/interfaces.sdc
 
-.PHONY: synth floorplan place groute cts route final gds views flow-clean FORCE
+.PHONY: synth floorplan place groute cts route eco final gds views flow-clean FORCE
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -36,6 +36,7 @@ place: $(FLOW_BUILD)/3_place.odb
 groute: $(FLOW_BUILD)/4_groute.odb
 cts: $(FLOW_BUILD)/4_cts.odb
 route: $(FLOW_BUILD)/5_route.odb
+eco: $(FLOW_BUILD)/5_eco.odb
 final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 views: $(FLOW_BUILD)/douse_tile_slow.lib $(FLOW_BUILD)/douse_tile_fast.lib
@@ -108,11 +109,18 @@ $(FLOW_BUILD)/5_route.stamp: $(FLOW_BUILD)/4_cts.stamp FORCE
 $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_route.stamp $(FLOW_BUILD)/4_cts.odb
 	$(call OPENROAD_STEP,5_route,route)
 
+# Repairs on the routed database: slew, setup, hold in both modes, and an incremental route
+$(FLOW_BUILD)/5_eco.stamp: $(FLOW_BUILD)/5_route.stamp FORCE
+	$(call STAMP,$< flow/eco.tcl constraints/scan_shift.sdc $(OPENROAD_COMMON),)
+
+$(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_eco.stamp $(FLOW_BUILD)/5_route.odb
+	$(call OPENROAD_STEP,5_eco,eco)
+
 # Final database, extraction, reports and views
-$(FLOW_BUILD)/6_final.stamp: $(FLOW_BUILD)/5_route.stamp FORCE
+$(FLOW_BUILD)/6_final.stamp: $(FLOW_BUILD)/5_eco.stamp FORCE
 	$(call STAMP,$< flow/final.tcl flow/reports.tcl $(OPENROAD_COMMON),)
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.stamp $(FLOW_BUILD)/5_route.odb
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.stamp $(FLOW_BUILD)/5_eco.odb
 	$(call OPENROAD_STEP,6_final,final)
 
 # GDS, streamed by the kit's layer table from the folder that holds the DEF

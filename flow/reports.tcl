@@ -19,7 +19,7 @@ proc write_timing_report {file_name} {
   foreach path_end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
     set group [path_group_of $path_end]
     dict set groups $group tns [expr {[dict get $groups $group tns] + [sta::time_sta_ui [$path_end slack]]}]
-    dict incr groups $group failing
+    dict set groups $group failing [expr {[dict get $groups $group failing] + 1}]
   }
   puts $out [format "%-14s %10s %12s %8s" group wns_ps tns_ps failing]
   dict for {group values} $groups {
