@@ -41,13 +41,16 @@ check:
 # checks side by side, and last the IR map, which draws the sign-off command's voltage files. Every step
 # runs even when one before it fails, and the target fails if any of them did.
 SIGNOFF_CORES ?= 8
+# After a change that moves the main figures, run 'make signoff SIGNOFF_FLAGS=--record' and commit
+# runs/signoff.csv, which the sign-off command's record group compares against.
+SIGNOFF_FLAGS ?=
 OWN_CHECKS := outline-check vt-check gating-check clock-check xcheck xcheck-final scan-shift gate-vcd power-ratio macro-check
 OWN_BAD_INPUTS := outline-check-bad vt-check-bad gating-check-bad clock-check-bad xcheck-bad scan-shift-bad \
 	power-ratio-bad macro-check-bad ir-map-bad
 
 signoff: gds views
 	@mkdir -p build
-	{ signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) > build/signoff.log 2>&1; echo $$? > build/signoff.status; } & \
+	{ signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff.log 2>&1; echo $$? > build/signoff.status; } & \
 	{ $(MAKE) -k $(OWN_CHECKS) > build/own_checks.log 2>&1; echo $$? > build/own_checks.status; } & \
 	wait
 	set -o pipefail; $(MAKE) ir-map 2>&1 | tee build/ir_map.log; echo $$? > build/ir_map.status

@@ -150,17 +150,6 @@ foreach name [dict keys $touched] {
   if {$name ne ""} { incr rerouted [destroy_wire [$block findNet $name]] }
 }
 
-# Fill
-set fill_masters {}
-foreach vt {L R SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_masters ${cell}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fill_masters
-global_connect
-check_placement
-
 # Global route
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt -verbose
@@ -196,6 +185,18 @@ while 1 {
 }
 set violations [drt::detailed_route_num_drvs]
 check_antennas
+
+# Fill
+# Fill goes in after the router, which then holds a fifth less memory. Decap cells carry M1 shapes that the
+# router did not see, so only the plain fillers are used.
+set fill_masters {}
+foreach vt {L R SL} {
+  foreach cell {FILLER FILLERxp5} {
+    lappend fill_masters ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_masters
+check_placement
 
 global_connect
 write_db $build/5_eco.odb
