@@ -48,7 +48,7 @@ OWN_CHECKS := outline-check vt-check gating-check clock-check xcheck xcheck-fina
 OWN_BAD_INPUTS := outline-check-bad vt-check-bad gating-check-bad clock-check-bad xcheck-bad scan-shift-bad \
 	power-ratio-bad macro-check-bad ir-map-bad
 
-signoff: gds views
+signoff: gds views images
 	@mkdir -p build
 	{ signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff.log 2>&1; echo $$? > build/signoff.status; } & \
 	{ $(MAKE) -k $(OWN_CHECKS) > build/own_checks.log 2>&1; echo $$? > build/own_checks.status; } & \

@@ -28,7 +28,7 @@ endef
 
 OPENROAD_COMMON := flow/load.tcl constraints/func.sdc constraints/interfaces.sdc
 
-.PHONY: synth floorplan place groute cts route eco final gds views flow-clean FORCE
+.PHONY: synth floorplan place groute cts route eco final gds views images flow-clean FORCE
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -40,6 +40,7 @@ eco: $(FLOW_BUILD)/5_eco.odb
 final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 views: $(FLOW_BUILD)/douse_tile_slow.lib $(FLOW_BUILD)/douse_tile_fast.lib
+images: $(FLOW_BUILD)/reports/final_routing.png
 
 # Synthesis
 $(FLOW_BUILD)/synth.stamp: FORCE
@@ -145,6 +146,12 @@ $(FLOW_BUILD)/douse_tile_%.lib: $(FLOW_BUILD)/6_final.odb flow/views.tcl
 	mkdir -p $(FLOW_BUILD)/logs && FLOW_BUILD=$(FLOW_BUILD) THREADS=$(THREADS) VIEW_CORNER=$* \
 	openroad -no_init -no_splash -exit -threads $(THREADS) flow/views.tcl > $(FLOW_BUILD)/logs/7_view_$*.log 2>&1 \
 	|| { tail -n 20 $(FLOW_BUILD)/logs/7_view_$*.log; rm -f $@; false; }
+
+# Pictures of the routed tile for the run records
+$(FLOW_BUILD)/reports/final_routing.png: $(FLOW_BUILD)/6_final.odb flow/final_images.tcl
+	mkdir -p $(FLOW_BUILD)/logs && FLOW_BUILD=$(FLOW_BUILD) QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -no_splash -exit flow/final_images.tcl > $(FLOW_BUILD)/logs/7_images.log 2>&1 \
+	|| { tail -n 20 $(FLOW_BUILD)/logs/7_images.log; rm -f $@; false; }
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)

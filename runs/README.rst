@@ -87,12 +87,12 @@ are for ``core_clk``. Area is cell area without macros.
      - first_pass.rst
    * - second pass
      - ee37723 (to the clock tree), ca54675 (routing on)
-     - routed, GDS; sign-off not finished
+     - routed, GDS, sign-off (FAIL in slack and slew)
      - -32.5
      - -310.7
-     - -30.1 (func, FF)
+     - -30.1 (func, FF), -30.1 (scan_shift, FF)
      - 0
-     - 0 (router)
+     - 0 (sign-off DRC pass)
      - 15,252 after the clock tree
      - 107,755 after the clock tree
      - second_pass.rst

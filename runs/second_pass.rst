@@ -5,8 +5,11 @@ This pass took the frozen RTL (commit 6fa2865) through the reworked clock tree, 
 and routing to GDS. It ran in a clean clone of commit ee37723 up to the clock tree, and from the
 routing stage on at commit ca54675, whose scripts for the earlier stages are the same. A first
 routing attempt stopped at its global-route report, because the shared slack summary broke on a
-negative endpoint, and routing was redone after that fix. ``make signoff`` was still running when
-this record was written, so no sign-off figure of this pass is given here.
+negative endpoint, and routing was redone after that fix. ``make signoff`` was stopped in its
+sign-off step at the end of that session. The sign-off command was then run again on the same
+build folder (``signoff run signoff/douse_tile.toml -j 6``, signoff 1.6d, commit ca54675's
+configuration), and its figures are given below. The clock check was run by ``make signoff``
+before it stopped.
 
 Stages
 ------
@@ -28,7 +31,39 @@ Timing, the flow's own extraction on the final database (SS setup, FF hold)::
    tns min -5847.7
 
 Setup was +13.2 ps after the clock tree (placement estimate) and -57.0 ps at global route. It is
-worse than the first pass (+19.0 ps), and the paths were not read before this record.
+worse than the first pass (+19.0 ps).
+
+Sign-off
+--------
+
+The verdict was ``SIGNOFF FAIL douse_tile (not signed off): 25 passed; failed: slack, electrical,
+record``. Every other group passed, DRC, LVS, IR, equivalence, the netlist simulations (24 of 24),
+crossings, mutants and coverage among them. The record group failed only because no figures had
+been recorded yet (``runs/signoff.csv has no row for douse_tile``).
+
+==============================  ==============================================================
+item                            result
+==============================  ==============================================================
+setup func SS                   -32.5 ps, 24 endpoints
+setup mbist SS                  -24.3 ps, 3 endpoints
+hold func SS / TT / FF          -17.0 / -21.9 / -30.1 ps (20 / 166 / 804 endpoints)
+hold scan_shift SS / TT / FF    -22.1 / -27.3 / -30.1 ps (35 / 195 / 843 endpoints)
+hold mbist SS / TT / FF         -17.0 / -21.9 / -24.5 ps
+slew                            53 pins over 320 ps at SS, worst 354.4 ps (``_105311_/A1``)
+port buffers                    no miss, the pending row is to be removed
+static IR drop                  1.80% VDD, 1.90% VSS (12.6 and 13.3 mV) against 2.4%, pass
+full-load power                 64.8 mW with the macros' stated power
+clock insertion (own check)     266.1 to 339.2 ps at SS, pass
+clock skew (own check)          73.0 ps, pass (111.0 ps on the first pass)
+SLVT share, gated flops         5.49%, 99.40%, pass
+==============================  ==============================================================
+
+The worst setup path launches at 303.9 ps of clock latency (``ingress.host_is_set``) and captures
+at 245.0 ps (``receive.read_ptr_q[0]``), so 59 ps of the miss is skew between two leaves. The hold
+misses at FF sit at the fakeram data inputs, whose clock arrives 47 ps after that of the flops that
+drive them (156.2 against 203.6 ps at FF), plus the macros' 50 ps hold, and at scan inputs between
+neighbouring flops. Both were repaired at the clock-tree stage with the placement's estimate, which
+the routed wires then moved. They are the work of the ECO stage on the routed database.
 
 What changed, and what is not yet known
 ---------------------------------------
@@ -40,5 +75,5 @@ What changed, and what is not yet known
 - The power grid adds M5 straps at row ends and widens M8 and M9 to 2 um. On the first pass's
   database with its full-load powers, a development analysis gave 12.5 mV (VDD) and 13.8 mV (VSS)
   against 16.8 mV.
-- Not yet measured on this pass: sign-off in every group, clock skew on the extracted tile, power
-  ratios, the macro enable check, static IR drop, the four-state check of the final netlist.
+- The IR drop fell from 4.65% and 4.93% on the first pass to 1.80% and 1.90%, inside the limit.
+- Clock skew fell from 111.0 to 73.0 ps.

@@ -11,35 +11,40 @@ on a 96-bit credit link, and registers sit behind AXI4-Lite. The tile is built f
 
 The design is **not signed off**. The RTL is frozen at commit 6fa2865 with the outline die
 255.204 x 196.290 um (50,094 um2) and core 248.724 x 189.810 um (47,210 um2); doc/spec.rst gives
-its derivation. The second pass (runs/second_pass.rst) is routed to GDS with 0 router violations,
-but misses setup by 32.5 ps and hold by 30.1 ps by the flow's extraction, and its sign-off run had
-not finished when it was recorded. The table below still gives the first pass. Open items are
-listed below and in `signoff/pending`. Only a `signoff` verdict of SIGNOFF PASS signs the tile off.
+its derivation. On the second pass (runs/second_pass.rst) the sign-off command passed every group
+but slack, electrical and record: setup misses by 32.5 ps, hold by up to 30.1 ps at FF and 53 pins
+exceed the slew limit. The ECO stage that repairs these on the routed database is part of the flow
+from commit 144fbc9 on. Open items are listed below and in `signoff/pending`. Only a `signoff`
+verdict of SIGNOFF PASS signs the tile off.
 
 ## Targets and measured results
 
-Figures come from the first full pass (runs/first_pass.rst) unless the run column says otherwise.
-Timing is at SS for setup and FF for hold, with 5% derates, on extracted parasitics.
+Figures come from the second pass (runs/second_pass.rst), measured by the sign-off command
+(signoff 1.6d) or by our own checks on its routed, extracted database, unless the run column says
+otherwise. Timing is at SS for setup and at SS, TT and FF for hold, with 5% derates.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | lane time, two 256-key lists | at most 140 cycles | 135 cycles | bench `test=throughput`, sign-off function group |
-| full-load bank duty, edge / vertex | at least 95% | 100% / 100% | bench `test=full_load` |
-| core clock setup | 800 MHz | +19.0 ps in func, +43.7 ps in mbist, +842.9 ps in scan_shift (sign-off) | first pass |
-| hold at SS, TT and FF | no negative slack | -31.3 ps in func at FF (870 endpoints); -110.6 ps in scan_shift at SS, at the chain inputs (sign-off) | first pass |
-| AXI clock | 400 MHz | +586.7 ps (flow's extraction) | first pass |
-| clock insertion at every core flop and macro | at most 350 ps | 231.8 to 342.8 ps | `make clock-check`, first pass |
-| clock skew | at most 80 ps | 111.0 ps | `make clock-check`, first pass |
-| utilization | 53% | 52.56% placed | first pass |
-| width to height | 1.3 | 1.3001 (die 255.204 x 196.290 um) | first pass |
-| placed instances | about 50,000 | 92,173 placed, 109,086 after the clock tree and hold repair (taps included, no fill) | first pass |
-| static IR drop at 1.25 x full load | 3% per rail (2.4% at full load) | 4.65% on VDD, 4.93% on VSS at full load (sign-off), over the 2.4% that stands for 3% at 1.25 x | first pass |
+| full-load bank duty, edge / vertex | at least 95% | 100% / 100% by the bench's count; 92.3% edge duty at the macro pins over the bench's power window (first pass) | bench `test=full_load`, `make macro-check` |
+| core clock setup | 800 MHz | -32.5 ps in func (24 endpoints), -24.3 ps in mbist | sign-off, second pass |
+| hold at SS, TT and FF | no negative slack | -30.1 ps at FF in func and scan_shift (804 and 843 endpoints), -24.5 ps in mbist | sign-off, second pass |
+| slew | 320 ps | 53 pins over at SS, worst 354.4 ps | sign-off, second pass |
+| clock insertion at every core flop and macro | at most 350 ps | 266.1 to 339.2 ps | `make clock-check`, second pass |
+| clock skew | at most 80 ps | 73.0 ps | `make clock-check`, second pass |
+| utilization | 53% | 52.65% placed | second pass |
+| width to height | 1.3 | 1.3001 (die 255.204 x 196.290 um) | `make outline-check` |
+| placed instances | about 50,000 | 91,604 placed, 107,755 after the clock tree and hold repair (taps included, no fill) | second pass |
+| static IR drop at 1.25 x full load | 3% per rail (2.4% at full load) | 1.80% on VDD, 1.90% on VSS at full load (12.6 and 13.3 mV) | sign-off, second pass |
 | idle standard-cell power | at most 15% of full load | 19.2% (4.31 of 22.44 mW, TT) | `make power-ratio`, first pass |
 | one-lane standard-cell power | at most 40% of full load | 63.7% (14.29 of 22.44 mW, TT) | `make power-ratio`, first pass |
-| SLVT share | at most 28% of cells | 8.40% | `make vt-check`, first pass |
-| flops behind clock gates | at least 90% | 99.39%, at most 2 gates on a path | `make gating-check`, first pass |
-| coverage, lines / branches | at least 90% | 100% / 100% | sign-off function group, commit 19bccd8 |
-| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | sign-off function group, commit 19bccd8 |
+| SLVT share | at most 28% of cells | 5.49% | `make vt-check`, second pass |
+| flops behind clock gates | at least 90% | 99.40%, at most 2 gates on a path | `make gating-check`, second pass |
+| control outputs known after reset | every one | 22 of 22 on the synthesized and final netlists | `make xcheck xcheck-final`, second pass |
+| scan shift | 8 chains | 8 chains of 2,250 to 2,252 flops shift | `make scan-shift`, second pass |
+| coverage, lines / branches | at least 90% | 100% / 100% | sign-off function group, second pass |
+| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | sign-off function group, second pass |
+| DRC, LVS, equivalence, crossings | clean | pass | sign-off, second pass |
 
 ## Layout of the repository
 
