@@ -9,7 +9,8 @@ negative endpoint, and routing was redone after that fix. ``make signoff`` was s
 sign-off step at the end of that session. The sign-off command was then run again on the same
 build folder (``signoff run signoff/douse_tile.toml -j 6``, signoff 1.6d, commit ca54675's
 configuration), and its figures are given below. The clock check was run by ``make signoff``
-before it stopped.
+before it stopped, and the other own checks were run afterwards on the same build folder
+(``make -k xcheck xcheck-final scan-shift gate-vcd power-ratio macro-check``).
 
 Stages
 ------
@@ -56,6 +57,11 @@ full-load power                 64.8 mW with the macros' stated power
 clock insertion (own check)     266.1 to 339.2 ps at SS, pass
 clock skew (own check)          73.0 ps, pass (111.0 ps on the first pass)
 SLVT share, gated flops         5.49%, 99.40%, pass
+idle power (own check)          14.6% of full load (3.157 of 21.585 mW), pass (19.2% first pass)
+one-lane power (own check)      54.7% of full load (11.811 of 21.585 mW), miss (63.7% first pass)
+macro enables (own check)       pass in idle and one_lane; full-load edge duty 92.3%, miss
+final netlist after reset       22 of 22 control outputs known, pass
+scan shift (own check)          8 chains of 2,250 to 2,252 flops shift, pass
 ==============================  ==============================================================
 
 The worst setup path launches at 303.9 ps of clock latency (``ingress.host_is_set``) and captures
@@ -77,3 +83,12 @@ What changed, and what is not yet known
   against 16.8 mV.
 - The IR drop fell from 4.65% and 4.93% on the first pass to 1.80% and 1.90%, inside the limit.
 - Clock skew fell from 111.0 to 73.0 ps.
+- Idle power fell from 4.31 to 3.16 mW, mostly clock (2.93 mW), now inside 15% of full load.
+  One-lane power fell from 14.29 to 11.81 mW, still above 40%.
+
+Power at TT on the final netlist, from ``make power-ratio``::
+
+   run         window_ns  sequential   combin.     clock  cells_mW  macro_mW  total_mW
+   full_load       193.0       7.681     5.264     8.640    21.585    21.875    43.459
+   one_lane        491.0       3.517     2.510     5.785    11.811    12.393    24.203
+   idle           1001.0       0.152     0.079     2.926     3.157     1.289     4.446

@@ -26,7 +26,7 @@ otherwise. Timing is at SS for setup and at SS, TT and FF for hold, with 5% dera
 | target | specification | measured | run |
 |---|---|---|---|
 | lane time, two 256-key lists | at most 140 cycles | 135 cycles | bench `test=throughput`, sign-off function group |
-| full-load bank duty, edge / vertex | at least 95% | 100% / 100% by the bench's count; 92.3% edge duty at the macro pins over the bench's power window (first pass) | bench `test=full_load`, `make macro-check` |
+| full-load bank duty, edge / vertex | at least 95% | 100% / 100% by the bench's count; 92.3% edge duty at the macro pins over the bench's power window (second pass) | bench `test=full_load`, `make macro-check` |
 | core clock setup | 800 MHz | -32.5 ps in func (24 endpoints), -24.3 ps in mbist | sign-off, second pass |
 | hold at SS, TT and FF | no negative slack | -30.1 ps at FF in func and scan_shift (804 and 843 endpoints), -24.5 ps in mbist | sign-off, second pass |
 | slew | 320 ps | 53 pins over at SS, worst 354.4 ps | sign-off, second pass |
@@ -36,8 +36,8 @@ otherwise. Timing is at SS for setup and at SS, TT and FF for hold, with 5% dera
 | width to height | 1.3 | 1.3001 (die 255.204 x 196.290 um) | `make outline-check` |
 | placed instances | about 50,000 | 91,604 placed, 107,755 after the clock tree and hold repair (taps included, no fill) | second pass |
 | static IR drop at 1.25 x full load | 3% per rail (2.4% at full load) | 1.80% on VDD, 1.90% on VSS at full load (12.6 and 13.3 mV) | sign-off, second pass |
-| idle standard-cell power | at most 15% of full load | 19.2% (4.31 of 22.44 mW, TT) | `make power-ratio`, first pass |
-| one-lane standard-cell power | at most 40% of full load | 63.7% (14.29 of 22.44 mW, TT) | `make power-ratio`, first pass |
+| idle standard-cell power | at most 15% of full load | 14.6% (3.157 of 21.585 mW, TT) | `make power-ratio`, second pass |
+| one-lane standard-cell power | at most 40% of full load | 54.7% (11.811 of 21.585 mW, TT) | `make power-ratio`, second pass |
 | SLVT share | at most 28% of cells | 5.49% | `make vt-check`, second pass |
 | flops behind clock gates | at least 90% | 99.40%, at most 2 gates on a path | `make gating-check`, second pass |
 | control outputs known after reset | every one | 22 of 22 on the synthesized and final netlists | `make xcheck xcheck-final`, second pass |
