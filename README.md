@@ -72,8 +72,9 @@ the protocol models.
 | `make check` | the test command that CI runs: bench, mutants and coverage through `signoff`, the flow to global placement, `signoff --early` on the placed database, and the floorplan check with its bad input |
 | `make bench` | the testbench on the RTL (`signoff run signoff/douse_tile.toml --only lock,design,bench`) |
 | `make place` | synthesis, floorplan, macros, pins, power grid, scan swap, global placement, scan stitching and repair in `build/flow/` |
-| `make gds` | clock tree and repair, fill, routing, the final database with its DEF, netlist, SDC, abstract LEF and SPEF, and the GDS |
+| `make gds` | clock tree and repair, fill, routing, the ECO stage, the final database with its DEF, netlist, SDC, abstract LEF and SPEF, and the GDS |
 | `make views` | Liberty timing views of the routed tile, one corner a session |
+| `make images` | pictures of the routed tile (placement, routing, clock nets) in `build/flow/reports/` |
 | `make signoff` | all of the above from a clean checkout, then `signoff run signoff/douse_tile.toml` and every own check below |
 | `make own-checks-bad` | every own check on its bad input, each of which must fail |
 | `make model` | the Murphi models (outside CI) |
@@ -91,25 +92,22 @@ same three windows), `ir-map` (the picture of the sign-off IR drop), and the flo
 
 ## Open items
 
-Every miss of the first full pass stands in `signoff/pending` with its figure and cause (own
-checks under keys without a colon). In short:
+Misses stand in `signoff/pending` with their figure and cause (own checks under keys without a
+colon). In short:
 
-- Hold at FF misses by up to 31.3 ps in `func` and 110.6 ps in `scan_shift`; there is no ECO
-  stage on the routed database yet.
-- Slew on the clock gates' test-enable pins (380 ps against 320 ps at SS) and six scan ports
-  without a port buffer.
-- Clock skew 111 ps against 80 ps.
-- Idle power 19.2% and one-lane power 63.7% of full load, against 15% and 40%. The one-lane
-  figure needs RTL work on the gate enables (any operand pop opens every address-generator
-  gate), and the idle figure a cheaper clock network than 1,299 gate clones.
-- The final netlist's `scan_out` is unknown after reset on six chains; the stitching is fixed
-  for the next run.
+- The second pass misses setup by 32.5 ps, hold by up to 30.1 ps and slew on 53 pins. The ECO
+  stage repairs them on the routed database by the flow's timing (runs/release_run.rst), but its
+  sign-off figures are not complete yet.
+- One busy lane takes 54.7% of full-load standard-cell power against 40%. The one_lane run keeps
+  the atomic unit close to its full-load rate, and half of the figure is clock network.
+- The full-load power window of the bench ends about 12 cycles after the last edge read, so the
+  edge-bank duty at the macro pins over that window is 92.3% against 95% and full-load power is
+  understated by a few percent.
+- The sign-off command's record group needs `runs/signoff.csv`, which a complete run with
+  `SIGNOFF_FLAGS=--record` writes; no such run has finished yet.
 
-Also known and not yet done:
+Also known:
 
-- The second pass misses setup by 32.5 ps and hold by 30.1 ps (flow extraction); its paths are not read yet, and the ECO stage for hold is not part of the flow yet.
-- `make signoff` has not run from a clean checkout; the first pass ran its stages in the work
-  tree and the sign-off command in groups.
 - The placed instance count is far above the plan's 50,000 (see runs/trial_synthesis.rst).
 - BIST start samples the idle state three cycles late, so the host must stop NoC traffic before
   it starts BIST (specification, section Test).
@@ -117,5 +115,7 @@ Also known and not yet done:
   address generator's one-word grant timing, a vertex bank's chip enable stuck on (visible only
   in power), and the lookup turn's reset value (order only). Another draw (`--seed 2`) catches
   25 of 30, below its bar.
+- Detailed routing holds about 40 GB, in the full route and in the ECO stage's incremental
+  route alike, so neither can run beside another large job on a 48 GB machine.
 - Timing figures that touch the fakeram macros rest on their typical-only views and are
   estimates.
