@@ -1058,18 +1058,19 @@ registers, slew, capacitance and fanout, placement, routing, antennas, the
 power grid, power on the full_load run, static IR drop, DRC and LVS, and the
 throughput goal.
 
-The routed tile goes through one ECO stage before the final database is
-written. It extracts the routed wires in a session of its own, then repairs slew
-and capacitance, setup at SS with a 5 ps margin, and hold at SS and FF with an
-8 ps margin, first in ``func`` and then in ``scan_shift`` with ``scan_en``
-left free, so that every path into an SI pin is checked. Only new and resized
-cells are legalized, the others stay locked. Nets whose pins changed lose their
-wires and are routed again incrementally, and the rows are filled after that.
-The stage exists because the clock tree stage repairs against the placement's
-wire estimate. On the second pass, routing moved the macro clocks 47 ps later
-than the flops that drive their data pins at FF, and the sign-off command then
-found hold misses of up to 30.1 ps at the fakeram inputs and a 32.5 ps setup
-miss between two clock leaves.
+An ECO stage (``make eco``) repairs the routed tile. It extracts the routed
+wires in a session of its own, then repairs slew and capacitance, setup at SS
+with a 5 ps margin, and hold at SS and FF with an 8 ps margin, first in
+``func`` and then in ``scan_shift`` with ``scan_en`` left free, so that every
+path into an SI pin is checked. Only new and resized cells are legalized, the
+others stay locked. Nets whose pins changed lose their wires and are routed
+again incrementally, and the rows are filled after that. The stage exists
+because the clock tree stage repairs against the placement's wire estimate. On
+the second pass, routing moved the macro clocks 47 ps later than the flops that
+drive their data pins at FF, and the sign-off command then found hold misses of
+up to 30.1 ps at the fakeram inputs and a 32.5 ps setup miss between two clock
+leaves. Its first full run left most nets open (runs/release_run.rst), so the
+final database is still written from the routed one until that is mended.
 
 Our own scripts cover the rest: utilization and outline, pin sides, macro
 orientation and keep-outs, routing layers, chain count and balance, a scan

@@ -96,3 +96,14 @@ are for ``core_clk``. Area is cell area without macros.
      - 15,252 after the clock tree
      - 107,755 after the clock tree
      - second_pass.rst
+   * - release run with the ECO stage
+     - 144fbc9, ECO script of ccb1563
+     - routed, ECO, GDS; sign-off stopped
+     - +5.4 by the ECO's repair; not measured after it
+     - n/a
+     - +8.0 by the ECO's repair; not measured after it
+     - 0
+     - 483 (ECO router), 95,927 open nets
+     - n/a
+     - 107,755 after the clock tree, 2,786 added by the ECO
+     - release_run.rst

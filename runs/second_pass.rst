@@ -12,6 +12,13 @@ configuration), and its figures are given below. The clock check was run by ``ma
 before it stopped, and the other own checks were run afterwards on the same build folder
 (``make -k xcheck xcheck-final scan-shift gate-vcd power-ratio macro-check``).
 
+The pictures were drawn by ``flow/final_images.tcl`` (``make images``) from the second pass's
+final database: signal and clock wires, and the clock nets alone.
+
+.. image:: img/second_pass_routing.png
+
+.. image:: img/second_pass_clock.png
+
 Stages
 ------
 

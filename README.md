@@ -7,14 +7,15 @@ arrives and results leave on a 256-bit NoC port, updates for the neighbor tile's
 on a 96-bit credit link, and registers sit behind AXI4-Lite. The tile is built flat in ASAP7 at
 800 MHz (`douse_tile`, `LANES = 3`: 6 edge banks of 256x128 and 4 vertex banks of 256x64).
 
-![routed tile](runs/img/first_pass_routing.png)
+![routed tile, second pass](runs/img/second_pass_routing.png)
 
 The design is **not signed off**. The RTL is frozen at commit 6fa2865 with the outline die
 255.204 x 196.290 um (50,094 um2) and core 248.724 x 189.810 um (47,210 um2); doc/spec.rst gives
 its derivation. On the second pass (runs/second_pass.rst) the sign-off command passed every group
 but slack, electrical and record: setup misses by 32.5 ps, hold by up to 30.1 ps at FF and 53 pins
-exceed the slew limit. The ECO stage that repairs these on the routed database is part of the flow
-from commit 144fbc9 on. Open items are listed below and in `signoff/pending`. Only a `signoff`
+exceed the slew limit. An ECO stage (`make eco`) repairs these by the flow's timing, but its first
+full run left most nets open (runs/release_run.rst), so the final database is still written from the
+routed one. Open items are listed below and in `signoff/pending`. Only a `signoff`
 verdict of SIGNOFF PASS signs the tile off.
 
 ## Targets and measured results
@@ -72,8 +73,9 @@ the protocol models.
 | `make check` | the test command that CI runs: bench, mutants and coverage through `signoff`, the flow to global placement, `signoff --early` on the placed database, and the floorplan check with its bad input |
 | `make bench` | the testbench on the RTL (`signoff run signoff/douse_tile.toml --only lock,design,bench`) |
 | `make place` | synthesis, floorplan, macros, pins, power grid, scan swap, global placement, scan stitching and repair in `build/flow/` |
-| `make gds` | clock tree and repair, fill, routing, the ECO stage, the final database with its DEF, netlist, SDC, abstract LEF and SPEF, and the GDS |
+| `make gds` | clock tree and repair, fill, routing, the final database with its DEF, netlist, SDC, abstract LEF and SPEF, and the GDS |
 | `make views` | Liberty timing views of the routed tile, one corner a session |
+| `make eco` | the ECO stage on the routed database (not in the chain to the final database, see Open items) |
 | `make images` | pictures of the routed tile (placement, routing, clock nets) in `build/flow/reports/` |
 | `make signoff` | all of the above from a clean checkout, then `signoff run signoff/douse_tile.toml` and every own check below |
 | `make own-checks-bad` | every own check on its bad input, each of which must fail |
@@ -96,8 +98,9 @@ Misses stand in `signoff/pending` with their figure and cause (own checks under 
 colon). In short:
 
 - The second pass misses setup by 32.5 ps, hold by up to 30.1 ps and slew on 53 pins. The ECO
-  stage repairs them on the routed database by the flow's timing (runs/release_run.rst), but its
-  sign-off figures are not complete yet.
+  stage repairs them by the flow's timing, but its incremental routing left 95,927 of 105,338
+  nets open on its first full run (runs/release_run.rst), so it is not in the chain to the final
+  database.
 - One busy lane takes 54.7% of full-load standard-cell power against 40%. The one_lane run keeps
   the atomic unit close to its full-load rate, and half of the figure is clock network.
 - The full-load power window of the bench ends about 12 cycles after the last edge read, so the
@@ -105,6 +108,8 @@ colon). In short:
   understated by a few percent.
 - The sign-off command's record group needs `runs/signoff.csv`, which a complete run with
   `SIGNOFF_FLAGS=--record` writes; no such run has finished yet.
+- `make signoff` has not yet completed from a clean checkout. The release run repeated the second
+  pass through routing and stopped in sign-off on the ECO stage's broken database.
 
 Also known:
 
