@@ -71,3 +71,9 @@ fakeram_256x64 = 1.5
 [[goal]]
 figure = "bench_intersect_cycles"
 max = 140
+
+# outline fixed at RTL freeze: die 255.204 x 196.290 um, width to height 1.3, 53% utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+min = 50093
+max = 50095
