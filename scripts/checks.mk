@@ -65,16 +65,38 @@ outline-check-bad:
 	$(call expect_failure,outline_check_bad,$(call OUTLINE_CHECK,1.25,3.0),die+ratio core+margin)
 
 # Clock tree
-CLOCK_CHECK = CHECK_DATABASE=$(CLOCK_DATABASE) CHECK_PARASITICS=$(CLOCK_PARASITICS) \
-	CHECK_MAX_INSERTION_PS=$(1) CHECK_MAX_SKEW_PS=$(2) CHECK_LATENCY_REPORT=$(CHECKS_BUILD)/$(3).latency.txt \
-	$(CHECKS_OPENROAD) scripts/check_clock_tree.tcl
+# One openroad session for each corner, side by side. Each prints its own log, and the run fails
+# unless every session ends in 'all passed'. The flow writes one SPEF for every corner.
+CLOCK_CORNERS := SS TT FF
+CLOCK_PARASITICS_SS ?= $(CLOCK_PARASITICS)
+CLOCK_PARASITICS_TT ?= $(CLOCK_PARASITICS)
+CLOCK_PARASITICS_FF ?= $(CLOCK_PARASITICS)
+
+# $(1) log name, $(2) corner, $(3) insertion limit (SS only), $(4) skew limit, $(5) parasitics
+CLOCK_SESSION = { CHECK_DATABASE=$(CLOCK_DATABASE) CHECK_PARASITICS=$(5) CHECK_CORNER=$(2) \
+	CHECK_MAX_INSERTION_PS=$(3) CHECK_MAX_SKEW_PS=$(4) CHECK_LATENCY_REPORT=$(CHECKS_BUILD)/$(1).latency.txt \
+	$(CHECKS_OPENROAD) scripts/check_clock_tree.tcl > $(CHECKS_BUILD)/$(1).log 2>&1; \
+	echo $$? > $(CHECKS_BUILD)/$(1).status; } &
+
+# $(1) sessions, $(2) their log names
+CLOCK_CHECK = ( $(1) wait; status=0; for log in $(2); do cat $(CHECKS_BUILD)/$$log.log; \
+	[ "$$(cat $(CHECKS_BUILD)/$$log.status)" = 0 ] && [ "$$(tail -n 1 $(CHECKS_BUILD)/$$log.log)" = "all passed" ] || \
+	{ echo "$$log: failed"; status=1; }; done; exit $$status )
 
 clock-check:
 	@mkdir -p $(CHECKS_BUILD)
-	$(CHECKS_PIPE) $(call CLOCK_CHECK,350,80,clock_check) 2>&1 | tee $(CHECKS_BUILD)/clock_check.log
+	$(CHECKS_PIPE) $(call CLOCK_CHECK,$(foreach corner,$(CLOCK_CORNERS),\
+		$(call CLOCK_SESSION,clock_check_$(corner),$(corner),350,80,$(CLOCK_PARASITICS_$(corner)))),\
+		$(addprefix clock_check_,$(CLOCK_CORNERS))) 2>&1 | tee $(CHECKS_BUILD)/clock_check.log
 
+# Tight limits at SS and FF, and no parasitics at TT.
 clock-check-bad:
-	$(call expect_failure,clock_check_bad,$(call CLOCK_CHECK,100,5,clock_check_bad),insertion+delay skew)
+	$(call expect_failure,clock_check_bad,$(call CLOCK_CHECK,\
+		$(call CLOCK_SESSION,clock_check_bad_SS,SS,100,5,$(CLOCK_PARASITICS_SS)) \
+		$(call CLOCK_SESSION,clock_check_bad_TT,TT,350,80,$(CHECKS_BUILD)/no_such.spef) \
+		$(call CLOCK_SESSION,clock_check_bad_FF,FF,350,5,$(CLOCK_PARASITICS_FF)),\
+		clock_check_bad_SS clock_check_bad_TT clock_check_bad_FF),\
+		insertion+delay+at+SS skew+at+SS parasitics+at+TT skew+at+FF)
 
 # IR map
 ir-map:
