@@ -161,3 +161,67 @@ same build folder, side by side (``-j 7`` each, own ``--out`` folders): run C pl
 the figures with runs/signoff.csv, and run D with ``--release``, which applies the release bars.
 Both ended in ``SIGNOFF PASS douse_tile: 29 passed; not applicable: frozen, antenna, rebuilt,
 levels, faults``, with the record group at 20 of 20 items.
+
+Clock skew at every corner
+--------------------------
+
+The sign-off command's clock skew figure of 94.9 ps is the widest spread between the earliest and
+the latest clock sink over the nine mode and corner sessions of its timing group, and it comes from
+``scan_clk`` in ``scan_shift`` at SS. There the latest sink is the lockup latch
+``scan_lockup_7/CLK`` at 342.1 ps and the earliest is
+``bank_pairs[2].banks[1].generator.queued_addr[8]$_DFFE_PP_/CLK`` at 247.2 ps (the sink
+lines of ``build/signoff/douse_tile/timing/scan_shift/SS/sta.tsv`` in run B, and the same in runs C
+and D). In shift the test clock mux feeds ``clk`` to the AXI domain, whose 81 sinks then arrive at
+312.4 to 342.1 ps, after every core sink (247.2 to 310.7 ps). For ``core_clk`` in ``func`` the same sink
+lines spread 63.6 ps at SS, 53.0 ps at TT and 48.1 ps at FF over 17,934 flops, and the
+``clock_arrival`` figures (275.7, 215.6 and 184.3 ps) are mean arrivals, not spreads. The clocks
+group judges the built tree, the port registers' spread and the clock-pin slew, but no tile-wide
+skew, so the 94.9 ps figure is reported without a bar and the group passes.
+
+``make clock-check`` now measures ``core_clk`` at SS, TT and FF in three openroad sessions side by
+side, one corner each with 4 threads (52 s for all three). Every corner reads ``6_final.spef``,
+since the kit has one extraction rule set and the flow writes one SPEF. The arrivals are the late
+ones with the SDC's 5% derate, at all 17,934 flop and 10 macro clock pins. Skew above 80 ps fails
+at any corner, and insertion delay is judged at SS only. The SS figures are the same as those of
+the earlier check, which loaded SS and FF in one session. On run B's final database:
+
+======  ==========  =========  ==========  ========  ========================================
+corner  least (ps)  mean (ps)  most (ps)   skew      verdict
+======  ==========  =========  ==========  ========  ========================================
+SS      266.3       298.6      339.2       73.0 ps   pass (insertion limit 350 ps, skew 80 ps)
+TT      206.4       233.1      264.8       58.4 ps   pass (skew), insertion for information
+FF      175.1       199.1      228.1       53.0 ps   pass (skew), insertion for information
+======  ==========  =========  ==========  ========  ========================================
+
+The sinks at the two ends, with the two gates above each::
+
+   SS  late   339.2  dispatcher.entry_key[4][28]$_DFFE_PP_/CLK                      dispatch_gate.icg_clone_9, _149452__clone_4
+       early  266.3  lanes[2].lane.slot_operand[33]$_DFFE_PP_/CLK                   lanes[2].gate.icg_clone_20, _149542__clone_11
+   TT  late   264.8  lanes[0].lane.fifo_word[1][102]$_DFFE_PP_/CLK                  lanes[0].gate.icg_clone_5, _149393__clone_6
+       early  206.4  bank_pairs[2].banks[1].generator.queued_addr[46]$_DFFE_PP_/CLK  bank_pairs[2].gate.icg_clone_5, _149493_
+   FF  late   228.1  lanes[0].lane.fifo_word[1][102]$_DFFE_PP_/CLK                  lanes[0].gate.icg_clone_5, _149393__clone_6
+       early  175.1  bank_pairs[2].banks[1].generator.queued_addr[46]$_DFFE_PP_/CLK  bank_pairs[2].gate.icg_clone_5, _149493_
+
+No delay chain or macro is at either end. The macro clock pins lie inside the flop range at every
+corner (286.1 to 327.9 ps at SS, 186.9 to 215.6 ps at FF). The skew shrinks towards FF and stays
+within the specification's 80 ps at every corner, and the tree needs no change. ``axi_clk``, for
+the integration notes, over its 80 flops:
+
+======  ==========  =========  ==========  ========
+corner  least (ps)  mean (ps)  most (ps)   skew
+======  ==========  =========  ==========  ========
+SS      147.2       153.6      155.8       8.6 ps
+TT      108.5       113.2      115.0       6.5 ps
+FF      87.4        91.2       92.8        5.4 ps
+======  ==========  =========  ==========  ========
+
+Our sink arrivals are higher than the sign-off command's. Ours are the late arrivals with the
+derate, and at ``queued_addr[8]`` at SS its 247.2 ps lies between our early and late arrivals (228.0
+and 266.3 ps). At TT and FF both name the same two sinks at the ends. At SS both name the same
+latest sink, and our two earliest flops are within 0.1 ps of each other.
+
+``make clock-check-bad`` runs SS with limits of 100 ps insertion and 5 ps skew, TT with a missing
+SPEF and FF with a 5 ps skew limit. It printed ``FAIL insertion delay at SS``, ``FAIL skew at SS``,
+``FAIL parasitics at TT`` and ``FAIL skew at FF``, as it must. A session that stops on a Tcl error
+(a database that is not an OpenDB file) also fails the target. Not covered: the ``mbist`` and
+``scan_shift`` modes, which our check does not time, and the lockup latches, which are not flops.
