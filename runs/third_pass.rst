@@ -149,9 +149,10 @@ The worst hold slack, +1.3 ps at FF in every mode, is a shift path between neigh
 (``lanes[0].lane.fifo_word[0][183]`` QN to ``fifo_word[0][23]`` SI). The global-route stage
 repaired hold to +12 ps on its estimate; routing took about 11 ps of it.
 
-The clock skew that our own check measures (73.0 ps, between flop clock pins at SS without
-derates) and the figure the sign-off command reports (94.9 ps) are measured differently; the
-specification's 80 ps is judged here by the own check.
+The clock skew that our own check measures (73.0 ps at SS, over the flop and macro clock pins of
+``core_clk`` with the late derate) and the figure the sign-off command reports (94.9 ps, for
+``scan_clk`` in shift) are measured on different clocks, as the section on clock skew below shows. The
+specification's 80 ps is judged by the own check.
 
 Confirmation runs
 -----------------
