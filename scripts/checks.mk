@@ -13,7 +13,7 @@ POWER_RUNS := full_load one_lane idle
 # GATE_VCD/NAME.log.
 POWER_WINDOWS ?=
 
-.PHONY: checks clock-check vt-check gating-check outline-check power-ratio ir-map macro-check
+.PHONY: checks clock-check vt-check gating-check outline-check power-ratio power-units cts-power ir-map macro-check
 .PHONY: clock-check-bad vt-check-bad gating-check-bad outline-check-bad power-ratio-bad ir-map-bad macro-check-bad
 
 checks: vt-check gating-check outline-check clock-check ir-map power-ratio
@@ -127,6 +127,22 @@ power-ratio-bad:
 		--spef $(CHECKS_FINAL).spef --sdc $(CHECKS_FINAL).sdc \
 		--run full_load tests/cases/power_ratio_bad/full_load.vcd --run idle tests/cases/power_ratio_bad/idle.vcd \
 		--window full_load 0 2.5 --window idle 0 2.5 --out $(CHECKS_BUILD)/power_bad,one_lane+run full_load+window idle+window)
+
+# Power of each unit and clock-tree level over the power windows, after power-ratio, which cuts them
+power-units: power-ratio
+	$(CHECKS_PIPE) python3 scripts/power_units.py --database $(CHECKS_FINAL).odb --spef $(CHECKS_FINAL).spef \
+		--sdc $(CHECKS_FINAL).sdc --windows $(CHECKS_BUILD)/power --out $(CHECKS_BUILD)/units 2>&1 \
+		| tee $(CHECKS_BUILD)/power_units.log
+
+# Comparison of clock structures before routing: netlist and placement-estimate parasitics of the
+# clock-tree stage, its gate-level activity, power, and the clock check on the same estimate
+CTS_ESTIMATE := build/flow/4_cts_estimate
+cts-power: $(FLOW_BUILD)/4_cts.odb
+	CHECK_DATABASE=$(FLOW_BUILD)/4_cts.odb CHECK_SDC=constraints/func.sdc CHECK_REPORT_PREFIX=$(CTS_ESTIMATE) \
+		$(CHECKS_OPENROAD) scripts/cts_estimate.tcl > build/flow/logs/4_cts_estimate.log 2>&1
+	$(MAKE) gate-vcd NETLIST=$(CTS_ESTIMATE).v GATE_BUILD=build/gate/cts
+	$(MAKE) -k power-units clock-check CHECKS_FINAL=$(CTS_ESTIMATE) GATE_VCD=build/gate/cts/vcd \
+		CHECKS_BUILD=build/checks/cts
 
 # Macro enables
 # $(1) runs, $(2) folder of their VCDs, $(3) folder of the one_lane programs, $(4) window arguments
