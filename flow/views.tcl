@@ -1,9 +1,11 @@
 # Timing view of the routed tile for one corner, in a session of its own
-# With both corners loaded, the fast view would take the slow clock-to-output and hide hold misses above.
+# With several corners loaded, every view would take the slow clock-to-output and hide hold misses above.
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build $::env(FLOW_BUILD)
 set corner $::env(VIEW_CORNER)
-set tag [dict get {slow SS fast FF} $corner]
+set tag [dict get {slow SS typical TT fast FF} $corner]
+set out [expr {[info exists ::env(VIEW_OUT)] ? $::env(VIEW_OUT) : "$build/douse_tile_$corner.lib"}]
+set parasitics [expr {[info exists ::env(VIEW_SPEF)] ? $::env(VIEW_SPEF) : "$build/6_final.spef"}]
 set_thread_count $::env(THREADS)
 suppress_message STA 1212
 
@@ -17,10 +19,16 @@ foreach macro {fakeram_256x128 fakeram_256x64} {
 }
 read_db $build/6_final.odb
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
-read_spef $build/6_final.spef
 
-# The driving cell would be counted into every arc of the view, so inputs get an ideal edge instead.
-set_input_transition 0 [all_inputs]
-write_timing_model -library_name douse_tile_$corner -cell_name douse_tile $build/douse_tile_$corner.lib
+# write_timing_model counts the clock port's driving cell into every arc, and a later input transition
+# does not replace a driving cell, so the SDC is read with set_driving_cell turned into a no-op.
+# The top level puts its own driver on each port.
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {}
+read_sdc constraints/func.sdc
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
+
+set_propagated_clock [all_clocks]
+read_spef $parasitics
+write_timing_model -library_name douse_tile_$corner -cell_name douse_tile $out
