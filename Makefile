@@ -8,6 +8,7 @@ SIGNOFF_CONFIG := signoff/douse_tile.toml
 all: place
 
 -include flow/flow.mk
+-include flow/handoff.mk
 -include model/model.mk
 -include tb/gate/gate.mk
 -include scripts/checks.mk
