@@ -18,7 +18,7 @@ HANDOFF_VIEWS := douse_tile.gds douse_tile.lef douse_tile.v douse_tile_pins.csv 
 
 HANDOFF_OPENROAD = FLOW_BUILD=$(HANDOFF_FINAL) THREADS=$(THREADS) openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: handoff handoff-pin-table handoff-bad
+.PHONY: handoff handoff-ports handoff-pin-table handoff-bad
 
 handoff: $(HANDOFF)/MANIFEST.csv
 
@@ -73,12 +73,27 @@ $(HANDOFF)/douse_tile_%.lib: $(HANDOFF_FINAL)/6_final.odb $(HANDOFF)/douse_tile_
 		$(HANDOFF_OPENROAD) flow/views.tcl > $(HANDOFF_WORK)/view_$*.log 2>&1 \
 		|| { tail -n 20 $(HANDOFF_WORK)/view_$*.log; rm -f $@; false; }
 
+# The SS view timed in OpenSTA with the signed-off port budgets, against the flat sign-off figures and a
+# flat session of our own on the same database, which gives the slack of every port
+handoff-ports: $(HANDOFF)/douse_tile_SS.lib $(HANDOFF_WORK)/ports/flat.tsv scripts/handoff_ports.tcl
+	set -o pipefail; python3 scripts/handoff_ports.py --lib $< --timing $(HANDOFF_TIMING)/func/SS \
+		--report $(HANDOFF_REPORT) --flat $(HANDOFF_WORK)/ports/flat.tsv --work $(HANDOFF_WORK)/ports 2>&1 \
+		| tee $(HANDOFF_WORK)/ports.log
+
+$(HANDOFF_WORK)/ports/flat.tsv: $(HANDOFF_FINAL)/6_final.odb $(HANDOFF)/douse_tile_SS.spef scripts/handoff_flat_ports.tcl \
+		constraints/func.sdc constraints/interfaces.sdc
+	mkdir -p $(HANDOFF_WORK)/ports
+	PORTS_FINAL=$(HANDOFF_FINAL) PORTS_SPEF=$(HANDOFF)/douse_tile_SS.spef PORTS_OUT=$@ THREADS=$(THREADS) \
+		openroad -no_init -no_splash -exit -threads $(THREADS) scripts/handoff_flat_ports.tcl \
+		> $(HANDOFF_WORK)/ports/flat.log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/ports/flat.log; rm -f $@; false; }
+
 # Pin table of the integration guide, from the hand-off abstract
 handoff-pin-table: $(HANDOFF)/douse_tile.lef
 	python3 scripts/handoff_pinmap.py --lef $< --doc doc/integration.rst
 
 # Each hand-off check on a bad input: a folder with an empty and a missing view, an abstract with a pin
-# on the wrong edge and a full obstruction on M9, and the GDS against that abstract
+# on the wrong edge and a full obstruction on M9, the GDS against that abstract, and sign-off timing
+# figures with a line that does not parse
 HANDOFF_BAD := tests/cases/handoff_bad
 
 handoff-bad:
@@ -93,3 +108,6 @@ handoff-bad:
 		obstructions sides)
 	$(call expect_failure,handoff_gds_bad,$(PYTHON_EXE) scripts/handoff_gds.py --gds $(HANDOFF_FINAL)/6_final.gds \
 		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(HANDOFF_BAD)/douse_tile.lef,layers pin+labels outline)
+	$(call expect_failure,handoff_ports_bad,python3 scripts/handoff_ports.py --lib $(HANDOFF)/douse_tile_SS.lib \
+		--timing $(HANDOFF_BAD) --report $(HANDOFF_REPORT) --flat $(HANDOFF_WORK)/ports/flat.tsv \
+		--work $(HANDOFF_WORK)/bad/ports,flat+figures)
