@@ -11,14 +11,14 @@ import sys
 
 # Port groups of the specification's floorplan; clocks, resets and static test controls are not compared
 GROUPS = [
-    ("NoC in", r"noc_in_valid|noc_in_data\[\d+\]|noc_out_ready"),
-    ("NoC out", r"noc_out_valid|noc_out_data\[\d+\]|noc_in_ready"),
-    ("link in", r"link_in_valid|link_in_data\[\d+\]|link_out_credit|link_out_up"),
-    ("link out", r"link_out_valid|link_out_data\[\d+\]|link_in_credit|link_in_up"),
-    ("AXI in", r"s_axi_(awvalid|awaddr|wvalid|wdata|wstrb|bready|arvalid|araddr|rready).*"),
-    ("AXI out", r"s_axi_(awready|wready|bvalid|bresp|arready|rvalid|rdata|rresp).*"),
-    ("scan in", r"scan_in\[\d+\]"),
-    ("scan out", r"scan_out\[\d+\]"),
+    ("NoC inputs", r"noc_in_valid|noc_in_data\[\d+\]|noc_out_ready"),
+    ("NoC outputs", r"noc_out_valid|noc_out_data\[\d+\]|noc_in_ready"),
+    ("link inputs", r"link_in_valid|link_in_data\[\d+\]|link_out_credit|link_out_up"),
+    ("link outputs", r"link_out_valid|link_out_data\[\d+\]|link_in_credit|link_in_up"),
+    ("AXI inputs", r"s_axi_(awvalid|awaddr|wvalid|wdata|wstrb|bready|arvalid|araddr|rready).*"),
+    ("AXI outputs", r"s_axi_(awready|wready|bvalid|bresp|arready|rvalid|rdata|rresp).*"),
+    ("scan inputs", r"scan_in\[\d+\]"),
+    ("scan outputs", r"scan_out\[\d+\]"),
 ]
 # Constraints of the sign-off session that a view at its ports does not take, and why
 LEFT_OUT = {
@@ -219,7 +219,7 @@ def main():
         items = {}
     for item, side in (("output_setup/func/SS", "max"), ("output_hold/func/SS", "min")):
         reported = re.match(r"(-?[\d.]+) ns", items.get(item, ""))
-        outputs = [flat[side][port] for port in flat[side] if group_of(port) and "out" in group_of(port)]
+        outputs = [flat[side][port] for port in flat[side] if group_of(port) and group_of(port).endswith("outputs")]
         ours = min(outputs) if outputs else None
         result(f"report {item}", reported is not None and ours is not None
                and abs(float(reported.group(1)) * 1000 - ours) < 0.01,
@@ -259,8 +259,8 @@ def main():
         result("own flat", False, str(error))
         sys.exit(1)
     for side in ("max", "min"):
-        outputs = [port for port in flat[side] if group_of(port) and group_of(port).endswith("out")]
-        inputs = [port for port in flat[side] if group_of(port) and group_of(port).endswith("in")]
+        outputs = [port for port in flat[side] if group_of(port) and group_of(port).endswith("outputs")]
+        inputs = [port for port in flat[side] if group_of(port) and group_of(port).endswith("inputs")]
         off = [port for port in outputs if abs(own[side].get(port, float("inf")) - flat[side][port]) > 0.5]
         over = [port for port in inputs if own[side].get(port, float("inf")) > flat[side][port] + 0.5]
         result(f"own flat {side}", not off and not over and outputs and inputs,
@@ -278,12 +278,12 @@ def main():
     print("port by port, over the ports timed in both (ports).")
     for side, title in (("max", "setup"), ("min", "hold")):
         print()
-        print(f"{title:6s} {'group':9s} {'budget':>6s} {'ports':>5s} {'view':>8s} {'flat':>8s} {'own':>8s} "
+        print(f"{title:6s} {'group':12s} {'budget':>6s} {'ports':>5s} {'view':>8s} {'flat':>8s} {'own':>8s} "
               f"{'worst':>7s} {'least':>7s} {'mean':>7s} {'most':>7s}")
         for name, _ in GROUPS:
             members = [port for port in expand(ports) if group_of(port) == name]
             both = [port for port in members if port in view[side] and port in own[side]]
-            command = "set_input_delay" if name.endswith(" in") else "set_output_delay"
+            command = "set_input_delay" if name.endswith("inputs") else "set_output_delay"
             values = sorted({budgets.get((command, "-max"), {}).get(port) for port in members} - {None})
             budget = "/".join(f"{value * 1000:g}" for value in values) or "-"
             worst_view = min((view[side][port] for port in both), default=None)
@@ -291,9 +291,9 @@ def main():
             worst_own = min((own[side][port] for port in both), default=None)
             differences = [view[side][port] - own[side][port] for port in both]
             if worst_view is None or worst_flat is None or not differences:
-                print(f"{'':6s} {name:9s} {budget:>6s} {len(both):5d}  not timed in both")
+                print(f"{'':6s} {name:12s} {budget:>6s} {len(both):5d}  not timed in both")
                 continue
-            print(f"{'':6s} {name:9s} {budget:>6s} {len(both):5d} {worst_view:8.1f} {worst_flat:8.1f} "
+            print(f"{'':6s} {name:12s} {budget:>6s} {len(both):5d} {worst_view:8.1f} {worst_flat:8.1f} "
                   f"{worst_own:8.1f} {worst_view - worst_flat:7.1f} {min(differences):7.1f} {statistics.mean(differences):7.1f} "
                   f"{max(differences):7.1f}")
     print()
