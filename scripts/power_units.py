@@ -12,6 +12,7 @@ RUNS = ("idle", "one_lane", "full_load")
 
 # Clock tree levels by instance name, checked in this order
 CLOCK_LEVELS = (
+    ("trees below gates", re.compile(r"clkbuf_.*gate_tree_")),
     ("root buffers", re.compile(r"(clkbuf_|clk_port_buffer|clkload)")),
     ("delay chains", re.compile(r"clkdelay_")),
     ("balance buffers", re.compile(r"clkbalance_")),
