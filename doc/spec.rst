@@ -159,17 +159,49 @@ busy. The run prints the access duty of the edge and vertex banks
 (``edge_bank_duty_pct`` and ``vertex_bank_duty_pct``), and both must be at
 least 95% over the power window.
 
+The power window of the full_load run holds exactly the cycles in which every
+edge and vertex bank is accessed, from the first such cycle to the last, and
+the run's duty figures count over the same cycles. The testbench sees only the
+ports, so it places the bank accesses with two latencies that hold on an idle
+tile with a free result port:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - latency
+     - cycles
+   * - a lane's last edge read to its DONE taken at the result port
+     - 12
+   * - a step's edge reads to the allocation of its updates in the table
+     - 13
+
+The one-word pair gives the time from DESC to the lane's first edge read, and
+the empty pairs add each lane's place in the burst. The dense lists put the
+updates of successive steps on vertex bank pairs {2, 1} and {0, 3} in turn, so
+each bank then takes an allocation every other cycle and is read or written
+in every cycle from the fourth cycle after the first allocation. The window
+therefore starts at the later of that cycle and the last lane's first edge
+read. It ends at the last edge read of the lane whose DONE comes first, since
+no other result holds that DONE up. A lane reads each list word once, so the
+edge figure charges each lane's banks the window less the cycles of the lane's
+read span beyond its list words. That is a lower bound. The vertex figure is
+the ``UPDATE_COUNT`` rate between the samples inside the window, at two
+accesses per update.
+
 The scheduler resolves one descriptor at a time (two pointer lookups, then
 the hand-off), so on an idle tile the lanes of a burst start 8 cycles apart,
 beyond the table's six-cycle window. The full_load run therefore shifts each
 lane's lists by that spacing, so that every lane reaches the common keys in
 the same cycle, and it fails if the lanes start at another spacing. At three
-lanes the run reaches 100% duty on both bank classes over a window of 154
-cycles (run of commit 310483b). The window is short because a dense layout
+lanes the window is 153 cycles, and the testbench gives 99% edge and 100%
+vertex duty over it. The window is short because a dense layout
 uses six keys a step and the tile owns only 1,024 keys. At four lanes the
 fourth descriptor of a dense burst starts about 13 cycles late, because its
 lookups wait behind the update stream until the aging limit, so the fixed
-spacing holds only while the lookups are not held up.
+spacing holds only while the lookups are not held up. The lanes then carry
+different keys, the updates back up into the lanes, and a four-lane build of
+the full_load run fails both duty limits.
 
 Atomic update unit
 ------------------

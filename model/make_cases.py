@@ -69,12 +69,12 @@ RD_IGNORE = 3
 
 # parameters read by the bench
 P_FIGURES = 0
-P_EDGE_READS = 1
 P_LANES = 2
 P_WATCHDOG = 3
 P_REF_TAG = 4
 P_EMPTY_TAG = 16
 P_REAL_TAG = 24
+P_LIST_WORDS = 32
 
 FIG_NONE = 0
 FIG_DUTY = 1
@@ -458,7 +458,8 @@ def run_full_load(p):
     for index, tag in enumerate(real_tags):
         p.param(P_REAL_TAG + index, tag)
     p.param(P_REF_TAG, reference_tag)
-    p.param(P_EDGE_READS, 2 * p.lanes * (steps - spacing * (p.lanes - 1)))
+    for lane in range(p.lanes):
+        p.param(P_LIST_WORDS + lane, steps - spacing * lane)
     p.param(P_LANES, p.lanes)
     p.param(P_FIGURES, FIG_DUTY)
 

@@ -33,16 +33,20 @@ module douse_tb;
 
   // parameters set by the program
   localparam int P_FIGURES = 0;
-  localparam int P_EDGE_READS = 1;
   localparam int P_LANES = 2;
   localparam int P_WATCHDOG = 3;
   localparam int P_REF_TAG = 4;
   localparam int P_EMPTY_TAG = 16;
   localparam int P_REAL_TAG = 24;
+  localparam int P_LIST_WORDS = 32;
 
   localparam int FIG_DUTY = 1;
   localparam int FIG_WINDOW = 2;
   localparam int FIG_THROUGHPUT = 3;
+
+  // full-load latencies in cycles (specification, full load)
+  localparam int DONE_AFTER_READ = 12;
+  localparam int ALLOCATION_AFTER_READ = 13;
 
   localparam logic [3:0] TYPE_FENCER = 4'hB;
   localparam logic [11:0] REG_BAD_FLIT = 12'h034;
@@ -1096,15 +1100,23 @@ module douse_tb;
     return (real'(at) - 0.5) * period_ns;
   endfunction
 
-  // Port time less that of an empty pair in the same place of a burst is the
-  // lane time, and the one-word pair's lane time less one step is the lane's
-  // fill and drain. The window runs from the last lane's first step to the
-  // first DONE, both as the ports see them, so every lane runs all through it.
+  // The full-load window holds exactly the cycles in which every edge and vertex bank is
+  // accessed. The bench sees the ports only, so it places the banks' accesses from two latencies
+  // of the specification. The one-word pair gives the time from DESC to its lane's first edge read
+  // on an idle tile, and the empty burst adds each lane's place in the burst. The first DONE of
+  // the burst is held by no other result, so the last read of its lane came DONE_AFTER_READ
+  // cycles before it. Every vertex bank is busy from four cycles after the first updates are
+  // allocated, because the steps' updates alternate between two bank pairs and a bank then reads
+  // and writes in alternate cycles.
   task automatic print_duty();
     int lane_count;
     int empty_tag;
     int real_tag;
-    int overhead;
+    int lead_in;
+    int first_read [8];
+    int last_read [8];
+    int words;
+    int idle_cycles;
     int from_cycle;
     int to_cycle;
     int window;
@@ -1116,29 +1128,47 @@ module douse_tb;
     int edge_duty;
     int vertex_duty;
     lane_count = int'(param[P_LANES]);
-    overhead = port_time(int'(param[P_REF_TAG])) - port_time(int'(param[P_EMPTY_TAG])) - 1;
-    empty_tag = int'(param[P_EMPTY_TAG + lane_count - 1]);
-    real_tag = int'(param[P_REAL_TAG + lane_count - 1]);
-    from_cycle = int'(accept_cycle[real_tag]) + port_time(empty_tag) + overhead;
-    to_cycle = int'(arrival_cycle[real_tag]);
-    $display("note: fill and drain %0d cycles", overhead);
+    lead_in = port_time(int'(param[P_REF_TAG])) - DONE_AFTER_READ;
+    from_cycle = 0;
+    to_cycle = 0;
     for (int lane = 0; lane < lane_count; lane++) begin
       empty_tag = int'(param[P_EMPTY_TAG + lane]);
       real_tag = int'(param[P_REAL_TAG + lane]);
-      $display("note: descriptor %0d: DONE at cycle %0d, %0d cycles less fill and drain", lane,
-               arrival_cycle[real_tag], port_time(real_tag) - port_time(empty_tag) - overhead);
-      if (int'(arrival_cycle[real_tag]) < to_cycle)
-        to_cycle = int'(arrival_cycle[real_tag]);
+      first_read[lane] = int'(accept_cycle[real_tag]) + lead_in + port_time(empty_tag) -
+                         port_time(int'(param[P_EMPTY_TAG]));
+      last_read[lane] = int'(arrival_cycle[real_tag]) - DONE_AFTER_READ;
+      if (lane == 0 || first_read[lane] > from_cycle)
+        from_cycle = first_read[lane];
+      if (lane == 0 || last_read[lane] < to_cycle)
+        to_cycle = last_read[lane];
     end
-    window = to_cycle - from_cycle;
+    if (first_read[0] + ALLOCATION_AFTER_READ + 4 > from_cycle)
+      from_cycle = first_read[0] + ALLOCATION_AFTER_READ + 4;
+    window = to_cycle - from_cycle + 1;
+    $display("note: first edge read %0d cycles after DESC on an idle tile", lead_in);
     if (window <= 0) begin
-      fail($sformatf("no cycle in which all lanes run (from %0d to %0d)", from_cycle, to_cycle));
+      fail($sformatf("no cycle in which every bank is accessed (from %0d to %0d)", from_cycle,
+                     to_cycle));
       return;
     end
 
-    // edge reads are known from the lists; each update written is one read and one write
-    reads = longint'(param[P_EDGE_READS]);
+    // A lane reads each list word once, so the cycles of its span beyond its words are the
+    // most that the window can lack.
+    reads = 0;
+    for (int lane = 0; lane < lane_count; lane++) begin
+      words = int'(param[P_LIST_WORDS + lane]);
+      idle_cycles = last_read[lane] - first_read[lane] + 1 - words;
+      $display("note: descriptor %0d: edge reads from cycle %0d, last by %0d, %0d words a list",
+               lane, first_read[lane], last_read[lane], words);
+      if (idle_cycles < 0)
+        fail($sformatf("descriptor %0d has %0d words a list but %0d cycles from first to last read",
+                       lane, words, last_read[lane] - first_read[lane] + 1));
+      else if (idle_cycles < window)
+        reads = reads + 2 * (window - idle_cycles);
+    end
     edge_duty = int'((100 * reads) / (longint'(window) * 2 * lane_count));
+
+    // every update written is one read and one write
     first_sample = -1;
     last_sample = -1;
     foreach (sample_cycle[index]) begin
@@ -1157,8 +1187,8 @@ module douse_tb;
       vertex_duty = int'((100 * 2 * writes) / (longint'(span) * 4));
       $display("note: %0d vertex updates written in %0d sampled cycles", writes, span);
     end
-    $display("note: window cycles %0d to %0d (%0d), %0d edge reads", from_cycle, to_cycle, window,
-             reads);
+    $display("note: window cycles %0d to %0d (%0d), at least %0d edge reads in it", from_cycle,
+             to_cycle, window, reads);
     $display("FIGURE edge_bank_duty_pct %0d", edge_duty);
     $display("FIGURE vertex_bank_duty_pct %0d", vertex_duty);
     mark_time[0] = cycle_ns(from_cycle);
