@@ -195,7 +195,8 @@ beyond the table's six-cycle window. The full_load run therefore shifts each
 lane's lists by that spacing, so that every lane reaches the common keys in
 the same cycle, and it fails if the lanes start at another spacing. At three
 lanes the window is 153 cycles, and the testbench gives 99% edge and 100%
-vertex duty over it. The window is short because a dense layout
+vertex duty over it. On the final netlist's gate-level run every macro is
+enabled in all 153 cycles of the window. The window is short because a dense layout
 uses six keys a step and the tile owns only 1,024 keys. At four lanes the
 fourth descriptor of a dense burst starts about 13 cycles late, because its
 lookups wait behind the update stream until the aging limit, so the fixed
