@@ -594,7 +594,9 @@ checker must accept both.
        has been applied here or has entered the neighbor's table, and all
        eight link credits are back (or the peer is down). No later request starts before the FENCER
        is in the result queue. While the peer is down, the credits do not count,
-       but queued updates still hold the FENCE.
+       but queued updates still hold the FENCE. Updates received on the link
+       never hold it, so a FENCE that finds no other work is answered as fast
+       as on an idle tile.
    * - BIST against traffic
      - refused with SLVERR unless the tile is idle (see BIST for the
        three-cycle window). Once running, it blocks the NoC request port and

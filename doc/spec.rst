@@ -1044,13 +1044,15 @@ models. Runs are chosen with ``+test=NAME``.
      - random ready on the result port and the AXI response channels, more
        distinct updates than the banks can take, each result exactly once
    * - link
-     - credit exhaustion, received updates applied and dropped, own sends
-       stuck while received updates drain, the peer going down, this tile
-       reset while the neighbor holds its credits
+     - credit exhaustion, received updates applied and dropped, FENCEs among
+       received updates as fast as on an idle tile, own sends stuck while
+       received updates drain, the peer going down, this tile reset while the
+       neighbor holds its credits
    * - hazards
-     - two updates to one vertex at every spacing from 0 to 7 cycles, runs of
-       GET and SET on one vertex, SET and edge write ordering around FENCE and
-       descriptors, a pointer lookup on a saturated bank
+     - two updates to one vertex at every spacing from 1 to 7 cycles from the
+       link, and from 0 to 6 cycles from two lanes on every bank and group
+       slot, runs of GET and SET on one vertex, SET and edge write ordering
+       around FENCE and descriptors, a pointer lookup on a saturated bank
    * - arrival
      - the first request and the first link update at a tile that has been
        idle

@@ -746,6 +746,25 @@ def run_link(p):
     p.get_all(targets)
     p.check_counters()
 
+    # Received updates are no work of this tile's, so FENCEs among them take as long as
+    # one on an idle tile. Values come from a generator of their own, so the sections
+    # after this one keep theirs.
+    p.note("link: FENCE beside received")
+    values = random.Random(700)
+    targets = list(range(700, 780))
+    for vertex in targets:
+        p.set(vertex, values.getrandbits(32))
+    p.fence(wait=True)
+    p.wait(16)
+    idle_fence = p.fence(wait=True)
+    for index, vertex in enumerate(targets):
+        p.link_in(make_key(TILE, vertex), OP_ADD, index + 1)
+    p.wait(24)
+    for _ in range(4):
+        p.emit(LATENCY, a=p.fence(wait=True), b=idle_fence, data=0)
+    p.settle()
+    p.get_all(targets)
+
     # received updates must drain while this tile's own sends are stuck
     p.note("link: no deadlock")
     pair, locals_three = remote_pair(2 % p.lanes, 15, 264)
@@ -827,7 +846,7 @@ def run_link(p):
 
 
 def run_hazards(p):
-    p.param(P_WATCHDOG, 20000)
+    p.param(P_WATCHDOG, 40000)
     p.configure()
     p.neighbor(NB_DRAIN, 1)
 
@@ -902,6 +921,34 @@ def run_hazards(p):
             p.get(vertex)
     for vertex in common:
         p.set(vertex, start[vertex])
+
+    # Two lanes reach the same keys 1 to 6 cycles apart, so local updates to one vertex meet
+    # in every cycle of a read-modify-write. The key offsets put each step's updates on every
+    # bank and in every group slot. Values come from a generator of their own, so the
+    # sections after this one keep theirs.
+    p.note("hazards: lane pairs")
+    values = random.Random(400)
+    for offset in range(4):
+        side_a, side_b, common_keys = dense_lists(TILE, 10, first=400 + offset)
+        for spacing in range(1, START_SPACING - 1):
+            p.reuse_pointer_vertices()
+            skip = START_SPACING - spacing
+            shared = sorted(vertices_of(common_keys[2 * skip:]))
+            pointers = [p.pointer_vertex() for _ in range(4)]
+            lists = (side_a, side_b, side_a[4 * skip:], side_b[4 * skip:])
+            for vertex, bank, keys in zip(pointers, range(4), lists):
+                p.set(vertex, 0, p.write_list(bank, 0, keys))
+            for vertex in shared:
+                p.set(vertex, 1000000 + values.getrandbits(16))
+            p.fence(wait=True)
+            # the later MIN is the lower, so losing it shows
+            for op, first, second in ((OP_ADD, values.getrandbits(16), values.getrandbits(16)),
+                                      (OP_MIN, 1000100, 1000050)):
+                tags = [p.desc(pointers[0], pointers[1], op, first),
+                        p.desc(pointers[2], pointers[3], op, second)]
+                p.wait_tags(tags)
+                p.fence(wait=True)
+                p.get_all(shared)
 
     # local updates from dispatch meet a link update at every offset
     p.note("hazards: dispatch and link")
