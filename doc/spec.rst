@@ -1065,22 +1065,52 @@ models. Runs are chosen with ``+test=NAME``.
 The testbench passes all twelve runs on the RTL, with ``intersect_cycles`` at
 135, and the sign-off command's gate-level runs passed 24 of 24 on the
 synthesized and final netlists of the first routed pass. The mutation check
-catches 28 of 30 mutants over all modules and 19 of 20 in control logic. We
-built each of the three survivors by hand and compared the port traces of all
-twelve runs against the unmutated RTL:
+catches 28 of 30 mutants over all modules and 19 of 20 in control logic on the
+default draw, and 27 of 30 and 18 of 20 on the second draw (``--seed 2``). No
+test at the ports reaches the survivors, for these reasons:
 
 - A queued list on a bank that waits one cycle too long after the current
-  list's last read (``addr_gen``) changes no port trace in the twelve runs,
-  because the round robin and the credit loop absorb the bubble. Of eleven
-  back-to-back pairs built to show it, one gave a result one cycle late. The
-  specification gives no cycle figure for a descriptor that follows another on
-  the same lane, so no run holds that timing.
-- A vertex macro whose chip enable is stuck high only makes reads that nothing
-  uses. The rule that a macro is enabled only for an access is in this
-  specification, but no run checks it. The RTL bench sees the ports only, and
-  in the gate-level models the macro clock is gated by the same enable.
-- The reset value of the turn between the two waiting pointer lookups changes
-  at most the first contested choice after reset, and that order is free.
+  list's last read (``addr_gen``, default draw) changes no port trace in the
+  twelve runs. A lane takes its next descriptor eight steps before the end of
+  a merge, and by the time its context reaches the address generator the
+  current list has usually been read, so the queue is not used. Where it is,
+  the round robin and the credit loop absorb the bubble. Of some 2,800
+  generated back-to-back cases with the bubble on every bank, one gave a
+  result two cycles late. The specification gives no cycle figure for a
+  descriptor that follows another on the same lane, so no run holds that
+  timing.
+- A vertex macro whose chip enable is stuck high (default draw) only makes
+  reads that nothing uses. The rule that a macro is enabled only for an access
+  is in this specification, but the RTL bench sees the ports only, since
+  ``signoff`` fails a bench that refers inside the design. The macro check on
+  the gate-level runs would see the enable in the idle window, but it runs on
+  the built netlist, not on mutants.
+- The reset value of the turn between the two waiting pointer lookups (default
+  draw, control) changes at most the first contested choice after reset, and
+  that order is free. Lookups take only port cycles that carry no scheduled
+  access, so the order can show only as a cycle or two on that descriptor's
+  time, when its two banks free up at different rates. A thousand cases with
+  received updates loading the lookups' banks showed no difference.
+- The free-entry choice that takes the fourth entry of vertex bank 2 as always
+  free (second draw) picks the lowest free entry, and the fourth is chosen only
+  when the other three are live. At most three entries of a bank are ever live
+  (see Atomic update unit), so the choice never changes. This is an argument,
+  not a proof.
+- An idle bit that leaves out lane 1 (second draw) is wrong only while lane 1
+  is the only busy unit. A monitor in a scratch build found three such windows
+  in the twelve runs, each two cycles long. A ``STATUS`` read or a BIST start
+  is sampled in the core several cycles away from its AXI transfer, so the
+  ports cannot show that a sample fell in such a window.
+- Counter increments held through reset (second draw) are cleared in the
+  second cycle of the reset, since the increment register then takes the
+  events of a core that is already in reset. Every reset lasts far longer.
+- A lane that cancels its leftover reads when the whole list is already in
+  its FIFO and the next pair's list is arriving (lane 0, second draw, control)
+  reads the next list again. That costs time but changes no result, and no
+  cycle figure is specified.
+- A lane whose step counts for taking the next descriptor have no reset (lane
+  0, second draw, control) only takes that descriptor later after a reset in
+  mid-merge, which no figure covers either.
 
 Sign-off and own checks
 -----------------------
