@@ -30,11 +30,30 @@ proc clock_driver {pin} {
   return $driver
 }
 
-# Gates and delay buffers below the root tree; the tree builder's own buffers are left alone.
+# Gates, delay buffers and the tree builder's buffers below a gate; the root tree is left alone.
 proc balance_point {driver} {
-  set name [get_full_name [get_cells -of_objects $driver]]
-  set master [get_property [get_cells -of_objects $driver] ref_name]
-  return [expr {[string match ICG* $master] || [string match clkdelay_* $name] || [string match clkbalance_* $name]}]
+  set cell [get_cells -of_objects $driver]
+  set name [get_full_name $cell]
+  set master [get_property $cell ref_name]
+  if {[string match ICG* $master] || [string match clkdelay_* $name] || [string match clkbalance_* $name]} { return 1 }
+  return [below_gate $cell]
+}
+
+proc below_gate {cell} {
+  global below_gate_cache
+  set name [get_full_name $cell]
+  if {[info exists below_gate_cache($name)]} { return $below_gate_cache($name) }
+  set result 0
+  set master [get_property $cell ref_name]
+  if {[string match ICG* $master]} {
+    set result 1
+  } elseif {[string match BUF* $master]} {
+    set input [get_pins -of_objects $cell -filter "direction == input"]
+    set driver [clock_driver $input]
+    if {$driver ne ""} { set result [below_gate [get_cells -of_objects $driver]] }
+  }
+  set below_gate_cache($name) $result
+  return $result
 }
 
 proc sink_arrivals {} {

@@ -22,14 +22,22 @@ foreach inst [$block getInsts] {
 source flow/clock_gates.tcl
 
 # Root tree
-# The builder works only on the two root nets, the clock port's and the test clock mux output's,
-# and treats the gates as sinks. SLVT buffers, because the gates alone take about 120 ps of the 350 at SS.
+# The builder works on the two root nets, the clock port's and the test clock mux output's, and treats the
+# gates as sinks. SLVT buffers, because the gates alone take about 120 ps of the 350 at SS.
 # Clusters of at most 10 sinks within 30 um, because clusters of 20 within 60 um gave leaf buffers of
 # 90 to 100 ps at SS, most of it in their wire. The root and trunk nets get the builder's non-default rule
-# (double spacing), and clock nets route on M4 to M7, where the wire estimate is M5's.
+# (double spacing), and clock nets route on M4 to M7, where the wire estimate is M5's. The nets below the
+# free units' regional gates get trees of their own.
+# Bus brackets in a net name do not survive the tree builder's name list, so those nets get plain names.
+set gate_tree_names {}
+foreach net $tree_nets {
+  set name gate_tree_[llength $gate_tree_names]
+  $net rename $name
+  lappend gate_tree_names $name
+}
 set test_clock_mux [lindex [get_cells -of_objects [get_pins -of_objects [get_nets axi_clk] -filter "direction == input"]] 0]
 set axi_root [get_name [get_nets -of_objects [get_pins -of_objects $test_clock_mux -filter "direction == output"]]]
-clock_tree_synthesis -clk_nets [list clk $axi_root] -root_buf BUFx12f_ASAP7_75t_SL \
+clock_tree_synthesis -clk_nets [concat [list clk $axi_root] $gate_tree_names] -root_buf BUFx12f_ASAP7_75t_SL \
   -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
   -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 30 -apply_ndr root_only
 
