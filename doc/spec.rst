@@ -720,26 +720,37 @@ has more than two gates. Every gate's test enable is ``scan_en``.
 
 The registers behind one gate can spread over a whole lane, and a buffer tree
 below each gate (the tree builder's default) put a flop behind two gates at
-about 520 ps at SS. So every gate is cloned once for each group of at most 20
-of its sinks within 25 um, and the clone is placed among them. Fine gates are
-cloned first, so a coarse gate's clones then drive groups of fine clones, and
-a coarse gate's flops form groups of their own. Each clone drives its group
-directly (``ICGx5`` in SLVT), and the tree builder buffers only the two root
-nets, from the clock port and from the test clock mux, with the clones as its
-sinks. A flop behind one gate or none would then be 60 or 120 ps early, so
-the clones that drive flops straight from a root net get two small buffers in
-front of them, shared by up to 20 clones within 25 um as a coarse clone is
-shared by its fine clones, and flops on a root net get four. A chain of its
-own for every such clone came to 850 buffers on the first pass, which toggle in
-every cycle and took about 2.5 mW of the 4.3 mW that the idle tile drew. A
-macro is taken off its wrapper's gate while the tree is built and put back
-after, so the wrapper's gate drives the macro alone.
+about 520 ps at SS. So a coarse gate, and a fine gate below it, is cloned once
+for each group of at most 20 of its sinks within 25 um, and the clone is
+placed among them and drives its group directly (``ICGx5`` in SLVT). Fine
+gates are cloned first, so a coarse gate's clones then drive groups of fine
+clones, and a coarse gate's flops form groups of their own. The tree builder
+buffers the two root nets, from the clock port and from the test clock mux,
+with the clones as its sinks. A flop behind one gate or none would then be 60
+or 120 ps early, so the coarse clones that drive flops get two small buffers in
+front of them, shared by up to 20 clones within 25 um, and flops on a root net
+get four. A macro is taken off its wrapper's gate while the tree is built and
+put back after, so the wrapper's gate drives the macro alone.
+
+The fine gates of the free units (ingress, egress, the link units and the
+core-side registers) sit straight on a root net, and they are treated
+differently. Each is cloned once for each 60 um region of its flops, and the
+tree builder gives each of these clones a tree of its own. The delay of the
+missing coarse gate sits between the clone and its tree: two buffers for a
+group of at most 20 flops, one for up to 100, and none for a larger group,
+whose own tree levels stand for it. All of this stops while the gate is closed.
+On the third pass these gates were cloned like the rest, and their clones and
+the shared chains in front of them made up about 300 clock pins of the root
+tree that toggled in every cycle. The change took idle power from 3.26 to
+2.98 mW at the clock-tree stage (runs/closure_pass.rst).
 
 Once the tree is built, the leaves are balanced by measured arrival. A gate or
 delay chain whose earliest sink arrives more than 45 ps before the latest sink
 of the tile gets delay buffers at its clock input, as many as its own latest
 sink leaves room for. Coarse gates and chains are balanced first, so that a
-whole early subtree shares its buffers, and then each leaf gate. On the first
+whole early subtree shares its buffers, and then each leaf gate. Below a
+regional gate, the tree's own buffers count as leaves too, so that its delay
+buffers stop with the gate. On the first
 pass's tree, at the placement estimate, this took the spread of flop arrivals
 from 116 ps (249 to 366 ps) to 66 ps (300 to 366 ps).
 
@@ -898,11 +909,29 @@ off. In dispatch, each entry's key, operand and vertex load only with the
 entry's valid bit, so the slots of idle lanes keep their clocks off as well.
 
 With one lane busy the update path still runs at close to its full rate. The
-one_lane run's dense lists give about as many updates a cycle as the four
+one_lane run's dense lists give about as many updates a cycle as the three
 lanes of full_load give after dispatch has combined their common keys, so the
 atomic unit and the output side of dispatch draw nearly their full-load power.
-On the first routed pass the atomic unit took 2.9 mW with one lane against
-3.3 mW at full load.
+On the third pass the atomic unit took 2.11 mW with one lane against 2.39 mW at
+full load (``make power-units``, runs/closure_pass.rst).
+
+This sets a floor under the one-lane ratio that no clock or gating change can
+remove. Let I be idle power, S the update-path power common to one_lane and
+full_load, and L the power of one lane with its bank pair and its share of the
+crossbar and dispatch. Then one lane against full load is (I + S + L) / (I + S +
+3L), and 40% needs I + S to be at most L/3. On the third pass full load less one
+lane gives 2L = 9.79 mW, so L = 4.90 mW and I + S = 6.96 mW against the 1.63 mW
+that 40% allows, with I = 3.16 mW and S = 3.80 mW. Even with no idle power at
+all, S alone gives (3.80 + 4.90) / (3.80 + 14.69) = 47%. Lowering lane power
+makes the ratio worse. The tile therefore misses the one-lane target, and the
+miss stands in ``signoff/pending`` with its figure.
+
+The clock network was still worth trimming, because it is most of the idle
+power and idle had little margin. The free units' gates now carry their own
+trees (see Clock tree and gating), which took about 0.3 mW off idle. Two other
+structures that cut idle power further, gating higher in the tree and moving
+every delay chain below its gate, pushed the latest flop to 385 to 421 ps at
+SS and were dropped (runs/closure_pass.rst).
 
 Test
 ----
