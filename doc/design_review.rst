@@ -155,3 +155,69 @@ and every fix is part of the specification. Bench runs are named by their
      - A descriptor's lookups wait until every earlier SET and edge write is
        written. A later SET or edge write needs a FENCE to be ordered.
      - hazards
+
+Clock-tree change
+-----------------
+
+The clock-tree change of the closure pass (the free units' fine gates cloned
+by region with a tree below each, runs/closure_pass.rst) was reviewed before
+its routed run by one reader who had only the requirements and a description
+of the change with its clock-tree-stage figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CR-1
+     - The change takes the same power off one_lane and full_load, and 40%
+       needs 5.33 mW of that, more than the whole idle clock network
+       (2.93 mW). Even with no idle power, one lane is 47.7% of full load.
+     - high
+     - None in the clock tree. The update path sets the floor, the
+       specification's power section gives the arithmetic, and the one-lane
+       miss stands in ``signoff/pending``.
+     - ``make power-ratio`` and ``make power-units`` on the closure pass
+   * - CR-2
+     - With one buffer below a clone for 21 to 100 flops and none above, a
+       clone of 101 to 400 flops whose tree has one level comes out about
+       30 ps early, and the balance acts only above 45 ps.
+     - medium
+     - None. At the clock-tree stage the 256-flop NoC input register is the
+       latest sink at TT and FF (279.4 and 244.0 ps), not an early one, and the
+       spread stays within the skew limit at every corner.
+     - ``make clock-check`` at SS, TT and FF, and the sign-off command's
+       spread at the port registers, on the closure pass
+   * - CR-3
+     - The latest flop is at 356 ps before balance on the placement estimate,
+       over the 350 ps cap, and the balance cannot pull it in.
+     - medium
+     - None. The latest flops are dispatch's entries under the unchanged
+       structure (354 ps on the third pass's estimate, 339 ps routed with the
+       5% derate).
+     - ``make clock-check`` insertion at SS on the routed closure pass
+   * - CR-4
+     - A clone now sees its clock 60 to 120 ps before its flops, so a port
+       valid or credit that reaches a gate enable has that much less time.
+     - medium
+     - None needed if the path has slack. The enable is timed as a clock-gating
+       setup check at SS.
+     - sign-off timing in func at SS, and the arrival run on the final
+       netlist
+   * - CR-5
+     - The balance puts delay at a gate's clock input, which for a regional
+       gate is on the root net and toggles in every cycle.
+     - low
+     - The buffers of a tree below a gate count as leaves of the balance, so
+       delay lands below the gate.
+     - count of balance buffers on the root nets in the closure pass
+   * - CR-6
+     - The description's idle figures do not add up (1.30 + 1.20 + 0.37 is
+       2.87 mW, not 2.93), so the saving cannot be estimated from it.
+     - low
+     - The per-instance table replaces the estimate.
+     - ``make power-units`` on the closure pass

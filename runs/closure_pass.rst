@@ -1,0 +1,435 @@
+Closure pass
+============
+
+This pass aimed at what the third pass left open: the one-lane power ratio and the thin idle
+margin, the full-load power window, clock skew at every corner, a post-route ECO stage that adds
+cells, and the mutants that survived the bench. The RTL stayed frozen. The layout changed only in
+the clock tree, where the free units' fine gates now carry trees of their own.
+
+Where the power goes
+--------------------
+
+``make power-units`` sums the power of every instance at TT over the bench's three power windows
+(the cut VCDs that ``make power-ratio`` writes), by instance-path prefix. Flat synthesis names only
+the flops after their unit, so every other cell takes the unit of the cells it drives, and failing
+that of its drivers. Cells in the clock network are counted by level of the clock tree instead of by
+unit, and a flop's own clock pin counts as sequential power. The table below is from the third
+pass's final tile (run B, commit 20a7d21) with the third pass's windows. It is the output of ``make
+power-units`` on that build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row (mW at TT)
+     - idle clock
+     - idle seq.
+     - idle comb.
+     - one_lane clock
+     - one_lane seq.
+     - one_lane comb.
+     - full_load clock
+     - full_load seq.
+     - full_load comb.
+     - full_load macros
+   * - atomic unit
+     - 0.000
+     - 0.006
+     - 0.019
+     - 0.000
+     - 1.237
+     - 0.875
+     - 0.000
+     - 1.426
+     - 0.966
+     - 0.000
+   * - dispatch
+     - 0.000
+     - 0.005
+     - 0.014
+     - 0.000
+     - 0.579
+     - 0.293
+     - 0.000
+     - 1.237
+     - 0.979
+     - 0.000
+   * - crossbar
+     - 0.000
+     - 0.005
+     - 0.002
+     - 0.000
+     - 0.558
+     - 0.316
+     - 0.000
+     - 1.738
+     - 0.453
+     - 0.000
+   * - lane 1
+     - 0.000
+     - 0.007
+     - 0.004
+     - 0.000
+     - 0.007
+     - 0.005
+     - 0.000
+     - 0.652
+     - 0.827
+     - 0.000
+   * - lane 0
+     - 0.000
+     - 0.007
+     - 0.004
+     - 0.000
+     - 0.597
+     - 0.758
+     - 0.000
+     - 0.652
+     - 0.823
+     - 0.000
+   * - lane 2
+     - 0.000
+     - 0.007
+     - 0.004
+     - 0.000
+     - 0.007
+     - 0.009
+     - 0.000
+     - 0.655
+     - 0.806
+     - 0.000
+   * - bank pair 0
+     - 0.000
+     - 0.002
+     - 0.007
+     - 0.000
+     - 0.350
+     - 0.101
+     - 0.000
+     - 0.376
+     - 0.102
+     - 4.244
+   * - bank pair 1
+     - 0.000
+     - 0.002
+     - 0.007
+     - 0.000
+     - 0.002
+     - 0.008
+     - 0.000
+     - 0.377
+     - 0.083
+     - 4.244
+   * - bank pair 2
+     - 0.000
+     - 0.004
+     - 0.008
+     - 0.000
+     - 0.004
+     - 0.011
+     - 0.000
+     - 0.378
+     - 0.073
+     - 4.244
+   * - vertex wrappers
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.150
+     - 0.000
+     - 0.000
+     - 0.174
+     - 9.143
+   * - AXI side
+     - 0.000
+     - 0.030
+     - 0.004
+     - 0.000
+     - 0.091
+     - 0.016
+     - 0.000
+     - 0.109
+     - 0.028
+     - 0.000
+   * - link
+     - 0.000
+     - 0.032
+     - 0.002
+     - 0.000
+     - 0.032
+     - 0.002
+     - 0.000
+     - 0.032
+     - 0.002
+     - 0.000
+   * - ingress
+     - 0.000
+     - 0.023
+     - 0.002
+     - 0.000
+     - 0.025
+     - 0.004
+     - 0.000
+     - 0.023
+     - 0.004
+     - 0.000
+   * - egress
+     - 0.000
+     - 0.018
+     - 0.001
+     - 0.000
+     - 0.019
+     - 0.002
+     - 0.000
+     - 0.020
+     - 0.003
+     - 0.000
+   * - descriptor scheduler
+     - 0.000
+     - 0.001
+     - 0.001
+     - 0.000
+     - 0.004
+     - 0.003
+     - 0.000
+     - 0.001
+     - 0.001
+     - 0.000
+   * - core reset
+     - 0.000
+     - 0.002
+     - 0.000
+     - 0.000
+     - 0.002
+     - 0.000
+     - 0.000
+     - 0.002
+     - 0.000
+     - 0.000
+   * - BIST
+     - 0.000
+     - 0.000
+     - 0.001
+     - 0.000
+     - 0.000
+     - 0.001
+     - 0.000
+     - 0.000
+     - 0.001
+     - 0.000
+   * - clock tree: fine gates
+     - 0.164
+     - 0.000
+     - 0.000
+     - 1.677
+     - 0.000
+     - 0.000
+     - 3.238
+     - 0.000
+     - 0.000
+     - 0.000
+   * - clock tree: coarse gates
+     - 0.207
+     - 0.000
+     - 0.000
+     - 1.314
+     - 0.000
+     - 0.000
+     - 2.432
+     - 0.000
+     - 0.000
+     - 0.000
+   * - clock tree: root buffers
+     - 1.301
+     - 0.000
+     - 0.000
+     - 1.301
+     - 0.000
+     - 0.000
+     - 1.301
+     - 0.000
+     - 0.000
+     - 0.000
+   * - clock tree: delay chains
+     - 1.202
+     - 0.000
+     - 0.000
+     - 1.202
+     - 0.000
+     - 0.000
+     - 1.202
+     - 0.000
+     - 0.000
+     - 0.000
+   * - clock tree: balance buffers
+     - 0.051
+     - 0.000
+     - 0.000
+     - 0.230
+     - 0.000
+     - 0.000
+     - 0.352
+     - 0.000
+     - 0.000
+     - 0.000
+   * - clock tree: macro gates
+     - 0.001
+     - 0.000
+     - 0.000
+     - 0.064
+     - 0.000
+     - 0.000
+     - 0.118
+     - 0.000
+     - 0.000
+     - 0.000
+   * - clock tree: other clock cells
+     - 0.001
+     - 0.000
+     - 0.000
+     - 0.001
+     - 0.000
+     - 0.000
+     - 0.001
+     - 0.000
+     - 0.000
+     - 0.000
+   * - total
+     - 2.926
+     - 0.152
+     - 0.079
+     - 5.788
+     - 3.514
+     - 2.553
+     - 8.644
+     - 7.678
+     - 5.323
+     - 21.875
+
+A few things stand out:
+
+- Idle draws 3.16 mW, of which 2.93 mW is clock network: 1.30 mW in the root tree's 121 buffers and
+  1.20 mW in the 260 delay-chain buffers on the root nets, which toggle in every cycle.
+- Of the chains, 78 of two buffers sit in front of about 370 gate clones and 26 of four in front of
+  110 flops. The free units (ingress, egress, the link units and the core-side registers) alone have
+  188 fine-gate clones and those 110 flops on the root tree. At about 3 uW a clock pin, these cost
+  about 1 mW whether their gates are open or not.
+- The update path runs at nearly its full-load rate with one lane: the atomic unit takes 2.11 of its
+  2.39 mW, and dispatch's output side most of its power. Full load less one lane gives a lane 4.90 mW
+  (its lane, bank pair and shares of crossbar and dispatch), and idle plus the common update path
+  comes to 6.96 mW.
+
+The one-lane ratio is (I + S + L) / (I + S + 3L) with I idle power, S the common update path and L
+one lane, so 40% needs I + S at most L/3 = 1.63 mW. With I = 3.16 and S = 3.80 mW, even a tile
+with no idle power at all would give 47%. No clock-tree change can meet the target, and the
+attempts below were judged on what they save in idle and one-lane power and on what they cost in
+insertion delay and skew.
+
+The update path (``scripts/register_activity.py`` on the third pass's one_lane window of 393
+cycles) shows one group of registers that loads without need. The atomic unit's skid registers
+(``skid_operand``, ``skid_vertex``, ``skid_op``, ``skid_slot_valid``, 176 flops) take a clock edge in
+every cycle that the group registers do (336 of 393), although they are read only when the group
+stalls. At about 0.85 uW a flop that is 0.15 mW in one_lane and in full_load, which moves the
+one-lane ratio by about 0.3 points, so the frozen RTL was left alone. The rest of the update path's
+registers load only with a new update: the read-modify-write pipelines take an edge in 168 of 393
+cycles, which is their share of the two updates a cycle over four banks, and dispatch's entries
+load only with their valid bit.
+
+Clock-tree attempts
+-------------------
+
+Every attempt started from the third pass's placement (``3_place.odb`` of run B) and was judged at
+the clock-tree stage by ``make cts-power``: the netlist and placement-estimate parasitics of the
+stage, gate-level VCDs of the same three bench runs on that netlist, the power table, and the clock
+check at SS, TT and FF on the same estimate. The estimate reads insertion about 15 ps later than the
+routed tile (354.1 against 339.2 ps on the third pass).
+
+.. list-table::
+   :header-rows: 1
+
+   * - structure
+     - idle (mW)
+     - one_lane (mW)
+     - full_load (mW)
+     - idle / full
+     - one lane / full
+     - insertion at SS (ps)
+     - skew SS / TT / FF (ps)
+   * - third pass
+     - 3.257
+     - 11.902
+     - 21.659
+     - 15.0%
+     - 55.0%
+     - 279.1 to 354.1
+     - 75.0 / 56.6 / 49.5
+   * - 1: delay chains below their gates
+     - 3.220
+     - 12.406
+     - 23.004
+     - 14.0%
+     - 53.9%
+     - 283.8 to 385.2
+     - 101.4 / 82.8 / 74.3
+   * - 2a: coarse gates by region, a tree below each
+     - 2.737
+     - 12.562
+     - 23.907
+     - 11.4%
+     - 52.5%
+     - 281.5 to 395.3
+     - 113.9 / 96.5 / 89.6
+   * - 2b: as 2a, and the free units' gates by region
+     - 2.081
+     - 12.276
+     - 24.270
+     - 8.6%
+     - 50.6%
+     - 281.6 to 421.2
+     - 139.6 / 125.9 / 121.5
+   * - 3a: only the free units' gates by region, two buffers below each
+     - 3.041
+     - 11.764
+     - 21.527
+     - 14.1%
+     - 54.6%
+     - 280.3 to 382.0
+     - 101.7 / 86.6 / 81.5
+   * - 3b: as 3a, buffers below by group size (taken)
+     - 2.975
+     - 11.690
+     - 21.913
+     - 13.6%
+     - 53.3%
+     - 282.3 to 355.8
+     - 73.5 / 60.1 / 58.5
+
+Attempt 1 moved each shared two-buffer chain below the gates it served, so that it stops with
+them. Every gate then became a sink of the root tree, which grew from 1.37 to 2.27 mW and one level
+deeper, so the chains' saving went into the root tree and every flop arrived about 30 ps later.
+
+Attempt 2 gated higher in the tree: each coarse gate was cloned once for each 60 um region, with a
+tree of its own below it (2a), and in 2b the free units' fine gates the same way. Idle power fell by
+up to 1.18 mW, but the trees below the gates cost more than the root leaves they replaced once the
+gates were open, so full-load power rose by 2.6 mW, and the coarse gate, a tree and a fine gate in
+series put the latest flops at 395 and 421 ps. The ratios improved partly because full load grew,
+which is no saving. This is the known conflict between gating higher and the insertion cap.
+
+Attempt 3 kept the coarse gates as they were and treated only the free units' fine gates, which
+sit straight on a root net, by region with a tree below each. With two buffers below every such
+clone (3a), the 256-flop NoC input register came out at 382 ps, because its tree's two levels
+already stood for the missing gate. With the buffers set by the size of the group (3b: two up to 20
+flops, one up to 100, none above), the arrivals came back to the third pass's range, and idle power
+fell by 0.28 mW and one-lane power by 0.21 mW. The latest flops are still dispatch's entries under
+the unchanged structure. 3b went into the flow (commit e336db4).
+
+A fifth structure, with the root tree built from smaller buffers (``BUFx6f`` and ``BUFx8`` only),
+put the latest flop at 386.7 ps and was stopped before its power was measured.
+
+Review of the clock change
+--------------------------
+
+Before the routed run, attempt 3b was given to one reader who had only the requirements and a
+description of the change. The findings and what covers them are in doc/design_review.rst (CR-1
+to CR-6).
