@@ -74,6 +74,7 @@ def main():
                         help="power window of a run")
     parser.add_argument("--window-log", nargs=2, action="append", default=[], metavar=("NAME", "LOG"),
                         help="bench log whose FIGURE power_from_ns and power_to_ns give the window of a run")
+    parser.add_argument("--period-ns", type=float, default=1.25, help="core clock period, for the window in cycles")
     parser.add_argument("--idle-max-pct", type=float, default=15.0)
     parser.add_argument("--one-lane-max-pct", type=float, default=40.0)
     parser.add_argument("--min-annotated-pct", type=float, default=95.0)
@@ -168,10 +169,11 @@ def main():
     # Standard-cell power is the sum of report_power's sequential, combinational and clock groups,
     # so the macro group (the fakeram instances) and the pad group are left out.
     if power:
-        print(f"{'run':10} {'window_ns':>10} {'sequential':>11} {'combin.':>9} {'clock':>9} {'cells_mW':>9} "
+        print(f"{'run':10} {'window_ns':>10} {'cycles':>7} {'sequential':>11} {'combin.':>9} {'clock':>9} {'cells_mW':>9} "
               f"{'macro_mW':>9} {'total_mW':>9}")
         for name, (totals, cells, length) in power.items():
-            print(f"{name:10} {length:10.1f} {1e3 * totals['Sequential']:11.3f} {1e3 * totals['Combinational']:9.3f} "
+            print(f"{name:10} {length:10.1f} {length / args.period_ns:7.1f} {1e3 * totals['Sequential']:11.3f} "
+                  f"{1e3 * totals['Combinational']:9.3f} "
                   f"{1e3 * totals['Clock']:9.3f} {1e3 * cells:9.3f} {1e3 * totals['Macro']:9.3f} "
                   f"{1e3 * totals['Total']:9.3f}")
     if "full_load" in power and power["full_load"][1] > 0:
