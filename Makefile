@@ -45,7 +45,8 @@ SIGNOFF_CORES ?= 8
 # After a change that moves the main figures, run 'make signoff SIGNOFF_FLAGS=--record' and commit
 # runs/signoff.csv, which the sign-off command's record group compares against.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := outline-check vt-check gating-check clock-check xcheck xcheck-final scan-shift gate-vcd power-ratio macro-check
+OWN_CHECKS := outline-check vt-check gating-check clock-check xcheck xcheck-final scan-shift gate-vcd power-ratio power-units \
+	macro-check
 OWN_BAD_INPUTS := outline-check-bad vt-check-bad gating-check-bad clock-check-bad xcheck-bad scan-shift-bad \
 	power-ratio-bad macro-check-bad ir-map-bad vt-eco-bad
 

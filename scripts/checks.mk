@@ -128,8 +128,8 @@ power-ratio-bad:
 		--run full_load tests/cases/power_ratio_bad/full_load.vcd --run idle tests/cases/power_ratio_bad/idle.vcd \
 		--window full_load 0 2.5 --window idle 0 2.5 --out $(CHECKS_BUILD)/power_bad,one_lane+run full_load+window idle+window)
 
-# Power of each unit and clock-tree level over the power windows, after power-ratio, which cuts them
-power-units: power-ratio
+# Power of each unit and clock-tree level over the power windows that power-ratio cuts, so it runs after it
+power-units:
 	$(CHECKS_PIPE) python3 scripts/power_units.py --database $(CHECKS_FINAL).odb --spef $(CHECKS_FINAL).spef \
 		--sdc $(CHECKS_FINAL).sdc --windows $(CHECKS_BUILD)/power --out $(CHECKS_BUILD)/units 2>&1 \
 		| tee $(CHECKS_BUILD)/power_units.log
@@ -141,7 +141,7 @@ cts-power: $(FLOW_BUILD)/4_cts.odb
 	CHECK_DATABASE=$(FLOW_BUILD)/4_cts.odb CHECK_SDC=constraints/func.sdc CHECK_REPORT_PREFIX=$(CTS_ESTIMATE) \
 		$(CHECKS_OPENROAD) scripts/cts_estimate.tcl > build/flow/logs/4_cts_estimate.log 2>&1
 	$(MAKE) gate-vcd NETLIST=$(CTS_ESTIMATE).v GATE_BUILD=build/gate/cts
-	$(MAKE) -k power-units clock-check CHECKS_FINAL=$(CTS_ESTIMATE) GATE_VCD=build/gate/cts/vcd \
+	$(MAKE) -k power-ratio power-units clock-check CHECKS_FINAL=$(CTS_ESTIMATE) GATE_VCD=build/gate/cts/vcd \
 		CHECKS_BUILD=build/checks/cts
 
 # Macro enables

@@ -81,13 +81,16 @@ the protocol models.
 | `make vt-eco` | the threshold-voltage ECO on the routed database (stage `5_vt`, in the chain to the final database); `make vt-eco-bad` shows its check refusing a bad input |
 | `make eco` | the ECO stage on the routed database (not in the chain to the final database and not run by `make signoff`, see Open items) |
 | `make images` | pictures of the routed tile (placement, routing, clock nets) in `build/flow/reports/` |
+| `make handoff` | the hand-off views in `build/handoff/` with their manifest (GDS, abstract LEF, netlist, Liberty and SPEF at SS, TT and FF, the modes' SDC, pin map), after `make signoff`; `make handoff-ports` times the SS view at its ports against flat sign-off; `make handoff-bad` shows each view check failing |
+| `make power-units` | power of each unit and clock-tree level over the three power windows |
+| `make cts-power` | a clock structure judged at the clock-tree stage: gate-level activity, power table and clock check on the placement estimate |
 | `make signoff` | all of the above from a clean checkout, then `signoff run signoff/douse_tile.toml` and every own check below |
 | `make own-checks-bad` | every own check on its bad input, each of which must fail |
 | `make model` | the Murphi models (outside CI) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
 Our own checks, for what the sign-off command does not measure: `outline-check`, `vt-check`,
-`gating-check`, `clock-check` (insertion and skew at SS on the extracted routed tile),
+`gating-check`, `clock-check` (insertion at SS and skew at SS, TT and FF on the extracted routed tile),
 `xcheck` and `xcheck-final` (four-state Icarus runs of the synthesized and final netlists),
 `scan-shift` (all eight chains), `gate-vcd` and `power-ratio` (idle and one-lane power against
 full load at TT), `macro-check` (macro clock edges against chip enables in the
