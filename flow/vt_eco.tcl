@@ -1,5 +1,6 @@
 # Threshold-voltage ECO on the routed tile
-# Cells on failing setup paths are swapped to a faster flavour of the same cell. The kit's L, R and SL
+# Cells on failing setup paths are swapped to a faster flavour of the same cell, and cells on hold paths
+# under the margin to a slower one. The kit's L, R and SL
 # flavours of a cell share their outline and pin shapes and differ only in implant, so the routed wires
 # stand as they are and the stage needs no routing. Anything else that the resizer might do is refused
 # by the check at the end.
@@ -96,6 +97,47 @@ foreach mode {func mbist} {
   report_checks -path_delay max -group_path_count 10 -format end -digits 1 > $build/reports/vt_${mode}_setup_after.txt
 }
 
+# Flavour swap along the worst hold paths
+# Every SL or L cell that drives a net of one of the worst hold paths at FF, the launching flop included,
+# goes one step slower (SL to L, L to R). The hold buffers are R already, and the capturing flop is left
+# alone, since its hold time would change with it.
+proc swap_hold_paths {margin} {
+  sta::redirect_string_begin
+  report_checks -path_delay min -corner fast -group_path_count 50 -endpoint_path_count 1 -slack_max $margin -digits 1
+  set text [sta::redirect_string_end]
+  set swapped 0
+  set done {}
+  foreach {match inst pin cell} [regexp -all -inline -line {^\s*\S+\s+\S+ [\^v] (\S+)/(Y|QN|Q) \((\S+_ASAP7_75t_(?:SL|L))\)$} $text] {
+    if {[lsearch -exact $done $inst] >= 0} continue
+    lappend done $inst
+    set slower [regsub {_(SL|L)$} $cell [expr {[string match *_SL $cell] ? "_L" : "_R"}]]
+    if {[llength [get_lib_cells -quiet */$slower]] == 0} continue
+    replace_cell [get_cells $inst] [lindex [get_lib_cells */$slower] 0]
+    incr swapped
+  }
+  return $swapped
+}
+
+# Hold at FF in every mode
+# Routing took about 11 ps of the 12 ps of hold margin that the global-route stage left, which put a few
+# shift paths just under zero. The margin here is 2 ps, and setup is measured again after the swaps.
+set hold_swaps 0
+foreach mode $modes {
+  read_mode $mode
+  for {set round 0} {$round < 40} {incr round} {
+    set worst [worst_slack min fast]
+    if {$worst eq "none" || $worst >= 2} break
+    set count [swap_hold_paths 2]
+    if {$count == 0} break
+    incr hold_swaps $count
+  }
+}
+puts "hold swaps: $hold_swaps"
+foreach mode {func mbist} {
+  read_mode $mode
+  set setup_final($mode) [worst_slack max slow]
+}
+
 # The bad input of the stage's check: one cell changed in drive strength, which needs new routing
 if {[info exists ::env(VT_ECO_BAD_INPUT)]} {
   foreach inst [$block getInsts] {
@@ -138,11 +180,17 @@ foreach mode $modes {
     lappend refused "hold in $mode fell from $hold_before($mode) to $hold_after($mode) ps"
   }
 }
+foreach mode {func mbist} {
+  if {$setup_final($mode) ne "none" && $setup_final($mode) < 0 && $setup_final($mode) < $setup_after($mode)} {
+    lappend refused "setup in $mode fell from $setup_after($mode) to $setup_final($mode) ps with the hold swaps"
+  }
+}
 
 set summary [open $build/reports/vt_eco_summary.txt w]
 puts $summary "cells swapped to another flavour: $swapped"
+puts $summary "of them slower for hold: $hold_swaps"
 foreach mode {func mbist} {
-  puts $summary [format "worst setup %-10s before %8s  after %8s ps" $mode $setup_before($mode) $setup_after($mode)]
+  puts $summary [format "worst setup %-10s before %8s  after %8s ps" $mode $setup_before($mode) $setup_final($mode)]
 }
 foreach mode $modes {
   puts $summary [format "worst hold  %-10s before %8s  after %8s ps" $mode $hold_before($mode) $hold_after($mode)]
