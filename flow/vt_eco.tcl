@@ -97,6 +97,58 @@ foreach mode {func mbist} {
   report_checks -path_delay max -group_path_count 10 -format end -digits 1 > $build/reports/vt_${mode}_setup_after.txt
 }
 
+# Early clock branches
+# The clock cells are all SL. A leaf driver (gate, delay or tree buffer) whose earliest flop or macro clock
+# pin at SS lies more than 77 ps below the tile's latest goes to L, which is a few ps slower, so that the skew
+# stays within 80 ps with 3 ps to spare. The closure pass's routed tile read 80.7 ps at SS with the
+# specification's 5% derate. Hold is repaired after this, since a later capture clock takes hold margin.
+proc clock_sinks {} {
+  set arrivals {}
+  foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} { lappend arrivals $pin $arrival }
+  }
+  return $arrivals
+}
+
+proc clock_spread {} {
+  set values [dict values [clock_sinks]]
+  return [format %.1f [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+}
+
+proc slow_early_branches {margin} {
+  set arrivals [clock_sinks]
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set swapped 0
+  set done {}
+  foreach {pin arrival} $arrivals {
+    if {$arrival >= $latest - $margin} continue
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set cell [get_cells -of_objects $driver]
+    set name [get_full_name $cell]
+    set master [get_property $cell ref_name]
+    if {[lsearch -exact $done $name] >= 0 || ![string match *_ASAP7_75t_SL $master]} continue
+    lappend done $name
+    set slower [regsub {_SL$} $master {_L}]
+    if {[llength [get_lib_cells -quiet */$slower]] == 0} continue
+    replace_cell $cell [lindex [get_lib_cells */$slower] 0]
+    incr swapped
+  }
+  return $swapped
+}
+
+read_mode func
+set skew_before [clock_spread]
+set skew_swaps 0
+for {set round 0} {$round < 3} {incr round} {
+  set count [slow_early_branches 77.0]
+  if {$count == 0} break
+  incr skew_swaps $count
+}
+set skew_after [clock_spread]
+puts "clock spread at SS: $skew_before to $skew_after ps with $skew_swaps swaps"
+
 # Flavour swap along the worst hold paths
 # Every SL or L cell that drives a net of one of the worst hold paths at FF, the launching flop included,
 # goes one step slower (SL to L, L to R). The hold buffers are R already, and the capturing flop is left
@@ -188,6 +240,7 @@ foreach mode {func mbist} {
 
 set summary [open $build/reports/vt_eco_summary.txt w]
 puts $summary "cells swapped to another flavour: $swapped"
+puts $summary "of them clock cells slower for skew: $skew_swaps (core_clk spread at SS $skew_before to $skew_after ps)"
 puts $summary "of them slower for hold: $hold_swaps"
 foreach mode {func mbist} {
   puts $summary [format "worst setup %-10s before %8s  after %8s ps" $mode $setup_before($mode) $setup_final($mode)]
