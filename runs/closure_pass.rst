@@ -433,3 +433,71 @@ Review of the clock change
 Before the routed run, attempt 3b was given to one reader who had only the requirements and a
 description of the change. The findings and what covers them are in doc/design_review.rst (CR-1
 to CR-6).
+
+Full-load power window
+----------------------
+
+The bench's full_load window followed the ports: it started about 10 cycles late and ended 12
+cycles after the last edge read, so 12 of its 155 cycles had no edge access (92.3% edge duty at
+the macro pins), while the bench divided its own count of reads by the window and printed 100%.
+The bench cannot see the wrappers' chip enables (a reference into the design fails the sign-off
+command's design check, and the bench also runs on netlists), so the window is now placed from the
+ports with two latencies that the specification's full-load section gives: 12 cycles from a lane's
+last edge read to its DONE, and 13 cycles from a step's edge reads to the table allocation of its
+updates. The stimulus is unchanged. On the third pass's final netlist (``make gate-vcd
+macro-check``) the window became 2121 to 2312 ns, 153 cycles, in every one of which all ten macros
+are accessed, and the bench's duty figures count over the same cycles. The one_lane and idle
+windows did not have the fault and were left alone.
+
+Clock skew at every corner
+--------------------------
+
+``make clock-check`` now runs one session a corner at SS, TT and FF over every core flop and macro
+clock pin of ``core_clk``, judges skew against 80 ps at each, and insertion against 350 ps at SS.
+Where the sign-off command's 94.9 ps on the third pass came from is in the third pass's record
+(scan_clk in scan_shift at SS, the lockup latch against a bank generator flop); its clocks group
+judges no tile-wide skew.
+
+The closure pass's first sign-off run (run A below) read 80.7 ps at SS, between
+``dispatcher.entry_key[4][28]`` (345.2 ps) and ``crossbar.bank_word[763]`` (264.5 ps, behind a fine
+clone of the crossbar's gate that the clock change did not touch). The root tree had moved with
+the new structure, and the earliest sink came out 1.8 ps earlier and the latest 6.0 ps later than on
+the third pass (266.3 to 339.2 ps). The threshold-voltage stage now slows the leaf drivers of the
+earliest sinks from SL to L, which needs no new wires: three clock cells took the spread to 76.7 ps
+on its own timing.
+
+Hold on the routed tile
+-----------------------
+
+Run A missed hold by 1.1 ps at FF in func and scan_shift, at one endpoint: a bank generator's
+chip-enable flop into its edge macro's ``ce_in``, whose 50 ps hold comes from the macro's
+typical-only view. The global-route stage had left it at +12 ps on its estimate. The
+threshold-voltage stage now also slows the cells on hold paths under 2 ps at FF one flavour step
+(SL to L, L to R), the launching flop included and the capturing flop left alone, and refuses any
+new setup miss. Two swaps (the flop and one buffer) took hold to +5.3 ps in func and +5.8 ps in
+scan_shift, with setup unchanged at +15.4 ps.
+
+::
+
+   cells swapped to another flavour: 5
+   of them clock cells slower for skew: 3 (core_clk spread at SS 80.7 to 76.7 ps)
+   of them slower for hold: 2
+   worst setup func       before     15.4  after     15.4 ps
+   worst setup mbist      before     59.6  after     59.6 ps
+   worst hold  func       before     -1.1  after      5.3 ps
+   worst hold  mbist      before      7.2  after      7.2 ps
+   worst hold  scan_shift before     -1.1  after      5.8 ps
+
+Mutants
+-------
+
+The bench gained two tests for survivors of the second draw (``--seed 2``): in the hazards run,
+two lanes now reach the same keys 1 to 6 cycles apart on every bank and group slot, which catches a
+dropped coalesce one cycle after allocation, and in the link run FENCEs sent among received updates
+must take as long as on an idle tile, which catches received updates counted as the tile's own
+work. The second draw went from 25 to 27 of 30 (bar 26), the default draw stays at 28 of 30 and 19
+of 20. The survivors that stay, each with its reason, are listed in the specification's
+verification section: the address generator's one-word grant timing (no cycle figure in the
+specification to hold), a vertex bank's chip enable stuck on (visible only at the macro pins,
+which the bench may not reference; the gate-level ``make macro-check`` sees it on a built netlist but
+does not run on mutants), and the lookup turn's reset value (order free).
