@@ -216,5 +216,33 @@ if {[llength $axi_arrivals] == 0 || [llength $sink_errors]} {
     "%d flops, least %.1f ps, mean %.1f ps, most %.1f ps, skew %.1f ps between %s and %s" \
     [llength $axi_arrivals] $axi_earliest $axi_mean $axi_latest [expr {$axi_latest - $axi_earliest}] \
     [lindex $axi_arrivals end 1] [lindex $axi_arrivals 0 1]]
+
+  # Test clock mux
+  # With scan_mode high the AXI flops take clk through the mux's other leg, which the chip's
+  # tree delivers, so the integration notes need this insertion as well. func.sdc cuts that leg's
+  # arc, so it is restored here.
+  set test_clock_mux [get_cells -of_objects [get_pins -of_objects [get_nets axi_clk] -filter "direction == input"]]
+  unset_disable_timing -from B1 -to Y $test_clock_mux
+  set_case_analysis 1 [get_ports scan_mode]
+  set mux_arrivals {}
+  foreach sink $axi_arrivals {
+    set name [lindex $sink 1]
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    set inversions [lindex [clock_source [$iterm getNet]] 2]
+    set arrival [get_property [get_pins $name] [expr {$inversions % 2 ? "arrival_max_fall" : "arrival_max_rise"}]]
+    if {[string is double -strict $arrival] && $arrival >= 0} {
+      lappend mux_arrivals [list $arrival $name]
+    }
+  }
+  set mux_arrivals [lsort -real -index 0 $mux_arrivals]
+  if {[llength $mux_arrivals] != [llength $axi_arrivals]} {
+    check_result "test clock mux at $corner" 0 \
+      "[llength $mux_arrivals] of [llength $axi_arrivals] AXI flops have an arrival from clk"
+  } else {
+    lassign [spread $mux_arrivals] mux_earliest mux_mean mux_latest
+    information "clk through the test clock mux at $corner" [format \
+      "%d flops, least %.1f ps, mean %.1f ps, most %.1f ps" \
+      [llength $mux_arrivals] $mux_earliest $mux_mean $mux_latest]
+  }
 }
 check_finish
