@@ -129,3 +129,25 @@ are for ``core_clk``. Area is cell area without macros.
      - 15,331 at sign-off
      - 104,712 standard cells at sign-off, no fill
      - third_pass.rst
+   * - closure pass, run A
+     - e336db4
+     - routed, threshold-voltage ECO (setup only), GDS, sign-off (FAIL: hold at one macro chip enable)
+     - +15.4
+     - 0
+     - -1.1 (func and scan_shift, FF)
+     - 0
+     - 0 (sign-off DRC pass)
+     - 15,500 at sign-off
+     - 106,363 standard cells at sign-off, no fill
+     - closure_pass.rst
+   * - closure pass, clean rebuild
+     - 7a5e9d2
+     - routed, threshold-voltage ECO with skew and hold passes, GDS, sign-off: SIGNOFF PASS
+     - +15.4
+     - 0
+     - +5.8 (func and scan_shift, FF)
+     - 0
+     - 0 (sign-off DRC pass)
+     - 15,500 at sign-off
+     - 106,363 standard cells at sign-off, no fill
+     - closure_pass.rst

@@ -501,3 +501,345 @@ verification section: the address generator's one-word grant timing (no cycle fi
 specification to hold), a vertex bank's chip enable stuck on (visible only at the macro pins,
 which the bench may not reference; the gate-level ``make macro-check`` sees it on a built netlist but
 does not run on mutants), and the lookup turn's reset value (order free).
+
+Sign-off rebuild
+----------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran in a clean clone of commit 7a5e9d2 with an
+empty build folder and an empty HOME. It repeated run B of the routed tile above stage by stage
+(4,374 + 1 + 208 hold buffers at global route, 0 router violations, the same five threshold-voltage
+swaps), so the rebuild and run B are one layout. The sign-off command passed it::
+
+   PASS  slack        54 of 54 items passed, 504 s
+   PASS  ir           2 of 2 items passed, 1237 s
+   PASS  drc          3 of 3 items passed, 1490 s
+   PASS  mutants      2 of 2 items passed, 1565 s
+   SIGNOFF PASS douse_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures are committed in runs/signoff.csv. ``make signoff`` itself exits with a failure, since
+one of our own checks misses (one-lane power, below). Every other own check passed.
+
+==================  =========  ===========
+stage               time       peak memory
+==================  =========  ===========
+synthesis           3.1 min    0.7 GB
+floorplan to grid   2.5 min    2.0 GB
+placement           6.5 min    2.9 GB
+clock tree          9.7 min    2.4 GB
+scan-mode hold      0.7 min    1.7 GB
+global route        10.8 min   5.2 GB
+detailed routing    65.5 min   40.0 GB
+threshold-voltage   22.1 min   5.5 GB
+final, GDS          3.0 min    3.1 GB
+sign-off command    26.1 min
+whole make          152.5 min
+==================  =========  ===========
+
+Figures against the third pass (run B, commit 20a7d21). Timing and IR are the sign-off command's,
+the rest our own checks, all on the final database with extracted parasitics.
+
+================================  ==================  ==================
+figure                            third pass          closure pass
+================================  ==================  ==================
+setup at SS, func / mbist         +5.4 / +63.9 ps     +15.4 / +62.7 ps
+hold, worst (FF)                  +1.3 ps             +5.8 ps
+clock insertion at SS             266.3 to 339.2 ps   268.5 to 345.2 ps
+core_clk skew, SS / TT / FF       73.0 / n.m. / n.m.  76.7 / 62.2 / 59.7 ps
+idle / full load                  14.6%               13.2%
+one lane / full load              54.8%               53.2%
+full-load standard-cell power     21.645 mW           21.943 mW
+edge duty at the macro pins       92.3%               100%
+full load at sign-off             64.9 mW             66.2 mW
+IR drop, VDD / VSS                1.93 / 2.07%        1.86 / 2.22%
+worst slew                        299.6 ps            298.7 ps
+standard cells at sign-off        104,712             106,363
+wire length                       769,079 um          775,120 um
+================================  ==================  ==================
+
+n.m.: not measured on that pass. The full-load window moved (item 2 above), so full-load power
+rose, and part of each ratio's change is the larger divisor.
+
+The worst setup path in func is ``atomic.holder_vertex[18]`` into the enable of a fine gate clone
+(+15.4 ps at SS). The worst hold path is a bank generator's chip-enable flop into its edge macro's
+``ce_in`` (+5.8 ps at FF in func and scan_shift), against the macro's typical-only hold. In mbist
+the worst hold is a shift path between two lane FIFO flops (+7.2 ps).
+
+Power
+~~~~~
+
+``make power-ratio`` on the final tile at TT:
+
+::
+
+   run         window_ns  cycles  sequential   combin.     clock  cells_mW  macro_mW  total_mW
+   full_load       191.0   152.8       7.928     5.590     8.425    21.943    22.850    44.791
+   one_lane        491.0   392.8       3.513     2.566     5.600    11.679    12.393    24.071
+   idle           1001.0   800.8       0.152     0.079     2.669     2.901     1.289     4.189
+   PASS idle ratio: 13.2% of full-load standard-cell power (2.901 of 21.943 mW), limit 15%
+   FAIL one_lane ratio: 53.2% of full-load standard-cell power (11.679 of 21.943 mW), limit 40%
+
+The macro column is the fakeram Liberty's own power. The sign-off command adds the specification's
+macro power (2.5 mW for each active edge bank and 1.5 mW for each active vertex bank), which gives its
+66.2 mW at full load.
+
+The one-lane ratio is still missed, with the floor that the update path sets. Full load less one
+lane gives 2L = 10.26 mW, so L = 5.13 mW and I + S = 6.55 mW (I = 2.90, S = 3.65) against the L/3 =
+1.71 mW that 40% allows. With no idle power at all the ratio would be 46%. The attempts above took
+0.26 mW off idle, which moved the ratio by about a point. The miss stands in ``signoff/pending``.
+
+Power of each unit and clock-tree level on the closure pass's final tile (``make power-units``,
+mW at TT over the same windows; "cells" is clock, sequential and combinational together):
+
+.. list-table::
+   :header-rows: 1
+
+   * - row (mW at TT)
+     - idle cells
+     - one_lane cells
+     - full_load cells
+     - full_load clock
+     - full_load seq.
+     - full_load comb.
+     - full_load macro
+   * - atomic unit
+     - 0.025
+     - 2.119
+     - 2.402
+     - 0.000
+     - 1.425
+     - 0.977
+     - 0.000
+   * - crossbar
+     - 0.007
+     - 0.875
+     - 2.339
+     - 0.000
+     - 1.845
+     - 0.494
+     - 0.000
+   * - dispatch
+     - 0.019
+     - 0.875
+     - 2.258
+     - 0.000
+     - 1.257
+     - 1.001
+     - 0.000
+   * - lane 1
+     - 0.011
+     - 0.012
+     - 1.562
+     - 0.000
+     - 0.680
+     - 0.882
+     - 0.000
+   * - lane 0
+     - 0.011
+     - 1.352
+     - 1.552
+     - 0.000
+     - 0.680
+     - 0.872
+     - 0.000
+   * - lane 2
+     - 0.011
+     - 0.013
+     - 1.537
+     - 0.000
+     - 0.675
+     - 0.862
+     - 0.000
+   * - bank pair 0
+     - 0.009
+     - 0.449
+     - 0.499
+     - 0.000
+     - 0.392
+     - 0.107
+     - 4.567
+   * - bank pair 2
+     - 0.012
+     - 0.015
+     - 0.486
+     - 0.000
+     - 0.394
+     - 0.092
+     - 4.567
+   * - bank pair 1
+     - 0.009
+     - 0.010
+     - 0.481
+     - 0.000
+     - 0.393
+     - 0.088
+     - 4.567
+   * - vertex wrappers
+     - 0.000
+     - 0.153
+     - 0.178
+     - 0.000
+     - 0.000
+     - 0.178
+     - 9.148
+   * - AXI side
+     - 0.034
+     - 0.108
+     - 0.137
+     - 0.000
+     - 0.109
+     - 0.028
+     - 0.000
+   * - link
+     - 0.034
+     - 0.034
+     - 0.034
+     - 0.000
+     - 0.032
+     - 0.002
+     - 0.000
+   * - ingress
+     - 0.025
+     - 0.030
+     - 0.028
+     - 0.000
+     - 0.023
+     - 0.005
+     - 0.000
+   * - egress
+     - 0.019
+     - 0.021
+     - 0.019
+     - 0.000
+     - 0.018
+     - 0.001
+     - 0.000
+   * - core reset
+     - 0.002
+     - 0.002
+     - 0.002
+     - 0.000
+     - 0.002
+     - 0.000
+     - 0.000
+   * - descriptor scheduler
+     - 0.002
+     - 0.007
+     - 0.002
+     - 0.000
+     - 0.001
+     - 0.001
+     - 0.000
+   * - BIST
+     - 0.001
+     - 0.001
+     - 0.001
+     - 0.000
+     - 0.000
+     - 0.001
+     - 0.000
+   * - unassigned
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.000
+   * - clock tree: fine gates
+     - 0.089
+     - 1.581
+     - 3.166
+     - 3.166
+     - 0.000
+     - 0.000
+     - 0.000
+   * - clock tree: coarse gates
+     - 0.215
+     - 1.328
+     - 2.426
+     - 2.426
+     - 0.000
+     - 0.000
+     - 0.000
+   * - clock tree: root buffers
+     - 1.515
+     - 1.517
+     - 1.518
+     - 1.518
+     - 0.000
+     - 0.000
+     - 0.000
+   * - clock tree: delay chains
+     - 0.793
+     - 0.805
+     - 0.807
+     - 0.807
+     - 0.000
+     - 0.000
+     - 0.000
+   * - clock tree: balance buffers
+     - 0.026
+     - 0.198
+     - 0.264
+     - 0.264
+     - 0.000
+     - 0.000
+     - 0.000
+   * - clock tree: macro gates
+     - 0.001
+     - 0.064
+     - 0.124
+     - 0.124
+     - 0.000
+     - 0.000
+     - 0.000
+   * - clock tree: trees below gates
+     - 0.029
+     - 0.106
+     - 0.119
+     - 0.119
+     - 0.000
+     - 0.000
+     - 0.000
+   * - clock tree: other clock cells
+     - 0.001
+     - 0.001
+     - 0.001
+     - 0.001
+     - 0.000
+     - 0.000
+     - 0.000
+   * - total
+     - 2.901
+     - 11.679
+     - 21.943
+     - 8.425
+     - 7.928
+     - 5.590
+     - 22.850
+
+IR drop
+~~~~~~~
+
+Static drop at full load (66.2 mW) was 13.0 mV on VDD (1.86%) at (165.6, 19.7) um, at a clock leaf
+buffer (``clkbuf_leaf_47_clk``) beside a vertex bank, and 15.5 mV on VSS (2.22%) at (48.0, 106.4) um, at a clock leaf buffer
+(``clkbuf_leaf_12_clk``) in the west of the band below the edge banks, against the 2.4% that the specification's 3% at 1.25 times full load
+gives. Scaled to 1.25 times full load the drops are 2.33% and 2.78%.
+
+.. image:: img/closure_pass_ir.png
+
+Layout
+~~~~~~
+
+.. image:: img/closure_pass_routing.png
+
+.. image:: img/closure_pass_clock.png
+
+Not run or not done
+~~~~~~~~~~~~~~~~~~~
+
+- The repair ECO stage (``make eco``) is still out of the chain to the final database. The
+  threshold-voltage stage fixed the routed tile's last hold miss without new cells.
+- Hold at the macro ``ce_in`` pins and every macro figure rest on the fakeram's typical-only view
+  and are estimates.
+- The DRC deck ran on 104 of the die's 520 windows, as the sign-off command draws them.
