@@ -11,8 +11,9 @@ must deliver ``clk`` to every tile's pin at the same time, and the tile's own
 insertion delay then does the rest.
 
 This guide gives what the chip team needs to place, connect, time, power and
-test the tiles. Figures come from the third pass, run B (run record "Third pass
-to GDS"), which the sign-off command passed, unless a table says otherwise.
+test the tiles. Figures come from the clean rebuild of the closure pass at
+commit 7a5e9d2 (run record "Closure pass", section Sign-off rebuild), which the
+sign-off command passed, unless a table says otherwise.
 The tile's behaviour is specified in "Douse-SDS scheduler tile" and its ports,
 formats and registers in "Douse-SDS interface".
 
@@ -175,7 +176,7 @@ The chip's tree must therefore reach all 64 ``clk`` pins with the same arrival.
 Insertion from the ``clk`` or ``axi_clk`` pin, at the tile's flops and macro
 clock pins:
 
-.. list-table:: Clock insertion (ps), least / mean / most
+.. list-table:: Clock insertion (ps), least / mean / most, ``make clock-check``
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -184,25 +185,27 @@ clock pins:
      - TT
      - FF
    * - ``core_clk``, ``clk`` to flops and macros
-     - 266.3 / to be filled from the closure rebuild / 339.2 (third pass,
-       ``make clock-check``)
-     - to be filled from the closure rebuild
-     - to be filled from the closure rebuild
+     - 268.5 / 305.8 / 345.2
+     - 207.3 / 239.4 / 269.5
+     - 175.2 / 205.2 / 235.0
    * - ``clk`` through the test clock mux to the AXI flops (``scan_mode`` = 1)
-     - to be filled from the closure rebuild
-     - to be filled from the closure rebuild
-     - to be filled from the closure rebuild
+     - 348.2 / 352.8 / 362.8
+     - 271.5 / 275.9 / 283.7
+     - 230.3 / 234.9 / 241.5
    * - ``axi_clk`` to the AXI flops
-     - to be filled from the closure rebuild
-     - to be filled from the closure rebuild
-     - to be filled from the closure rebuild
+     - 155.6 / 160.2 / 170.2
+     - 114.6 / 119.1 / 126.8
+     - 92.0 / 96.6 / 103.2
 
-At SS the flops lie between 266.3 and 339.2 ps and the macro clock pins between
-286.1 and 327.9 ps, 73.0 ps of skew in all. The port budgets below count from
+At SS the flops lie between 268.5 and 345.2 ps and the macro clock pins between
+285.8 and 330.0 ps, 76.7 ps of skew in all, and the skew is 62.2 ps at TT and
+59.7 ps at FF. The path through the test clock mux clocks only scan shift at
+100 MHz, where the lockup latch covers its distance from the core tree, so the
+350 ps cap on core flops and macros does not apply to it. The port budgets below count from
 the mean clock arrival at the tile's registers, which the sign-off command
 measures as the midpoint of the early and late arrival with derates:
 
-.. list-table:: Mean clock arrival at the registers (ps), sign-off figure, third pass
+.. list-table:: Mean clock arrival at the registers (ps), sign-off figure
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -211,21 +214,21 @@ measures as the midpoint of the early and late arrival with derates:
      - TT
      - FF
    * - ``core_clk`` (``func``)
-     - 275.7
-     - 215.6
-     - 184.3
+     - 282.2
+     - 221.2
+     - 189.7
    * - ``axi_clk`` (``func``)
-     - 142.2
-     - 105.1
-     - 84.8
+     - 148.9
+     - 110.8
+     - 90.1
    * - ``scan_clk`` (``scan_shift``)
-     - 275.9
-     - 215.7
-     - 184.4
+     - 282.4
+     - 221.4
+     - 189.9
 
 The timing views also carry clock-tree arcs from each clock pin
-(``min_clock_tree_path``, ``max_clock_tree_path``), for ``clk`` 213.1 and
-295.2 ps at SS on a rising edge. ``write_timing_model`` measures them without
+(``min_clock_tree_path``, ``max_clock_tree_path``), for ``clk`` 214.8 and
+300.9 ps at SS on a rising edge. ``write_timing_model`` measures them without
 the port driver and without derates, so they do not match the tables above.
 
 Resets
@@ -273,7 +276,7 @@ registered at the boundary and every output comes from a flop, except
 ``noc_out_ready``, ``s_axi_bready`` and ``s_axi_rready``, which load their
 output register in the same cycle.
 
-.. list-table:: Port budgets and flat sign-off slack at SS in ``func`` (ps), third pass
+.. list-table:: Port budgets and flat sign-off slack at SS in ``func`` (ps)
    :header-rows: 1
    :widths: 22 16 16 16 16 14
 
@@ -287,39 +290,38 @@ output register in the same cycle.
      - ``core_clk``
      - 440
      - 500
-     - 291.1, 506.5
-     - 70.1, 104.7
+     - 292.1, 500.4
+     - 125.3, 112.3
    * - link (``link_*``)
      - ``core_clk``
      - 625
      - 625
-     - 311.6, 368.9
-     - 71.2, 90.8
+     - 285.2, 366.9
+     - 101.4, 102.3
    * - AXI4-Lite (``s_axi_*``)
      - ``axi_clk``
      - 1,100
      - 1,100
-     - 480.3, 1,068.3
-     - 160.0, 110.0
+     - 469.4, 1,067.9
+     - 161.1, 104.0
    * - scan (``scan_in``, ``scan_out``)
      - ``core_clk``
      - 625
      - 625
-     - 62.3, 271.1
-     - 16.8, 118.7
+     - 62.6, 262.4
+     - 31.2, 115.9
 
 The minimum input and output delays are 0, and the same budgets hold in
 ``mbist``, and in ``scan_shift`` against ``scan_clk``. The sign-off command
 lists the worst path of each end point, so an input whose worst path ends
-where another path is worse does not appear in it. For the AXI inputs' hold
-that is ``s_axi_awvalid``, at 153.9 ps in a flat run of ours. The sign-off
+where another path is worse does not appear in it. The sign-off
 command passed the port skew of every mode and corner: at SS the port registers
-lie within 23.8 ps of the mean on ``core_clk`` (limit 62.5 ps) and within
-6.0 ps on ``axi_clk`` (limit 125 ps).
+lie within 30.3 ps of the mean on ``core_clk`` (limit 62.5 ps) and within
+9.6 ps on ``axi_clk`` (limit 125 ps).
 
 The link budgets give each of two neighbours half the period, which leaves the
 wire between them nothing by budget. It is paid from the slack that the two
-ends leave, at SS at least 368.9 ps at the link outputs and 311.6 ps at the
+ends leave, at SS at least 366.9 ps at the link outputs and 285.2 ps at the
 link inputs.
 
 ``make handoff-ports`` times the SS view in OpenSTA as the one instance of a
@@ -329,7 +331,7 @@ figures. A flat session of our own on the final database supplies the slack of
 every port for the port-by-port differences, and it gives the sign-off slack
 again at all 210 timed outputs.
 
-.. list-table:: View minus flat slack at SS in ``func`` (ps), third pass
+.. list-table:: View minus flat slack at SS in ``func`` (ps), ``make handoff-ports``
    :header-rows: 1
    :widths: 16 16 17 17 17 17
 
@@ -341,66 +343,66 @@ again at all 210 timed outputs.
      - hold, per port
    * - NoC inputs
      - 161
-     - +64.0
-     - +48.1 to +64.0
-     - +40.8
-     - +40.8 to +44.2
+     - +64.4
+     - +49.8 to +64.4
+     - +42.8
+     - +44.5 to +50.0
    * - NoC outputs
      - 95
-     - +10.4
-     - +6.1 to +10.4
-     - +10.4
-     - +7.9 to +16.3
+     - +10.8
+     - +6.6 to +10.8
+     - +10.3
+     - +8.3 to +17.0
    * - link inputs
      - 68
-     - +53.4
-     - +47.4 to +53.4
-     - +42.0
-     - +35.2 to +43.5
+     - +54.9
+     - +45.1 to +54.9
+     - +42.4
+     - +41.8 to +43.6
    * - link outputs
      - 68
-     - +11.2
-     - +5.2 to +11.2
-     - +5.2
-     - +0.7 to +10.9
+     - +11.4
+     - +6.1 to +11.4
+     - +3.5
+     - +1.8 to +12.2
    * - AXI inputs
      - 50
-     - +61.9
-     - +34.9 to +61.9
-     - +15.7
-     - +20.9 to +27.0
+     - +62.3
+     - +35.2 to +62.3
+     - +21.2
+     - +21.2 to +28.1
    * - AXI outputs
      - 39
-     - +16.1
-     - +10.6 to +16.1
-     - +7.6
-     - +7.0 to +87.1
+     - +16.7
+     - +10.7 to +16.7
+     - +7.0
+     - +5.9 to +87.3
    * - scan inputs
      - 8 (7 for hold)
-     - +104.0
-     - +44.0 to +104.0
-     - +41.8
-     - +40.1 to +47.9
+     - +105.9
+     - +45.5 to +105.9
+     - +41.9
+     - +40.6 to +50.5
    * - scan outputs
      - 8
-     - +15.6
-     - +6.6 to +15.6
-     - +2.5
-     - +2.5 to +18.8
+     - +16.1
+     - +6.5 to +16.1
+     - +2.2
+     - +2.2 to +19.7
 
 The view reads more slack than the flat tile at every port, by about 50 ps of
 setup and 40 ps of hold at the inputs and about 10 ps at the outputs. Two
 effects are at work. The flat budgets count from the reference register's late
-arrival on a setup path and its early arrival on a hold path, which at SS lie
-23.6 ps either side of the 275.7 ps mean, while the view's budgets count from
-the mean. The view's arcs, in turn, lie near the delays without derates:
-``noc_out_valid`` leaves 464.7 ps after the ``clk`` pin in the view, against
-497.4 ps late and 423.8 ps early in the flat tile. At the inputs both effects
-favour the view, and at the outputs they partly cancel. These path figures come
-from a flat OpenSTA run of ours on the final database. The largest difference,
-+104.0 ps at ``scan_in[7]``, is a path into the AXI domain that the flat tile
-bounds by ``set_max_delay``. The +87.1 ps of hold at ``s_axi_arready`` is not
-explained yet. Until the views are corrected, chip timing of a port path with
+arrival on a setup path and its early arrival on a hold path, which lie either
+side of the mean (282.2 ps at SS), while the view's budgets count from the
+mean. The view's arcs, in turn, lie near the delays without derates. On the
+third pass, for example, ``noc_out_valid`` left 464.7 ps after the ``clk`` pin
+in the view, against 497.4 ps late and 423.8 ps early in the flat tile (a flat
+OpenSTA run of ours). At the inputs both effects favour the view, and at the
+outputs they partly cancel. The largest difference, +105.9 ps at
+``scan_in[7]``, is a path into the AXI domain that the flat tile bounds by
+``set_max_delay``. The largest hold difference at the AXI outputs, +87.3 ps,
+is not explained yet. Until the views are corrected, chip timing of a port path with
 them must keep these differences as margin, and the flat budgets remain the
 contract.
 
@@ -417,16 +419,99 @@ The grid expects a bump on every site of a 50 um array aligned to the tile's
 origin, with centres at (25 + 50i, 25 + 50j) um for i = 0 to 4 and j = 0 to 3,
 VDD where i + j is even and VSS where it is odd. That is 20 bumps, 10 of each
 net. A 16 um pad covers two M9 straps of its own net, and the sign-off IR
-analysis takes four landing points on each of those straps as its sources. With
-that, static drop at full load was 1.93% on VDD and 2.07% on VSS (13.5 and
-14.5 mV) against the 2.4% limit. Full load was 64.9 mW at TT, which is 93 mA at
-0.7 V, about 9.3 mA for each VDD bump.
+analysis takes four landing points on each of those straps as its sources.
+Full load at sign-off is 66.2 mW at TT, which is 94.6 mA at 0.7 V, about
+9.5 mA for each VDD bump.
 
 The tile is 255.204 um wide and 196.290 um high, which are not multiples of
 50 um, so the bump sites of abutting tiles do not form one continuous 50 um
 lattice. The chip's bump plan must keep each tile's 20 sites where the tile
 expects them, mirrored with the tile if it is mirrored, or the IR analysis must
 be repeated with the chip's bump positions.
+
+Power and IR drop
+-----------------
+
+Power is measured at TT on the final netlist with extracted parasitics, over
+the windows of the testbench's three power runs, by ``make power-ratio`` on
+the closure pass's clean rebuild (commit 7a5e9d2). The full-load window covers
+exactly the cycles in which all ten macros are accessed (``make macro-check``
+reads 100% duty at the macro pins). The macro column is the fakeram Liberty's
+own power, an estimate.
+
+.. list-table:: Power at TT (mW)
+   :header-rows: 1
+   :widths: 13 17 10 12 12 11 11 14
+
+   * - run
+     - window
+     - clock
+     - sequential
+     - combinational
+     - macro
+     - total
+     - standard cells to full load
+   * - full_load
+     - 2121 to 2312 ns, 153 cycles
+     - 8.425
+     - 7.928
+     - 5.590
+     - 22.850
+     - 44.791
+     - 100% (21.943 mW)
+   * - one_lane
+     - 491 ns, 393 cycles
+     - 5.600
+     - 3.513
+     - 2.566
+     - 12.393
+     - 24.071
+     - 53.2% (11.679 mW)
+   * - idle
+     - 1001 ns, 801 cycles
+     - 2.669
+     - 0.152
+     - 0.079
+     - 1.289
+     - 4.189
+     - 13.2% (2.901 mW)
+
+The specification limits standard-cell power to 15% of full load when idle,
+which is met, and to 40% with one lane busy, which is missed (see Open items).
+Including the macros, one_lane draws 53.7% and idle 9.4% of full load. The
+sign-off command counts the specification's macro power on top of the
+Liberty figure (2.5 mW for each active edge bank and 1.5 mW for each active
+vertex bank, 21 mW at full load), which gives 66.2 mW at full load, and it
+sizes the IR analysis from that.
+
+Static IR drop at that full load, from the sign-off command's analysis with
+the bump sites above as ideal sources:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 30 18 18
+
+   * - rail
+     - worst drop
+     - where (um from the die origin)
+     - at 1.25 x full load
+     - limit at 1.25 x
+   * - VDD
+     - 13.0 mV, 1.86%
+     - (165.6, 19.7), a clock leaf buffer beside a vertex bank
+     - 2.33%
+     - 3%
+   * - VSS
+     - 15.5 mV, 2.22%
+     - (48.0, 106.4), a clock leaf buffer below the west edge banks
+     - 2.78%
+     - 3%
+
+Static drop is linear in current, so 1.25 times full load scales it by 1.25.
+The chip's own grid and package drop add to this, so the chip's share of the
+3% is what the tile leaves: 0.67% on VDD and 0.22% on VSS at 1.25 times full
+load. The map is in the run record "Closure pass" (section IR drop) and is
+drawn by ``make ir-map``.
 
 Scan
 ----
@@ -452,7 +537,7 @@ A tester shifts as follows:
    rising edges (2,250 for chain 7, whose lockup latch adds no cycle).
 
 ``make scan-shift`` shifts 256 bits through every chain of the final netlist
-and passed on the third pass. Only shift is timed. No mode times a capture
+and passed on the closure pass. Only shift is timed. No mode times a capture
 cycle (``scan_en`` low with ``scan_mode`` high), and the project has no test
 patterns. After a reset every ``scan_out`` reads 1 on the final netlist
 (``make xcheck-final``).
@@ -493,7 +578,7 @@ on a busy tile or during a run gets SLVERR and starts nothing. A run takes
 ``BIST_STATUS`` [0] rises with the fail bits valid, so a passing run reads
 exactly 0x1. The contents of every edge and vertex bank are undefined
 afterwards, and software loads them again. The ``mbist`` mode times the BIST
-paths at 800 MHz, with +63.9 ps of setup slack at SS.
+paths at 800 MHz, with +62.7 ps of setup slack at SS.
 
 Protocols
 ---------
@@ -510,35 +595,40 @@ software writes them before sending work.
 What was signed off
 -------------------
 
-The sign-off command (signoff 1.6d) passed the third pass's run B with 28
-groups, and passed the same build twice more with the record group, plain and
-with ``--release``. It judged the tile flat in ``func``, ``scan_shift`` and
-``mbist`` at SS, TT and FF, with 5% derates early and late and its own
-extraction:
+The sign-off command (signoff 1.6d) passed the closure pass's clean rebuild
+(``make signoff`` in a clean checkout of commit 7a5e9d2) with 28 groups. It
+judged the tile flat in ``func``, ``scan_shift`` and ``mbist`` at SS, TT and
+FF, with 5% derates early and late and its own extraction:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - item
-     - third pass, run B
+     - closure pass, clean rebuild
    * - setup at SS, ``func`` / ``mbist`` / ``scan_shift``
-     - +5.4 / +63.9 / +839.5 ps
+     - +15.4 / +62.7 / +832.5 ps
    * - hold, every mode
-     - +1.3 ps at FF (worst), +13.3 ps at TT, +16.8 ps at SS
+     - +5.8 ps at FF (worst, a macro chip enable), +15.7 ps at TT, +22.3 ps
+       at SS
    * - port budgets, port skew, clock slew
      - pass in every mode and corner
    * - slew, capacitance
-     - 0 pins over; worst slew 299.6 ps against 320
+     - 0 pins over; worst slew 298.7 ps against 320
    * - static IR drop at full load
-     - 1.93% VDD, 2.07% VSS against 2.4%
+     - 1.86% VDD, 2.22% VSS against 2.4%
    * - DRC, LVS, equivalence, crossings
      - pass
    * - netlist simulations
      - 24 of 24 on the synthesized and final netlists
+   * - mutants
+     - 28 of 30, and 19 of 20 in control logic
 
-Our own checks on the same build passed clock insertion and skew at SS, scan
-shift, known outputs after reset, the SLVT share, clock gating and idle power.
+Our own checks on the same build passed the outline, the SLVT share (5.49%),
+clock gating (99.40% of flops), clock insertion at SS and skew at SS, TT and
+FF, scan shift through all eight chains, known outputs after reset on the
+synthesized and final netlists, macro enables in all three power windows, idle
+power (13.2%) and the IR map. One-lane power missed (53.2% against 40%).
 ``make handoff`` ties the views to this run: the GDS, the final database and
 the three mode SDCs carry the checksums that the sign-off command recorded.
 
@@ -559,20 +649,20 @@ What rests on estimates
 Open items
 ----------
 
-- The timing views read up to 64 ps more setup and 44 ps more hold slack at
-  the NoC and link inputs, and up to 16 ps at most outputs, than the flat tile
+- One busy lane takes 53.2% of full-load standard-cell power against the
+  specification's 40%, so the tile is not signed off at that target. The update
+  path runs at its full-load rate with one lane as with three, and that alone
+  holds the ratio above 46% (specification, section Power targets).
+- The timing views read up to 64 ps more setup and 43 ps more hold slack at
+  the NoC and link inputs, and up to 17 ps at most outputs, than the flat tile
   at SS.
 - The GDS carries the DEF's ten placement blockages around the macros on layer
   31/0, which the platform's layer map does not name. They are no mask layer,
   and the chip's merge drops them until the GDS stage streams without them.
-- Clock insertion at TT and FF, and for the test clock mux and ``axi_clk`` at
-  every corner, is to be filled from the closure rebuild.
 - Neighbour tiles meet link out against link out and need a channel between
   them, and the router must follow the tile's own bit order.
 - The bump sites of abutting tiles do not form one 50 um lattice (Power grid
   and bumps).
-- Hold is met with +1.3 ps at FF, on a shift path between neighbouring flops.
-- Two of our own checks miss on the tile itself: one busy lane takes 54.8% of
-  full-load standard-cell power against 40%, and the full-load edge-bank duty
-  at the macro pins is 92.3% against 95%.
+- Hold at FF is +5.8 ps, at a macro chip enable whose hold time comes from the
+  typical-only macro view.
 - Scan capture is not timed, and the project has no test patterns.
