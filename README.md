@@ -5,50 +5,122 @@ sorted neighbor lists in edge banks, intersects pairs of lists in three lanes, a
 common neighbor into an atomic add or min on a vertex property held in four vertex banks. Work
 arrives and results leave on a 256-bit NoC port, updates for the neighbor tile's vertices leave
 on a 96-bit credit link, and registers sit behind AXI4-Lite. The tile is built flat in ASAP7 at
-800 MHz (`douse_tile`, `LANES = 3`: 6 edge banks of 256x128 and 4 vertex banks of 256x64).
+800 MHz (`douse_tile`, `LANES = 3`: 6 edge banks of 256x128 and 4 vertex banks of 256x64), on a
+die of 255.204 x 196.290 um fixed at RTL freeze (commit 6fa2865).
 
-![routed tile, third pass](runs/img/third_pass_routing.png)
+![routed tile, closure pass](runs/img/closure_pass_routing.png)
 
-The third pass (runs/third_pass.rst) is **signed off by the sign-off command**: `make signoff` in a
-clean clone, run first at commit 2e73672 and then at 20a7d21 (which redid the stages from the new
-ECO on; the earlier stages' inputs are the same), with `SIGNOFF_FLAGS=--record`, ended in `SIGNOFF PASS
-douse_tile: 28 passed` (signoff 1.6d). With its figures committed in runs/signoff.csv, the sign-off
-command run again on the same build, plain and with `--release`, passed 29 groups, the record group
-included. The RTL is frozen at commit 6fa2865 with the outline die
-255.204 x 196.290 um (50,094 um2) and core 248.724 x 189.810 um (47,210 um2); doc/spec.rst gives its
-derivation. Two of our own checks still miss, so `make signoff` itself exits with a failure: one
-busy lane takes 54.8% of full-load standard-cell power against 40%, and the full-load edge-bank duty
-at the macro pins over the bench's power window is 92.3% against 95%. Both stand in
-`signoff/pending`, with the other open items below.
+The closure pass (runs/closure_pass.rst) is **signed off by the sign-off command**: `make signoff`
+in a clean checkout of commit 7a5e9d2, with an empty build folder, ended in `SIGNOFF PASS
+douse_tile: 28 passed` (signoff 1.6d), and its figures are committed in runs/signoff.csv. Every
+own check passed except one. **The tile is not signed off at the one-lane power target**: one busy
+lane takes 53.2% of full-load standard-cell power against 40%. The update path runs at its
+full-load rate with one lane as with three, which alone keeps the ratio above 46%, and the RTL is
+frozen. The miss stands in `signoff/pending`, so `make signoff` itself exits with a failure.
+Release 1.0 has not been made yet.
 
 ## Targets and measured results
 
-Figures come from the third pass's run B (runs/third_pass.rst), measured by the sign-off command
-(signoff 1.6d) or by our own checks on its routed, extracted database, unless the run column says
-otherwise. Timing is at SS for setup and at SS, TT and FF for hold, with 5% derates.
+Figures come from the closure pass's clean rebuild (commit 7a5e9d2, runs/closure_pass.rst),
+measured by the sign-off command or by our own checks on its routed, extracted database. Timing is
+at SS for setup and at SS, TT and FF for hold, with 5% derates.
 
-| target | specification | measured | run |
+| target | specification | measured | measured by |
 |---|---|---|---|
 | lane time, two 256-key lists | at most 140 cycles | 135 cycles | bench `test=throughput`, sign-off function group |
-| full-load bank duty, edge / vertex | at least 95% | 100% / 100% by the bench's count; 92.3% edge duty at the macro pins over the bench's power window | bench `test=full_load`, `make macro-check`, third pass |
-| core clock setup | 800 MHz | +5.4 ps in func, +63.9 ps in mbist at SS | sign-off, third pass |
-| hold at SS, TT and FF | no negative slack | +1.3 ps at FF in every mode (worst) | sign-off, third pass |
-| slew | 320 ps | 0 pins over, worst 299.6 ps at SS | sign-off, third pass |
-| clock insertion at every core flop and macro | at most 350 ps | 266.3 to 339.2 ps | `make clock-check`, third pass |
-| clock skew | at most 80 ps | 73.0 ps (the sign-off command's own skew figure is 94.9 ps, measured differently; its clocks group passes) | `make clock-check`, third pass |
-| utilization | 53% | 52.65% placed; 56.7% at sign-off after the clock tree and repairs | second and third pass |
-| width to height | 1.3 | 1.3001 (die 255.204 x 196.290 um) | `make outline-check` |
-| placed instances | about 50,000 | 91,604 placed, 107,755 after the clock tree, 104,712 standard cells at sign-off after the global-route repairs (taps excluded, no fill) | second and third pass |
-| static IR drop at 1.25 x full load | 3% per rail (2.4% at full load) | 1.93% on VDD, 2.07% on VSS at full load (13.5 and 14.5 mV) | sign-off, third pass |
-| idle standard-cell power | at most 15% of full load | 14.6% (3.158 of 21.645 mW, TT) | `make power-ratio`, third pass |
-| one-lane standard-cell power | at most 40% of full load | 54.8% (11.855 of 21.645 mW, TT): miss | `make power-ratio`, third pass |
-| SLVT share | at most 28% of cells | 5.49% | `make vt-check`, third pass |
-| flops behind clock gates | at least 90% | 99.40%, at most 2 gates on a path | `make gating-check`, third pass |
-| control outputs known after reset | every one | 22 of 22 on the synthesized and final netlists | `make xcheck xcheck-final`, third pass |
-| scan shift | 8 chains | 8 chains of 2,250 to 2,252 flops shift | `make scan-shift`, third pass |
-| coverage, lines / branches | at least 90% | 100% / 100% | sign-off function group, third pass |
-| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | sign-off function group, third pass |
-| DRC, LVS, equivalence, crossings | clean | pass | sign-off, third pass |
+| full-load bank duty, edge / vertex | at least 95% | 100% / 100% at the macro pins over the 153-cycle power window | `make macro-check` |
+| core clock setup | 800 MHz | +15.4 ps in func, +62.7 ps in mbist at SS | sign-off |
+| hold at SS, TT and FF | no negative slack | +5.8 ps at FF (worst), +15.7 ps at TT, +22.3 ps at SS | sign-off |
+| slew | 320 ps | 0 pins over, worst 298.7 ps at SS | sign-off |
+| clock insertion at every core flop and macro | at most 350 ps at SS | 268.5 to 345.2 ps | `make clock-check` |
+| core clock skew | at most 80 ps | 76.7 ps at SS, 62.2 ps at TT, 59.7 ps at FF | `make clock-check` |
+| utilization | 53% | 52.65% placed; 57.0% at sign-off after the clock tree and repairs | sign-off |
+| width to height | 1.3 | 1.3001 | `make outline-check` |
+| placed instances | about 50,000 | 91,604 placed, 106,363 standard cells at sign-off (taps excluded, no fill) | sign-off |
+| static IR drop at 1.25 x full load | 3% per rail (2.4% at full load) | 1.86% on VDD, 2.22% on VSS at full load (13.0 and 15.5 mV), 2.33% and 2.78% scaled | sign-off, `make ir-map` |
+| idle standard-cell power | at most 15% of full load | 13.2% (2.901 of 21.943 mW) | `make power-ratio` |
+| one-lane standard-cell power | at most 40% of full load | 53.2% (11.679 of 21.943 mW): **miss** | `make power-ratio` |
+| macros enabled only for an access | every cycle | no enable without an access in all three power windows | `make macro-check` |
+| SLVT share | at most 28% of cells | 5.49% | `make vt-check` |
+| flops behind clock gates | at least 90% | 99.40%, at most 2 gates on a path | `make gating-check` |
+| control outputs known after reset | every one | 22 of 22 on the synthesized and final netlists | `make xcheck xcheck-final` |
+| scan shift | 8 chains | 8 chains of 2,250 to 2,252 flops shift | `make scan-shift` |
+| coverage, lines / branches | at least 90% | 100% / 100% | sign-off function group |
+| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | sign-off function group |
+| netlist simulations | every bench run | 24 of 24 on the synthesized and final netlists | sign-off |
+| DRC, LVS, equivalence, crossings | clean | pass | sign-off |
+
+## Power and IR drop
+
+At TT on the final netlist with extracted parasitics, over the bench's three power windows
+(`make power-ratio`, closure pass, commit 7a5e9d2). The macro column is the fakeram Liberty's own
+power, an estimate.
+
+| run | window | clock (mW) | sequential (mW) | combinational (mW) | macro (mW) | total (mW) | standard cells to full load |
+|---|---|---|---|---|---|---|---|
+| full_load | 2121 to 2312 ns, 153 cycles | 8.425 | 7.928 | 5.590 | 22.850 | 44.791 | 100% (21.943 mW) |
+| one_lane | 491 ns, 393 cycles | 5.600 | 3.513 | 2.566 | 12.393 | 24.071 | 53.2% (11.679 mW) |
+| idle | 1001 ns, 801 cycles | 2.669 | 0.152 | 0.079 | 1.289 | 4.189 | 13.2% (2.901 mW) |
+
+The sign-off command adds the specification's macro power (2.5 mW for each active edge bank and
+1.5 mW for each active vertex bank) and reads 66.2 mW at full load. Its static IR analysis at that
+load gives 13.0 mV (1.86%) on VDD at (165.6, 19.7) um and 15.5 mV (2.22%) on VSS at (48.0, 106.4)
+um, which scale to 2.33% and 2.78% at 1.25 times full load against 3%.
+
+![static IR drop at full load](runs/img/closure_pass_ir.png)
+
+## Closed and open
+
+Closed on the closure pass: the full-load power window (100% macro duty over the window that power
+and IR use), skew at every corner, hold margin (+1.3 to +5.8 ps, by the threshold-voltage stage),
+and tests for the second mutant draw (27 of 30, bar 26). Open, with the pending rows of
+`signoff/pending` (own checks under keys without a colon):
+
+- `power_ratio_one_lane`: one busy lane takes 53.2% of full-load standard-cell power against 40%.
+  With one lane L = 5.13 mW and the power common to one_lane and full_load I + S = 6.55 mW, the
+  target needs I + S at most L/3 = 1.71 mW. Three clock structures were tried and the best is in
+  the chain (runs/closure_pass.rst); the update path's share is set by the frozen RTL.
+- The repair ECO stage (`make eco`), which adds cells on a routed tile, left 95,927 of 105,338 nets
+  open on its one full run (runs/release_run.rst). It is not in the chain to the final database and
+  not run by `make signoff`. The routed tile's last misses are fixed by the threshold-voltage stage,
+  which swaps cell flavours without new wires.
+
+Also known:
+
+- The placed instance count is far above the plan's 50,000 (see runs/trial_synthesis.rst).
+- BIST start samples the idle state three cycles late, so the host must stop NoC traffic before
+  it starts BIST (specification, section Test).
+- On the default draw two mutants survive over all modules and one in control logic, and on the
+  second draw (`--seed 2`) five, each with its reason in the specification's verification section.
+  The default draw's are an address generator's one-word grant timing, a vertex bank's chip enable
+  stuck on (visible only at the macro pins) and the lookup turn's reset value (order only).
+- Timing figures that touch the fakeram macros, and the macro power, rest on their typical-only
+  views and are estimates. The timing views read more slack at the ports than the flat tile (doc/integration.rst, section Port budgets).
+
+## Rebuilding
+
+From a clean checkout, `make signoff` builds everything and runs the sign-off command and our own
+checks; `make handoff` then collects the views in `build/handoff/`. On the closure pass this took
+152.5 minutes on 15 cores with `THREADS=8` (detailed routing 65.5 minutes, the sign-off command
+26 minutes). Detailed routing holds 40 GB, so the machine needs 48 GB and nothing else large may
+run beside it. Every other stage stays under 6 GB. The flow repeats exactly at a fixed thread
+count, so keep `THREADS=8`. A stage is redone only when the content of its inputs changes.
+`build/` may be a link to a folder elsewhere; every result in it is rebuilt from committed files.
+
+CI runs `make check` (about 17 minutes).
+
+## Tools
+
+| tool | version |
+|---|---|
+| `signoff` (the sign-off command) | 1.6d |
+| OpenROAD | 26Q2, with OpenROAD-flow-scripts at `$FLOW_HOME` |
+| Yosys (with `read_slang`) | 0.69 |
+| KLayout | 0.30.8 |
+| Verilator | 5.046 |
+| Icarus Verilog | 13.0 |
+| Python | 3.11 |
+| rumur (Debian package, `make model` only) | 2025.02.02 |
 
 ## Layout of the repository
 
@@ -62,14 +134,10 @@ otherwise. Timing is at SS for setup and at SS, TT and FF for hold, with 5% dera
 | `flow/` | synthesis settings and the Tcl stages from floorplan to GDS and timing views |
 | `scripts/` | our own checks, the gate-level simulation driver and CI's step list |
 | `signoff/` | sign-off configuration; `douse_tile.limits.toml` is the specification's locked limits, `bumps.toml` the bump landing points |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and run records |
 
-## Tools and commands
-
-The project needs the machine's `signoff` command (the sign-off tool), OpenROAD-flow-scripts
-with OpenROAD and Yosys, KLayout, Verilator, Icarus Verilog, Python 3, and Debian's `rumur` for
-the protocol models.
+## Commands
 
 | command | what it does |
 |---|---|
@@ -90,44 +158,10 @@ the protocol models.
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
 Our own checks, for what the sign-off command does not measure: `outline-check`, `vt-check`,
-`gating-check`, `clock-check` (insertion at SS and skew at SS, TT and FF on the extracted routed tile),
+`gating-check`, `clock-check` (insertion at SS and skew at SS, TT and FF on the extracted routed tile, with the insertion of `axi_clk` and of `clk` through the test clock mux for the integration notes),
 `xcheck` and `xcheck-final` (four-state Icarus runs of the synthesized and final netlists),
 `scan-shift` (all eight chains), `gate-vcd` and `power-ratio` (idle and one-lane power against
 full load at TT), `macro-check` (macro clock edges against chip enables in the
 same three windows), `ir-map` (the picture of the sign-off IR drop), and the floorplan check
 `scripts/check_floorplan.py` that CI runs.
 
-`build/` may be a link to a folder elsewhere; every result in it is rebuilt from committed files.
-
-## Open items
-
-Misses stand in `signoff/pending` with their figure and cause (own checks under keys without a
-colon). In short:
-
-- One busy lane takes 54.8% of full-load standard-cell power against 40% (third pass). The one_lane
-  run keeps the atomic unit close to its full-load rate, and 5.8 mW of the 11.9 mW is clock
-  network. The RTL is frozen, so this stays open.
-- The full-load power window of the bench ends about 12 cycles after the last edge read, so the
-  edge-bank duty at the macro pins over that window is 92.3% against 95% and full-load power is
-  understated by a few percent.
-- Hold is met with little to spare: +1.3 ps at FF in every mode, on a shift path between
-  neighbouring flops. The global-route stage repaired hold to +12 ps on its estimate, and routing
-  took about 11 ps of it.
-- The repair ECO stage (`make eco`), which adds cells on a routed tile, left 95,927 of 105,338 nets
-  open on its one full run (runs/release_run.rst). It is not in the chain to the final database,
-  not run by `make signoff`, and not mended: the repairs moved to the global-route stage instead.
-
-Also known:
-
-- The placed instance count is far above the plan's 50,000 (see runs/trial_synthesis.rst).
-- BIST start samples the idle state three cycles late, so the host must stop NoC traffic before
-  it starts BIST (specification, section Test).
-- Two mutants survive in the all-modules draw and one in the control draw (above the bars): an
-  address generator's one-word grant timing, a vertex bank's chip enable stuck on (visible only
-  in power), and the lookup turn's reset value (order only). Another draw (`--seed 2`) catches
-  25 of 30, below its bar.
-- Detailed routing holds about 40 GB (39.4 GB on the third pass), in the full route and in the repair
-  ECO stage's incremental route alike, so neither can run beside another large job on a 48 GB
-  machine.
-- Timing figures that touch the fakeram macros rest on their typical-only views and are
-  estimates.
