@@ -182,6 +182,7 @@ of the change with its clock-tree-stage figures.
        specification's power section gives the arithmetic, and the one-lane
        miss stands in ``signoff/pending``.
      - ``make power-ratio`` and ``make power-units`` on the closure pass
+       (53.2%, pending)
    * - CR-2
      - With one buffer below a clone for 21 to 100 flops and none above, a
        clone of 101 to 400 flops whose tree has one level comes out about
@@ -191,7 +192,8 @@ of the change with its clock-tree-stage figures.
        latest sink at TT and FF (279.4 and 244.0 ps), not an early one, and the
        spread stays within the skew limit at every corner.
      - ``make clock-check`` at SS, TT and FF, and the sign-off command's
-       spread at the port registers, on the closure pass
+       spread at the port registers, on the closure pass (76.7, 62.2 and
+       59.7 ps; port registers within 30.3 ps of the mean)
    * - CR-3
      - The latest flop is at 356 ps before balance on the placement estimate,
        over the 350 ps cap, and the balance cannot pull it in.
@@ -200,6 +202,7 @@ of the change with its clock-tree-stage figures.
        structure (354 ps on the third pass's estimate, 339 ps routed with the
        5% derate).
      - ``make clock-check`` insertion at SS on the routed closure pass
+       (345.2 ps)
    * - CR-4
      - A clone now sees its clock 60 to 120 ps before its flops, so a port
        valid or credit that reaches a gate enable has that much less time.

@@ -891,6 +891,11 @@ is the measure, the IR map at full load is part of the hand-off, and the first
 place to tighten is the M5 pitch. A delay derate is never used in place of the
 analysis.
 
+On the closure pass's clean rebuild (commit 7a5e9d2) the analysis read
+13.0 mV (1.86%) on VDD and 15.5 mV (2.22%) on VSS at 66.2 mW, both at clock leaf
+buffers, so the estimate's 2.4% holds with 0.18 points to spare on VSS (run
+record "Closure pass", section IR drop).
+
 Power targets
 -------------
 
@@ -912,19 +917,20 @@ With one lane busy the update path still runs at close to its full rate. The
 one_lane run's dense lists give about as many updates a cycle as the three
 lanes of full_load give after dispatch has combined their common keys, so the
 atomic unit and the output side of dispatch draw nearly their full-load power.
-On the third pass the atomic unit took 2.11 mW with one lane against 2.39 mW at
-full load (``make power-units``, runs/closure_pass.rst).
+On the closure pass the atomic unit took 2.12 mW with one lane against 2.40 mW
+at full load (``make power-units``, run record "Closure pass").
 
 This sets a floor under the one-lane ratio that no clock or gating change can
 remove. Let I be idle power, S the update-path power common to one_lane and
 full_load, and L the power of one lane with its bank pair and its share of the
 crossbar and dispatch. Then one lane against full load is (I + S + L) / (I + S +
-3L), and 40% needs I + S to be at most L/3. On the third pass full load less one
-lane gives 2L = 9.79 mW, so L = 4.90 mW and I + S = 6.96 mW against the 1.63 mW
-that 40% allows, with I = 3.16 mW and S = 3.80 mW. Even with no idle power at
-all, S alone gives (3.80 + 4.90) / (3.80 + 14.69) = 47%. Lowering lane power
-makes the ratio worse. The tile therefore misses the one-lane target, and the
-miss stands in ``signoff/pending`` with its figure.
+3L), and 40% needs I + S to be at most L/3. On the closure pass (clean rebuild,
+commit 7a5e9d2) full load less one lane gives 2L = 10.26 mW, so L = 5.13 mW and
+I + S = 6.55 mW against the 1.71 mW that 40% allows, with I = 2.90 mW and S =
+3.65 mW. Even with no idle power at all, S alone gives (3.65 + 5.13) / (3.65 +
+15.40) = 46%. Lowering lane power makes the ratio worse. The tile therefore
+misses the one-lane target (53.2%), and the miss stands in ``signoff/pending``
+with its figure.
 
 The clock network was still worth trimming, because it is most of the idle
 power and idle had little margin. The free units' gates now carry their own
@@ -1093,7 +1099,7 @@ models. Runs are chosen with ``+test=NAME``.
 
 The testbench passes all twelve runs on the RTL, with ``intersect_cycles`` at
 135, and the sign-off command's gate-level runs passed 24 of 24 on the
-synthesized and final netlists of the first routed pass. The mutation check
+synthesized and final netlists of the closure pass. The mutation check
 catches 28 of 30 mutants over all modules and 19 of 20 in control logic on the
 default draw, and 27 of 30 and 18 of 20 on the second draw (``--seed 2``). No
 test at the ports reaches the survivors, for these reasons:
