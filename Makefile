@@ -48,7 +48,7 @@ SIGNOFF_FLAGS ?=
 OWN_CHECKS := outline-check vt-check gating-check clock-check xcheck xcheck-final scan-shift gate-vcd power-ratio power-units \
 	macro-check
 OWN_BAD_INPUTS := outline-check-bad vt-check-bad gating-check-bad clock-check-bad xcheck-bad scan-shift-bad \
-	power-ratio-bad macro-check-bad ir-map-bad vt-eco-bad
+	power-ratio-bad macro-check-bad ir-map-bad vt-eco-bad eco-bad
 
 signoff: gds views images
 	@mkdir -p build
@@ -73,6 +73,15 @@ vt-eco-bad: $(FLOW_BUILD)/5_route.odb
 		openroad -no_init -no_splash -exit -threads $(THREADS) flow/vt_eco.tcl > build/vt_eco_bad/log 2>&1
 	grep -E 'REFUSED: .* became BUFx3' build/vt_eco_bad/reports/vt_eco_summary.txt
 	test ! -e build/vt_eco_bad/5_vt.odb
+
+# The repair ECO's wire check, on a bad input: a net left out of the reroute that lost its wire, and a
+# rerouted net whose cell moved away from its wire, must both stop it
+eco-bad: $(FLOW_BUILD)/5_route.odb
+	rm -rf build/eco_bad && mkdir -p build/eco_bad && touch build/eco_bad/rerouted.txt
+	! ECO_BAD_INPUT=1 openroad -python -no_splash -exit flow/eco_check.py $(FLOW_BUILD)/5_route.odb \
+		$(FLOW_BUILD)/5_route.odb build/eco_bad/rerouted.txt build/eco_bad/report.txt > build/eco_bad/log 2>&1
+	grep -x 'nets not rerouted whose wire differs 1' build/eco_bad/report.txt
+	grep -x 'open nets 2' build/eco_bad/report.txt
 
 xcheck-final:
 	$(MAKE) xcheck NETLIST=build/flow/6_final.v GATE_BUILD=build/gate/final

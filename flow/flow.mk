@@ -119,10 +119,13 @@ $(FLOW_BUILD)/5_route.stamp: $(FLOW_BUILD)/5_1_grt.stamp FORCE
 $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_route.stamp $(FLOW_BUILD)/5_1_grt.odb
 	$(call OPENROAD_STEP,5_route,route)
 
-# Repairs on the routed database: slew, setup, hold in both modes, and an incremental route
-# The stage stands apart from the chain to the final database: its first full run left most nets open.
+# Repairs on the routed database: setup and hold with new and resized cells, and a detailed route of the
+# nets they touched with every other wire held
+# The stage stands apart from the chain to the final database: its detailed route has not yet run to the
+# end on the tile.
 $(FLOW_BUILD)/5_eco.stamp: $(FLOW_BUILD)/5_route.stamp FORCE
-	$(call STAMP,$< flow/eco.tcl constraints/scan_shift.sdc $(OPENROAD_COMMON),)
+	$(call STAMP,$< flow/eco.tcl flow/eco_route.tcl flow/eco_check.py flow/eco_spef.py constraints/scan_shift.sdc \
+		constraints/mbist.sdc $(OPENROAD_COMMON),)
 
 $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_eco.stamp $(FLOW_BUILD)/5_route.odb
 	$(call OPENROAD_STEP,5_eco,eco)

@@ -151,3 +151,14 @@ are for ``core_clk``. Area is cell area without macros.
      - 15,500 at sign-off
      - 106,363 standard cells at sign-off, no fill
      - closure_pass.rst
+   * - repair ECO on the rebuilt tile
+     - 7a5e9d2 (tile), ECO script as committed with eco_stage.rst
+     - ECO repairs; its detailed route stopped above 18 GB
+     - +15.4 before the ECO (no setup repair needed)
+     - 0
+     - -1.1 (func and scan_shift, FF) before; 14 hold buffers; not measured after
+     - 0 (incremental global route)
+     - not routed
+     - n/a
+     - 16 cells added by the ECO
+     - eco_stage.rst

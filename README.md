@@ -80,10 +80,14 @@ and tests for the second mutant draw (27 of 30, bar 26). Open, with the pending 
   With one lane L = 5.13 mW and the power common to one_lane and full_load I + S = 6.55 mW, the
   target needs I + S at most L/3 = 1.71 mW. Three clock structures were tried and the best is in
   the chain (runs/closure_pass.rst); the update path's share is set by the frozen RTL.
-- The repair ECO stage (`make eco`), which adds cells on a routed tile, left 95,927 of 105,338 nets
-  open on its one full run (runs/release_run.rst). It is not in the chain to the final database and
-  not run by `make signoff`. The routed tile's last misses are fixed by the threshold-voltage stage,
-  which swaps cell flavours without new wires.
+- The repair ECO stage (`make eco`), which adds cells on a routed tile, is not in the chain to the
+  final database and not run by `make signoff`. Its first full run left 95,927 of 105,338 nets open
+  (runs/release_run.rst). The cause is found and the stage now holds every untouched wire as FIXED and
+  routes only the nets it changed, with a wire-by-wire check of the rest (`make eco-bad` shows the
+  check failing). On the rebuilt tile its repairs ran (14 hold buffers), but its detailed route was
+  held to 18 GB beside the release run and did not fit, so it has no routed result on the tile yet
+  (runs/eco_stage.rst). The routed tile's last misses are fixed by the threshold-voltage stage, which
+  swaps cell flavours without new wires.
 
 Also known:
 
@@ -147,7 +151,7 @@ CI runs `make check` (about 17 minutes).
 | `make gds` | clock tree and repair, global route with slew, setup and hold repair on its estimate in every mode, fill, detailed routing, the final database with its DEF, netlist, SDC, abstract LEF and SPEF, and the GDS |
 | `make views` | Liberty timing views of the routed tile, one corner a session |
 | `make vt-eco` | the threshold-voltage ECO on the routed database (stage `5_vt`, in the chain to the final database); `make vt-eco-bad` shows its check refusing a bad input |
-| `make eco` | the ECO stage on the routed database (not in the chain to the final database and not run by `make signoff`, see Open items) |
+| `make eco` | the repair ECO stage on the routed database (not in the chain to the final database and not run by `make signoff`, see Closed and open); `make eco-bad` shows its wire check failing on a bad input |
 | `make images` | pictures of the routed tile (placement, routing, clock nets) in `build/flow/reports/` |
 | `make handoff` | the hand-off views in `build/handoff/` with their manifest (GDS, abstract LEF, netlist, Liberty and SPEF at SS, TT and FF, the modes' SDC, pin map), after `make signoff`; `make handoff-ports` times the SS view at its ports against flat sign-off; `make handoff-bad` shows each view check failing |
 | `make power-units` | power of each unit and clock-tree level over the three power windows |
