@@ -596,7 +596,9 @@ What was signed off
 -------------------
 
 The sign-off command (signoff 1.6d) passed the closure pass's clean rebuild
-(``make signoff`` in a clean checkout of commit 7a5e9d2) with 28 groups. It
+(``make signoff`` in a clean checkout of commit 7a5e9d2) with 28 groups, and
+the release run of release 1.0 (commit 430c10d, tag ``v1.0``) with the release
+bars and 29 groups, every figure equal to the rebuild's record. It
 judged the tile flat in ``func``, ``scan_shift`` and ``mbist`` at SS, TT and
 FF, with 5% derates early and late and its own extraction:
 

@@ -162,3 +162,14 @@ are for ``core_clk``. Area is cell area without macros.
      - n/a
      - 16 cells added by the ECO
      - eco_stage.rst
+   * - release 1.0
+     - 430c10d (``v1.0``)
+     - routed, threshold-voltage ECO, GDS, sign-off with ``--release``: SIGNOFF PASS, 29 groups
+     - +15.4
+     - 0
+     - +5.8 (func and scan_shift, FF)
+     - 0
+     - 0 (sign-off DRC pass)
+     - 15,500 at sign-off
+     - 106,363 standard cells at sign-off, no fill
+     - release_1_0.rst

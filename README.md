@@ -17,7 +17,11 @@ own check passed except one. **The tile is not signed off at the one-lane power 
 lane takes 53.2% of full-load standard-cell power against 40%. The update path runs at its
 full-load rate with one lane as with three, which alone keeps the ratio above 46%, and the RTL is
 frozen. The miss stands in `signoff/pending`, so `make signoff` itself exits with a failure.
-Release 1.0 has not been made yet.
+
+**Release 1.0 is commit 430c10d, tagged `v1.0`** (runs/release_1_0.rst). `make signoff
+SIGNOFF_FLAGS=--release` in a clean checkout of it ended in `SIGNOFF PASS douse_tile: 29 passed`,
+the record group included, repeated every figure of the clean rebuild and gave the same own-check
+results (the one-lane miss included) in 147 minutes.
 
 ## Targets and measured results
 
@@ -104,8 +108,8 @@ Also known:
 ## Rebuilding
 
 From a clean checkout, `make signoff` builds everything and runs the sign-off command and our own
-checks; `make handoff` then collects the views in `build/handoff/`. On the closure pass this took
-152.5 minutes on 15 cores with `THREADS=8` (detailed routing 65.5 minutes, the sign-off command
+checks; `make handoff` then collects the views in `build/handoff/`. On the release run this took
+147 minutes on 15 cores with `THREADS=8` (detailed routing 63.5 minutes, the sign-off command
 26 minutes). Detailed routing holds 40 GB, so the machine needs 48 GB and nothing else large may
 run beside it. Every other stage stays under 6 GB. The flow repeats exactly at a fixed thread
 count, so keep `THREADS=8`. A stage is redone only when the content of its inputs changes.
