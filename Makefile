@@ -66,9 +66,9 @@ own-checks-bad:
 	$(MAKE) -k $(OWN_BAD_INPUTS)
 
 # The threshold-voltage ECO's own check, on a bad input: one cell changed in drive strength must stop it
-vt-eco-bad: $(FLOW_BUILD)/5_route.odb
+vt-eco-bad: $(FLOW_BUILD)/5_eco.odb
 	rm -rf build/vt_eco_bad && mkdir -p build/vt_eco_bad/reports
-	ln -s $(abspath $(FLOW_BUILD))/5_route.odb build/vt_eco_bad/5_route.odb
+	ln -s $(abspath $(FLOW_BUILD))/5_eco.odb build/vt_eco_bad/5_eco.odb
 	! FLOW_BUILD=build/vt_eco_bad THREADS=$(THREADS) VT_ECO_BAD_INPUT=1 \
 		openroad -no_init -no_splash -exit -threads $(THREADS) flow/vt_eco.tcl > build/vt_eco_bad/log 2>&1
 	grep -E 'REFUSED: .* became BUFx3' build/vt_eco_bad/reports/vt_eco_summary.txt

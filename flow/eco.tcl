@@ -4,85 +4,7 @@ load_design 5_route
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 set_routing_layers -signal M2-M7 -clock M4-M7
-set hold_margin 8
-set setup_margin 3
-
-# Sessions of their own
-# Extraction drops the router's patches from the wires it reads, so it runs on a written database in a
-# session of its own, and so does the router, which then holds only the database.
-proc run_session {name script} {
-  global build
-  set file [open $build/5_eco_$name.tcl w]
-  puts $file $script
-  close $file
-  set failed [catch {
-    exec /usr/bin/time -f {%e s, %M kB} -o $build/logs/5_eco_$name.time \
-      openroad -no_init -no_splash -exit -threads $::env(THREADS) $build/5_eco_$name.tcl \
-      > $build/logs/5_eco_$name.log 2>@1
-  }]
-  puts "session $name: [exec cat $build/logs/5_eco_$name.time]"
-  return $failed
-}
-
-proc extract {stage spef} {
-  global build
-  if {[run_session extract_$stage "source flow/load.tcl
-read_db \$build/$stage.odb
-define_process_corner -ext_model_index 0 \$platform/rcx_patterns.rules
-extract_parasitics -ext_model_file \$platform/rcx_patterns.rules
-write_spef $spef"]} {
-    error "extraction of $stage failed, see $build/logs/5_eco_extract_$stage.log"
-  }
-}
-
-# Modes
-# A mode's SDC cannot be read over another's, because the port budgets hold reference pins that OpenSTA can
-# neither replace nor unset. The timer is cleared instead, which also drops the parasitics. Once the repairs
-# have changed nets, the SPEF is read without them, since their extracted parasitics no longer fit, and they
-# take the placement estimate.
-proc read_mode {mode spef {repaired 0}} {
-  global build
-  sta::clear_sta
-  set ::clock_arrival::referenced {}
-  read_sdc constraints/$mode.sdc
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
-  if {$repaired} {
-    set file [open $build/5_eco_changed.txt w]
-    puts $file [join [changed_nets] \n]
-    close $file
-    exec python3 flow/eco_spef.py $spef $build/5_eco_changed.txt $build/5_eco_repair.spef >@ stdout 2>@ stderr
-    set spef $build/5_eco_repair.spef
-  }
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
-  # In scan shift the enable stays free, so that the shift paths through SI are timed at every flop.
-  if {$mode eq "scan_shift"} { unset_case_analysis [get_ports scan_en] }
-}
-
-proc worst_slack {delay corner} {
-  set worst ""
-  foreach path_end [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1] {
-    set slack [sta::time_sta_ui [$path_end slack]]
-    if {$worst eq "" || $slack < $worst} { set worst $slack }
-  }
-  return [expr {$worst eq "" ? "none" : [format %.1f $worst]}]
-}
-
-set modes {func mbist scan_shift}
-proc figures {spef tag {repaired 0}} {
-  global modes build
-  set result {}
-  foreach mode $modes {
-    read_mode $mode $spef $repaired
-    dict set result $mode setup [worst_slack max slow]
-    dict set result $mode hold_ss [worst_slack min slow]
-    dict set result $mode hold_ff [worst_slack min fast]
-    report_checks -path_delay min -group_path_count 10 -format end -digits 1 > $build/reports/eco_${mode}_hold_$tag.txt
-    report_checks -path_delay max -group_path_count 10 -format end -digits 1 > $build/reports/eco_${mode}_setup_$tag.txt
-  }
-  return $result
-}
+source flow/eco_procs.tcl
 
 # Cell records
 proc record_cells {} {
@@ -260,16 +182,6 @@ foreach fill $fills {
 check_placement
 
 # Wires of the touched nets go, and the incremental global route gives those nets new guides
-proc check_guides {nets} {
-  set unguided {}
-  foreach net $nets {
-    if {[$net getITermCount] + [$net getBTermCount] > 1 && [llength [$net getGuides]] == 0} {
-      lappend unguided [$net getName]
-    }
-  }
-  if {[llength $unguided]} { error "[llength $unguided] nets to reroute have no guides: [lrange $unguided 0 9]" }
-}
-
 # The resizer also takes the wire off a net that it changes and then puts back as it was, which the cell
 # record cannot see, so every net left without a wire is rerouted as well.
 foreach net [$block getNets] {
@@ -305,160 +217,12 @@ foreach inst [$block getInsts] {
 global_connect
 check_placement
 
-# Detailed route in a session of its own
-# The routed nets are held as they stand (see flow/eco_route.tcl) and only the nets without wires are
-# routed. A held wire can stand in the way of a new one: the router then stops with DRT-1231 on a pin
-# that has no access point left, or ends with violations that name the held net. Those nets lose their
-# wires too and the route runs once more. The route stops after pass 16, before the router's next pass
-# over the whole tile (17) and its first near-violation pass (23), whose rip-up does not spare FIXED wires
-# in the router's source and would leave its own model apart from the database it writes.
-set refused {}
-set released {}
-set attempts 0
-sta::clear_sta
-while 1 {
-  incr attempts
-  set file [open $build/5_eco_rerouted.txt w]
-  puts $file [join $rerouted \n]
-  close $file
-  write_db $build/5_eco_placed.odb
-  file delete $build/reports/eco_route_result.tcl $build/reports/eco_drc.rpt $build/5_eco_routed.odb
-  set failed [run_session route_$attempts "set end_iteration 16\nsource flow/eco_route.tcl"]
-  set names {}
-  if {$failed} {
-    set log [exec cat $build/logs/5_eco_route_$attempts.log]
-    foreach {match pin} [regexp -all -inline {DRT-1231\][^\n]*?Pin (\S+) does not have access point} $log] {
-      set iterm [$block findITerm $pin]
-      if {$iterm eq "NULL"} { set iterm [$block findITerm [string map {\\ {}} $pin]] }
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend names [[$iterm getNet] getName] }
-    }
-  } else {
-    source $build/reports/eco_route_result.tcl
-    if {$violations == 0} break
-    foreach line [regexp -all -inline -line {srcs:.*$} [exec cat $build/reports/eco_drc.rpt]] {
-      foreach {match name} [regexp -all -inline {net:(\S+)} $line] { lappend names $name }
-    }
-  }
-  puts "route attempt $attempts: [expr {$failed ? "stopped" : "$violations violations"}]"
-  set names [lsort -unique [lsearch -all -inline -not -exact $names VDD]]
-  set names [lsearch -all -inline -not -exact $names VSS]
-  set release {}
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
-    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-    lappend release $net
-  }
-  if {$attempts == 2 || [llength $release] == 0} break
-
-  # A held net keeps the guides of the routed tile, which cover its pins.
-  foreach net $release {
-    odb::dbWire_destroy [$net getWire]
-    lappend released [$net getName]
-    lappend rerouted [$net getName]
-  }
-  check_guides $release
-  puts "released [llength $release] held nets: [lrange $released 0 9]"
+# The detailed route and the checks follow in a session of their own (flow/eco_finish.tcl), once this one
+# has ended, because the router's first pass over the tile needs nearly all of the machine's memory.
+write_db $build/5_eco_placed.odb
+set file [open $build/5_eco_state.tcl w]
+foreach name {before added resized removed mended rerouted fills_back gap_fill} {
+  puts $file [list set $name [set $name]]
 }
-
-if {$failed} {
-  lappend refused "detailed routing stopped, see $build/logs/5_eco_route_$attempts.log"
-} elseif {$violations} {
-  lappend refused "$violations router violations left"
-} else {
-  # Wires of the nets not rerouted, and connection of the rerouted ones
-  if {[catch {exec openroad -python -no_splash -exit flow/eco_check.py $build/5_route.odb $build/5_eco_routed.odb \
-                 $build/5_eco_rerouted.txt $build/reports/eco_wires.txt > $build/logs/5_eco_check.log 2>@1}]} {
-    lappend refused "wire check failed, see $build/reports/eco_wires.txt and $build/logs/5_eco_check.log"
-  }
-
-  # Design rules with every wire in place, by the router's own checker, over the 10 um squares that the
-  # rerouted nets' guides touch, on the routed tile and on the ECO's result. The figures go into the
-  # summary and refuse nothing: the checker, run on a written database, also reports what the router
-  # counted clean, five violations in one square of the kit's gcd design as routed by the stock flow.
-  set bin [expr {10 * [$block getDbUnitsPerMicron]}]
-  set squares {}
-  foreach name $rerouted {
-    foreach guide [[$block findNet $name] getGuides] {
-      set box [$guide getBox]
-      for {set i [expr {[$box xMin] / $bin}]} {$i <= [$box xMax] / $bin} {incr i} {
-        for {set j [expr {[$box yMin] / $bin}]} {$j <= [$box yMax] / $bin} {incr j} {
-          dict set squares "[expr {$i * $bin}] [expr {$j * $bin}] [expr {($i + 1) * $bin}] [expr {($j + 1) * $bin}]" 1
-        }
-      }
-    }
-  }
-  set drc_failed 0
-  foreach stage {5_route 5_eco_routed} {
-    set script "set build \$::env(FLOW_BUILD)\nset_thread_count \$::env(THREADS)\nread_db \$build/$stage.odb
-set file \[open \$build/reports/eco_drc_$stage.txt w\]\n"
-    foreach box [dict keys $squares] {
-      append script "drt::check_drc -box {$box} -output_file \$build/5_eco_drc_square.rpt
-puts -nonewline \$file \[exec cat \$build/5_eco_drc_square.rpt\]\n"
-    }
-    append script "close \$file"
-    incr drc_failed [run_session drc_$stage $script]
-  }
-  if {$drc_failed} {
-    set line "not run: the checker's session failed, see $build/logs/5_eco_drc_*.log"
-  } else {
-    foreach stage {5_route 5_eco_routed} {
-      set found($stage) {}
-      foreach {match entry} [regexp -all -inline {violation type: ([^\n]*\n[^\n]*\n[^\n]*)} \
-                               [exec cat $build/reports/eco_drc_$stage.txt]] {
-        dict set found($stage) [regsub -all {\s+} $entry " "] 1
-      }
-    }
-    set new_violations {}
-    foreach entry [dict keys $found(5_eco_routed)] {
-      if {![dict exists $found(5_route) $entry]} { lappend new_violations $entry }
-    }
-    set line "design rule violations in [dict size $squares] squares: [dict size $found(5_route)] on the routed tile,\
-[dict size $found(5_eco_routed)] after the ECO, [llength $new_violations] of them new"
-  }
-
-  # Timing on the routed tile
-  extract 5_eco_routed $build/5_eco_end.spef
-  set after [figures $build/5_eco_end.spef after]
-  # A worst slack that fell is refused where it ends under the margin of its repair.
-  foreach mode $modes {
-    foreach {check margin} [list setup $setup_margin hold_ss $hold_margin hold_ff $hold_margin] {
-      set old [dict get $before $mode $check]
-      set new [dict get $after $mode $check]
-      if {$old eq "none" || $new eq "none"} continue
-      if {$new < $old - 0.1 && $new < $margin} {
-        lappend refused "$check in $mode fell from $old to $new ps"
-      }
-    }
-  }
-}
-
-# Summary
-set summary [open $build/reports/eco_summary.txt w]
-puts $summary "cells added $added, resized $resized, removed $removed, hold endpoints buffered by hand $mended"
-puts $summary "nets rerouted [llength $rerouted], of them [llength $released] released held nets, in $attempts routes"
-puts $summary "fill cells [llength $fills], put back $fills_back, gap fill $gap_fill"
-if {!$failed} {
-  puts $summary "router violations $violations, routed nets held $held"
-}
-if {[info exists line]} {
-  puts $summary "checked after the route: $line"
-}
-if {[file exists $build/reports/eco_wires.txt]} {
-  puts $summary [string trimright [exec cat $build/reports/eco_wires.txt]]
-}
-puts $summary [format "%-10s %-8s %9s %9s" mode check before after]
-foreach mode $modes {
-  foreach check {setup hold_ss hold_ff} {
-    puts $summary [format "%-10s %-8s %9s %9s" $mode $check [dict get $before $mode $check] \
-      [expr {[info exists after] ? [dict get $after $mode $check] : "-"}]]
-  }
-}
-foreach line $refused { puts $summary "REFUSED: $line" }
-close $summary
-puts [exec cat $build/reports/eco_summary.txt]
-
-if {[llength $refused]} {
-  error "ECO refused: [llength $refused] checks failed"
-}
-file rename -force $build/5_eco_routed.odb $build/5_eco.odb
+puts $file [list set fill_count [llength $fills]]
+close $file

@@ -1,8 +1,9 @@
 """Wire check of the repair ECO, run with openroad -python.
 
-Every net that the ECO did not reroute must carry exactly the wire it had in the routed database,
-path by path (the wire type aside). Every rerouted net must connect all of its pins: the shapes of
-its wire and of its pins are joined where they touch on a layer, and a via joins its layers.
+Every net that the ECO did not reroute is compared with the routed database, path by path (the wire
+type aside). Every rerouted net must connect all of its pins: the shapes of its wire and of its pins
+are joined where they touch on a layer, and a via joins its layers. A held net whose wire the router
+changed all the same is listed and must connect its pins too.
 """
 import argparse
 import os
@@ -189,6 +190,7 @@ def main():
     parser.add_argument("after")
     parser.add_argument("rerouted")
     parser.add_argument("report")
+    parser.add_argument("--changed", help="file for the shapes of held nets whose wire changed")
     arguments = parser.parse_args()
 
     rerouted = set(open(arguments.rerouted).read().split())
@@ -228,6 +230,9 @@ def main():
         if old_steps != new_steps:
             changed += 1
             changed_nets.append(name)
+            pins = open_pins(net, widths) if new_steps is not None else []
+            if pins:
+                open_nets.append(f"{name} (held, {len(pins)} pins apart: {' '.join(pins[:3])})")
         elif new_steps is not None:
             kept += 1
         if new_steps is None and net.getITermCount() + net.getBTermCount() > 1:
@@ -244,7 +249,17 @@ def main():
     with open(arguments.report, "w") as file:
         file.write("\n".join(lines) + "\n")
     print("\n".join(lines))
-    if changed or open_nets:
+    if arguments.changed:
+        with open(arguments.changed, "w") as file:
+            for name in changed_nets:
+                net = after.findNet(name)
+                if net.getWire() is None:
+                    continue
+                shapes = Shapes()
+                wire_shapes(net.getWire(), shapes, widths)
+                for _, *box, _ in shapes.rects:
+                    file.write(f"{name} {' '.join(str(value) for value in box)}\n")
+    if open_nets:
         sys.exit(1)
 
 

@@ -121,20 +121,19 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_route.stamp $(FLOW_BUILD)/5_1_grt.odb
 
 # Repairs on the routed database: setup and hold with new and resized cells, and a detailed route of the
 # nets they touched with every other wire held
-# The stage stands apart from the chain to the final database: its detailed route has not yet run to the
-# end on the tile.
 $(FLOW_BUILD)/5_eco.stamp: $(FLOW_BUILD)/5_route.stamp FORCE
-	$(call STAMP,$< flow/eco.tcl flow/eco_route.tcl flow/eco_check.py flow/eco_spef.py constraints/scan_shift.sdc \
-		constraints/mbist.sdc $(OPENROAD_COMMON),)
+	$(call STAMP,$< flow/eco.tcl flow/eco_procs.tcl flow/eco_finish.tcl flow/eco_route.tcl flow/eco_check.py \
+		flow/eco_spef.py constraints/scan_shift.sdc constraints/mbist.sdc $(OPENROAD_COMMON),)
 
 $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_eco.stamp $(FLOW_BUILD)/5_route.odb
 	$(call OPENROAD_STEP,5_eco,eco)
+	$(call OPENROAD_STEP,5_eco_finish,eco_finish)
 
 # Threshold-voltage ECO on the routed database: flavour swaps on failing setup paths, no routing
-$(FLOW_BUILD)/5_vt.stamp: $(FLOW_BUILD)/5_route.stamp FORCE
+$(FLOW_BUILD)/5_vt.stamp: $(FLOW_BUILD)/5_eco.stamp FORCE
 	$(call STAMP,$< flow/vt_eco.tcl constraints/scan_shift.sdc constraints/mbist.sdc $(OPENROAD_COMMON),)
 
-$(FLOW_BUILD)/5_vt.odb: $(FLOW_BUILD)/5_vt.stamp $(FLOW_BUILD)/5_route.odb
+$(FLOW_BUILD)/5_vt.odb: $(FLOW_BUILD)/5_vt.stamp $(FLOW_BUILD)/5_eco.odb
 	$(call OPENROAD_STEP,5_vt,vt_eco)
 
 # Final database, extraction, reports and views

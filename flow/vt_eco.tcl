@@ -5,7 +5,7 @@
 # stand as they are and the stage needs no routing. Anything else that the resizer might do is refused
 # by the check at the end.
 source flow/load.tcl
-load_design 5_route
+load_design 5_eco
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 
@@ -15,7 +15,7 @@ set ::clock_tree_built 1
 set extract_script $build/5_vt_extract.tcl
 set script [open $extract_script w]
 puts $script {source flow/load.tcl
-load_design 5_route
+load_design 5_eco
 define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/5_vt_start.spef}
