@@ -668,3 +668,7 @@ Open items
 - Hold at FF is +5.8 ps, at a macro chip enable whose hold time comes from the
   typical-only macro view.
 - Scan capture is not timed, and the project has no test patterns.
+- The views of release 1.0 come from a chain without the repair ECO. Since
+  commit 72ba4e3 that stage adds 16 hold buffers on the routed tile and raises
+  hold at FF to +8.0 ps (run record "Repair ECO on the routed tile"). Its views
+  come with the next release.

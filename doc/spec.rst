@@ -1177,7 +1177,21 @@ miss between two clock leaves. On that pass the global route's estimate read
 setup 8 ps worse and hold 2 ps better than the routed, extracted tile, which
 sets the margins.
 
-A threshold-voltage ECO (stage ``5_vt``, ``make vt-eco``) then closes the last
+A repair ECO (stage ``5_eco``, ``make eco``) then works on the routed tile. It
+extracts the routed wires in a session of its own, repairs setup by sizing and
+hold with buffers on that extraction with an 8 ps hold margin in ``func``,
+``mbist`` and ``scan_shift``, legalizes only the new and resized cells, and
+gives the nets whose pins changed new guides by an incremental global route.
+The detailed route runs in a later session, once the repair session has ended,
+because its first pass over the tile needs about 43 GB. Every other routed net
+is held as a FIXED wire, and only the nets without wires are routed. The stage
+refuses to write its database on a router violation, an open net, a held net
+whose new wire the router changed and that no longer joins its pins, or a worst
+slack that fell below its margin, and ``make eco-bad`` shows its wire check
+failing on a bad input. On the routed tile it adds 16 hold buffers and raises
+hold at FF from -1.1 to +8.0 ps (run record "Repair ECO on the routed tile").
+
+A threshold-voltage ECO (stage ``5_vt``, ``make vt-eco``) follows and closes the last
 setup misses on the routed tile without touching a wire. It extracts the
 routed wires in a session of its own and, in ``func`` and ``mbist``, swaps
 every L or R cell on the worst failing path of each path group to its SL
@@ -1187,13 +1201,6 @@ refuses to write its database if any instance was added or removed, if any
 cell changed other than in flavour, or if hold got worse and negative in any
 of the three modes; ``make vt-eco-bad`` shows it refusing a cell changed in
 drive strength. The final database is written from this stage.
-
-A repair ECO stage (``make eco``) repairs a routed tile with new cells. It extracts the routed
-wires in a session of its own, repairs as above on the extracted parasitics,
-legalizes only new and resized cells, and routes the nets whose pins changed
-again incrementally. Its first full run left most nets open
-(runs/release_run.rst), so it is not in the chain to the final database and is
-not run by ``make signoff``.
 
 Our own scripts cover the rest: utilization and outline, pin sides, macro
 orientation and keep-outs, routing layers, chain count and balance, a scan

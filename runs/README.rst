@@ -173,3 +173,25 @@ are for ``core_clk``. Area is cell area without macros.
      - 15,500 at sign-off
      - 106,363 standard cells at sign-off, no fill
      - release_1_0.rst
+   * - repair ECO with the machine to itself
+     - 430c10d (tile), the split stage of 72ba4e3 before its check of changed held nets
+     - ECO repairs and route on the routed tile; wire check refused one changed held net
+     - +15.4 (stage's extraction)
+     - 0
+     - -1.1 before, +8.0 after (func and scan_shift, FF)
+     - 0 (incremental global route)
+     - 0 router violations, 0 open nets
+     - n/a
+     - 16 cells added by the ECO
+     - eco_stage.rst
+   * - sign-off with the repair ECO in the chain
+     - 72ba4e3 (stages to the detailed route from the release build)
+     - routed, repair ECO, threshold-voltage ECO, GDS, sign-off: SIGNOFF PASS, 28 groups
+     - +15.4
+     - 0
+     - +8.0 (func, mbist and scan_shift, FF)
+     - 0
+     - 0 (sign-off DRC pass)
+     - 15,501.1 at sign-off
+     - 106,379 standard cells at sign-off, no fill
+     - eco_stage.rst

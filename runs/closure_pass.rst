@@ -838,10 +838,10 @@ Layout
 Not run or not done
 ~~~~~~~~~~~~~~~~~~~
 
-- The repair ECO stage (``make eco``) is still out of the chain to the final database. Its cause
-  is found and mended, but its detailed route on this tile has not yet run to the end (run record
-  "Repair ECO on the routed tile"). The threshold-voltage stage fixed the routed tile's last hold
-  miss without new cells.
+- The repair ECO stage (``make eco``) was out of the chain to the final database on this pass.
+  Its cause was found and mended, but its detailed route on this tile had not yet run to the end.
+  The threshold-voltage stage fixed the routed tile's last hold miss without new cells. A later run
+  put the stage in the chain (run record "Repair ECO on the routed tile").
 - Hold at the macro ``ce_in`` pins and every macro figure rest on the fakeram's typical-only view
   and are estimates.
 - The DRC deck ran on 104 of the die's 520 windows, as the sign-off command draws them.

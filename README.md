@@ -23,6 +23,15 @@ SIGNOFF_FLAGS=--release` in a clean checkout of it ended in `SIGNOFF PASS douse_
 the record group included, repeated every figure of the clean rebuild and gave the same own-check
 results (the one-lane miss included) in 147 minutes.
 
+**Since release 1.0 the repair ECO stage is in the chain** (commit 72ba4e3, runs/eco_stage.rst).
+It adds 16 hold buffers on the routed tile and routes them with every other wire held.
+`make signoff SIGNOFF_FLAGS=--record` with it, run in a build whose stages up to the detailed route
+came from the release build, ended in `SIGNOFF PASS douse_tile: 28 passed`. Hold at FF rose from
++5.8 to +8.0 ps (+22.4 ps at SS, +15.8 ps at TT). Setup, full-load power, the worst rail's IR drop,
+skew, the idle and one-lane ratios, the SLVT share and the gated share read as in the table below,
+and 16 more standard cells were placed (106,379). A clean-checkout run with the stage in the chain has not run yet,
+so the table keeps the clean rebuild's figures.
+
 ## Targets and measured results
 
 Figures come from the closure pass's clean rebuild (commit 7a5e9d2, runs/closure_pass.rst),
@@ -77,21 +86,18 @@ um, which scale to 2.33% and 2.78% at 1.25 times full load against 3%.
 
 Closed on the closure pass: the full-load power window (100% macro duty over the window that power
 and IR use), skew at every corner, hold margin (+1.3 to +5.8 ps, by the threshold-voltage stage),
-and tests for the second mutant draw (27 of 30, bar 26). Open, with the pending rows of
+and tests for the second mutant draw (27 of 30, bar 26). Closed after it: the repair ECO stage on
+the routed tile (hold at FF +8.0 ps). Open, with the pending rows of
 `signoff/pending` (own checks under keys without a colon):
 
 - `power_ratio_one_lane`: one busy lane takes 53.2% of full-load standard-cell power against 40%.
   With one lane L = 5.13 mW and the power common to one_lane and full_load I + S = 6.55 mW, the
   target needs I + S at most L/3 = 1.71 mW. Three clock structures were tried and the best is in
   the chain (runs/closure_pass.rst); the update path's share is set by the frozen RTL.
-- The repair ECO stage (`make eco`), which adds cells on a routed tile, is not in the chain to the
-  final database and not run by `make signoff`. Its first full run left 95,927 of 105,338 nets open
-  (runs/release_run.rst). The cause is found and the stage now holds every untouched wire as FIXED and
-  routes only the nets it changed, with a wire-by-wire check of the rest (`make eco-bad` shows the
-  check failing). On the rebuilt tile its repairs ran (14 hold buffers), but its detailed route was
-  held to 18 GB beside the release run and did not fit, so it has no routed result on the tile yet
-  (runs/eco_stage.rst). The routed tile's last misses are fixed by the threshold-voltage stage, which
-  swaps cell flavours without new wires.
+- The repair ECO stage (`make eco`) is in the chain, but its sign-off run reused the release
+  build's stages up to the detailed route, and no clean-checkout `make signoff` has run with it.
+  The router changed one held net beside a new buffer although its wire was FIXED. The stage lists
+  such a net and checks it for connection and design rules (runs/eco_stage.rst).
 
 Also known:
 
@@ -110,8 +116,9 @@ Also known:
 From a clean checkout, `make signoff` builds everything and runs the sign-off command and our own
 checks; `make handoff` then collects the views in `build/handoff/`. On the release run this took
 147 minutes on 15 cores with `THREADS=8` (detailed routing 63.5 minutes, the sign-off command
-26 minutes). Detailed routing holds 40 GB, so the machine needs 48 GB and nothing else large may
-run beside it. Every other stage stays under 6 GB. The flow repeats exactly at a fixed thread
+26 minutes), and the repair ECO, which joined the chain after it, adds about 110 minutes. Detailed
+routing holds 40 GB and the repair ECO's route 43 GB, so the machine needs 48 GB and nothing else
+large may run beside them. Every other stage stays under 8 GB. The flow repeats exactly at a fixed thread
 count, so keep `THREADS=8`. A stage is redone only when the content of its inputs changes.
 `build/` may be a link to a folder elsewhere; every result in it is rebuilt from committed files.
 
@@ -152,10 +159,10 @@ CI runs `make check` (about 17 minutes).
 | `make check` | the test command that CI runs: bench, mutants and coverage through `signoff`, the flow to global placement, `signoff --early` on the placed database, and the floorplan check with its bad input |
 | `make bench` | the testbench on the RTL (`signoff run signoff/douse_tile.toml --only lock,design,bench`) |
 | `make place` | synthesis, floorplan, macros, pins, power grid, scan swap, global placement, scan stitching and repair in `build/flow/` |
-| `make gds` | clock tree and repair, global route with slew, setup and hold repair on its estimate in every mode, fill, detailed routing, the final database with its DEF, netlist, SDC, abstract LEF and SPEF, and the GDS |
+| `make gds` | clock tree and repair, global route with slew, setup and hold repair on its estimate in every mode, fill, detailed routing, the repair and threshold-voltage ECOs, the final database with its DEF, netlist, SDC, abstract LEF and SPEF, and the GDS |
 | `make views` | Liberty timing views of the routed tile, one corner a session |
-| `make vt-eco` | the threshold-voltage ECO on the routed database (stage `5_vt`, in the chain to the final database); `make vt-eco-bad` shows its check refusing a bad input |
-| `make eco` | the repair ECO stage on the routed database (not in the chain to the final database and not run by `make signoff`, see Closed and open); `make eco-bad` shows its wire check failing on a bad input |
+| `make vt-eco` | the threshold-voltage ECO after the repair ECO (stage `5_vt`, which writes the final database); `make vt-eco-bad` shows its check refusing a bad input |
+| `make eco` | the repair ECO on the routed database (stage `5_eco`, before the threshold-voltage stage): hold buffers and sizing, then a detailed route of the changed nets with every other wire held; `make eco-bad` shows its wire check failing on a bad input |
 | `make images` | pictures of the routed tile (placement, routing, clock nets) in `build/flow/reports/` |
 | `make handoff` | the hand-off views in `build/handoff/` with their manifest (GDS, abstract LEF, netlist, Liberty and SPEF at SS, TT and FF, the modes' SDC, pin map), after `make signoff`; `make handoff-ports` times the SS view at its ports against flat sign-off; `make handoff-bad` shows each view check failing |
 | `make power-units` | power of each unit and clock-tree level over the three power windows |
