@@ -11,9 +11,9 @@ must deliver ``clk`` to every tile's pin at the same time, and the tile's own
 insertion delay then does the rest.
 
 This guide gives what the chip team needs to place, connect, time, power and
-test the tiles. Figures come from the clean rebuild of the closure pass at
-commit 7a5e9d2 (run record "Closure pass", section Sign-off rebuild), which the
-sign-off command passed, unless a table says otherwise.
+test the tiles. Figures come from the release run of release 1.1 at commit
+a5717eb (run record "Release 1.1"), which the sign-off command passed, and
+the hand-off views are that run's.
 The tile's behaviour is specified in "Douse-SDS scheduler tile" and its ports,
 formats and registers in "Douse-SDS interface".
 
@@ -309,7 +309,7 @@ output register in the same cycle.
      - 625
      - 625
      - 62.6, 262.4
-     - 31.2, 115.9
+     - 50.9, 115.3
 
 The minimum input and output delays are 0, and the same budgets hold in
 ``mbist``, and in ``scan_shift`` against ``scan_clk``. The sign-off command
@@ -434,7 +434,7 @@ Power and IR drop
 
 Power is measured at TT on the final netlist with extracted parasitics, over
 the windows of the testbench's three power runs, by ``make power-ratio`` on
-the closure pass's clean rebuild (commit 7a5e9d2). The full-load window covers
+the release run of release 1.1. The full-load window covers
 exactly the cycles in which all ten macros are accessed (``make macro-check``
 reads 100% duty at the macro pins). The macro column is the fakeram Liberty's
 own power, an estimate.
@@ -455,18 +455,18 @@ own power, an estimate.
      - 2121 to 2312 ns, 153 cycles
      - 8.425
      - 7.928
-     - 5.590
+     - 5.591
      - 22.850
      - 44.791
-     - 100% (21.943 mW)
+     - 100% (21.944 mW)
    * - one_lane
      - 491 ns, 393 cycles
      - 5.600
      - 3.513
-     - 2.566
+     - 2.567
      - 12.393
-     - 24.071
-     - 53.2% (11.679 mW)
+     - 24.072
+     - 53.2% (11.680 mW)
    * - idle
      - 1001 ns, 801 cycles
      - 2.669
@@ -510,8 +510,8 @@ the bump sites above as ideal sources:
 Static drop is linear in current, so 1.25 times full load scales it by 1.25.
 The chip's own grid and package drop add to this, so the chip's share of the
 3% is what the tile leaves: 0.67% on VDD and 0.22% on VSS at 1.25 times full
-load. The map is in the run record "Closure pass" (section IR drop) and is
-drawn by ``make ir-map``.
+load. The map is in the run record "Release 1.1" and is drawn by
+``make ir-map``.
 
 Scan
 ----
@@ -537,7 +537,7 @@ A tester shifts as follows:
    rising edges (2,250 for chain 7, whose lockup latch adds no cycle).
 
 ``make scan-shift`` shifts 256 bits through every chain of the final netlist
-and passed on the closure pass. Only shift is timed. No mode times a capture
+and passed on release 1.1. Only shift is timed. No mode times a capture
 cycle (``scan_en`` low with ``scan_mode`` high), and the project has no test
 patterns. After a reset every ``scan_out`` reads 1 on the final netlist
 (``make xcheck-final``).
@@ -595,10 +595,12 @@ software writes them before sending work.
 What was signed off
 -------------------
 
-The sign-off command (signoff 1.6d) passed the closure pass's clean rebuild
-(``make signoff`` in a clean checkout of commit 7a5e9d2) with 28 groups, and
-the release run of release 1.0 (commit 430c10d, tag ``v1.0``) with the release
-bars and 29 groups, every figure equal to the rebuild's record. It
+The sign-off command (signoff 1.6d) passed the release run of release 1.1
+(``make signoff`` with the release bars in a clean checkout of commit a5717eb,
+tag ``v1.1``, run record "Release 1.1") with 29 groups, the record group
+included. Release 1.1 adds the repair ECO stage to the chain of release 1.0
+(commit 430c10d, tag ``v1.0``) and of the closure pass's clean rebuild
+(commit 7a5e9d2), which the command passed before it. It
 judged the tile flat in ``func``, ``scan_shift`` and ``mbist`` at SS, TT and
 FF, with 5% derates early and late and its own extraction:
 
@@ -607,12 +609,12 @@ FF, with 5% derates early and late and its own extraction:
    :widths: 40 60
 
    * - item
-     - closure pass, clean rebuild
+     - release 1.1
    * - setup at SS, ``func`` / ``mbist`` / ``scan_shift``
-     - +15.4 / +62.7 / +832.5 ps
+     - +15.4 / +62.7 / +830.2 ps
    * - hold, every mode
-     - +5.8 ps at FF (worst, a macro chip enable), +15.7 ps at TT, +22.3 ps
-       at SS
+     - +8.0 ps at FF (worst, inside a vertex read-modify-write pipeline),
+       +15.8 ps at TT, +22.4 ps at SS
    * - port budgets, port skew, clock slew
      - pass in every mode and corner
    * - slew, capacitance
@@ -665,10 +667,9 @@ Open items
   them, and the router must follow the tile's own bit order.
 - The bump sites of abutting tiles do not form one 50 um lattice (Power grid
   and bumps).
-- Hold at FF is +5.8 ps, at a macro chip enable whose hold time comes from the
-  typical-only macro view.
+- Hold at FF is +8.0 ps, the repair ECO's margin. Paths into the macros take
+  their hold times from the typical-only macro view.
 - Scan capture is not timed, and the project has no test patterns.
-- The views of release 1.0 come from a chain without the repair ECO. Since
-  commit 72ba4e3 that stage adds 16 hold buffers on the routed tile and raises
-  hold at FF to +8.0 ps (run record "Repair ECO on the routed tile"). Its views
-  come with the next release.
+- In the repair ECO the router changed one held net beside a new buffer,
+  although its wire was FIXED. The stage checks that net for connection and
+  design rules (run record "Repair ECO on the routed tile").

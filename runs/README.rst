@@ -195,3 +195,14 @@ are for ``core_clk``. Area is cell area without macros.
      - 15,501.1 at sign-off
      - 106,379 standard cells at sign-off, no fill
      - eco_stage.rst
+   * - release 1.1
+     - a5717eb (``v1.1``)
+     - clean checkout: routed, repair ECO, threshold-voltage ECO, GDS, sign-off with ``--release``: SIGNOFF PASS, 29 groups
+     - +15.4
+     - 0
+     - +8.0 (func, mbist and scan_shift, FF)
+     - 0
+     - 0 (sign-off DRC pass)
+     - 15,501.1 at sign-off
+     - 106,379 standard cells at sign-off, no fill
+     - release_1_1.rst

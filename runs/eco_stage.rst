@@ -276,7 +276,7 @@ What failed and what is open
 * On ``gcd`` the router and its own checker disagree on four violations of one new net, of a kind
   that the checker also finds on the stock route.
 * The run in the chain (section "In the chain") reused the release build's stages up to the detailed
-  route. A clean-checkout ``make signoff`` with the stage in the chain has not run yet.
+  route. The clean-checkout run of release 1.1 repeated it exactly (run record "Release 1.1").
 * The stage also held special wires (a special copy of every held wire) on ``gcd``: the route came
   out clean, but the router then stopped with ``DRT-0300 Preferred access point is not found`` when
   it wrote the access points of the pins on special nets.

@@ -8,34 +8,26 @@ on a 96-bit credit link, and registers sit behind AXI4-Lite. The tile is built f
 800 MHz (`douse_tile`, `LANES = 3`: 6 edge banks of 256x128 and 4 vertex banks of 256x64), on a
 die of 255.204 x 196.290 um fixed at RTL freeze (commit 6fa2865).
 
-![routed tile, closure pass](runs/img/closure_pass_routing.png)
+![routed tile, release 1.1](runs/img/eco_chain_routing.png)
 
-The closure pass (runs/closure_pass.rst) is **signed off by the sign-off command**: `make signoff`
-in a clean checkout of commit 7a5e9d2, with an empty build folder, ended in `SIGNOFF PASS
-douse_tile: 28 passed` (signoff 1.6d), and its figures are committed in runs/signoff.csv. Every
-own check passed except one. **The tile is not signed off at the one-lane power target**: one busy
-lane takes 53.2% of full-load standard-cell power against 40%. The update path runs at its
-full-load rate with one lane as with three, which alone keeps the ratio above 46%, and the RTL is
-frozen. The miss stands in `signoff/pending`, so `make signoff` itself exits with a failure.
+**Release 1.1 is commit a5717eb, tagged `v1.1`** (runs/release_1_1.rst). It is signed off by the
+sign-off command: `make signoff SIGNOFF_FLAGS=--release` in a clean checkout, with an empty build
+folder, built the tile from RTL to GDS with the repair ECO in the chain and ended in `SIGNOFF PASS
+douse_tile: 29 passed` (signoff 1.6d), the record group included, in 256 minutes. Its figures are
+committed in runs/signoff.csv. Every own check passed except one. **The tile is not signed off at
+the one-lane power target**: one busy lane takes 53.2% of full-load standard-cell power against 40%.
+The update path runs at its full-load rate with one lane as with three, which alone keeps the ratio
+above 46%, and the RTL is frozen. The miss stands in `signoff/pending`, so `make signoff` itself
+exits with a failure.
 
-**Release 1.0 is commit 430c10d, tagged `v1.0`** (runs/release_1_0.rst). `make signoff
-SIGNOFF_FLAGS=--release` in a clean checkout of it ended in `SIGNOFF PASS douse_tile: 29 passed`,
-the record group included, repeated every figure of the clean rebuild and gave the same own-check
-results (the one-lane miss included) in 147 minutes.
-
-**Since release 1.0 the repair ECO stage is in the chain** (commit 72ba4e3, runs/eco_stage.rst).
-It adds 16 hold buffers on the routed tile and routes them with every other wire held.
-`make signoff SIGNOFF_FLAGS=--record` with it, run in a build whose stages up to the detailed route
-came from the release build, ended in `SIGNOFF PASS douse_tile: 28 passed`. Hold at FF rose from
-+5.8 to +8.0 ps (+22.4 ps at SS, +15.8 ps at TT). Setup, full-load power, the worst rail's IR drop,
-skew, the idle and one-lane ratios, the SLVT share and the gated share read as in the table below,
-and 16 more standard cells were placed (106,379). A clean-checkout run with the stage in the chain has not run yet,
-so the table keeps the clean rebuild's figures.
+Release 1.0 (commit 430c10d, tag `v1.0`, runs/release_1_0.rst) is the same design without the
+repair ECO stage, which adds 16 hold buffers on the routed tile and raises hold at FF from +5.8 to
++8.0 ps (runs/eco_stage.rst).
 
 ## Targets and measured results
 
-Figures come from the closure pass's clean rebuild (commit 7a5e9d2, runs/closure_pass.rst),
-measured by the sign-off command or by our own checks on its routed, extracted database. Timing is
+Figures come from the release 1.1 run (commit a5717eb, runs/release_1_1.rst), measured by the
+sign-off command or by our own checks on its routed, extracted database. Timing is
 at SS for setup and at SS, TT and FF for hold, with 5% derates.
 
 | target | specification | measured | measured by |
@@ -43,16 +35,16 @@ at SS for setup and at SS, TT and FF for hold, with 5% derates.
 | lane time, two 256-key lists | at most 140 cycles | 135 cycles | bench `test=throughput`, sign-off function group |
 | full-load bank duty, edge / vertex | at least 95% | 100% / 100% at the macro pins over the 153-cycle power window | `make macro-check` |
 | core clock setup | 800 MHz | +15.4 ps in func, +62.7 ps in mbist at SS | sign-off |
-| hold at SS, TT and FF | no negative slack | +5.8 ps at FF (worst), +15.7 ps at TT, +22.3 ps at SS | sign-off |
+| hold at SS, TT and FF | no negative slack | +8.0 ps at FF (worst), +15.8 ps at TT, +22.4 ps at SS | sign-off |
 | slew | 320 ps | 0 pins over, worst 298.7 ps at SS | sign-off |
 | clock insertion at every core flop and macro | at most 350 ps at SS | 268.5 to 345.2 ps | `make clock-check` |
 | core clock skew | at most 80 ps | 76.7 ps at SS, 62.2 ps at TT, 59.7 ps at FF | `make clock-check` |
 | utilization | 53% | 52.65% placed; 57.0% at sign-off after the clock tree and repairs | sign-off |
 | width to height | 1.3 | 1.3001 | `make outline-check` |
-| placed instances | about 50,000 | 91,604 placed, 106,363 standard cells at sign-off (taps excluded, no fill) | sign-off |
+| placed instances | about 50,000 | 91,604 placed, 106,379 standard cells at sign-off (taps excluded, no fill) | sign-off |
 | static IR drop at 1.25 x full load | 3% per rail (2.4% at full load) | 1.86% on VDD, 2.22% on VSS at full load (13.0 and 15.5 mV), 2.33% and 2.78% scaled | sign-off, `make ir-map` |
-| idle standard-cell power | at most 15% of full load | 13.2% (2.901 of 21.943 mW) | `make power-ratio` |
-| one-lane standard-cell power | at most 40% of full load | 53.2% (11.679 of 21.943 mW): **miss** | `make power-ratio` |
+| idle standard-cell power | at most 15% of full load | 13.2% (2.901 of 21.944 mW) | `make power-ratio` |
+| one-lane standard-cell power | at most 40% of full load | 53.2% (11.680 of 21.944 mW): **miss** | `make power-ratio` |
 | macros enabled only for an access | every cycle | no enable without an access in all three power windows | `make macro-check` |
 | SLVT share | at most 28% of cells | 5.49% | `make vt-check` |
 | flops behind clock gates | at least 90% | 99.40%, at most 2 gates on a path | `make gating-check` |
@@ -66,13 +58,13 @@ at SS for setup and at SS, TT and FF for hold, with 5% derates.
 ## Power and IR drop
 
 At TT on the final netlist with extracted parasitics, over the bench's three power windows
-(`make power-ratio`, closure pass, commit 7a5e9d2). The macro column is the fakeram Liberty's own
+(`make power-ratio`, release 1.1, commit a5717eb). The macro column is the fakeram Liberty's own
 power, an estimate.
 
 | run | window | clock (mW) | sequential (mW) | combinational (mW) | macro (mW) | total (mW) | standard cells to full load |
 |---|---|---|---|---|---|---|---|
-| full_load | 2121 to 2312 ns, 153 cycles | 8.425 | 7.928 | 5.590 | 22.850 | 44.791 | 100% (21.943 mW) |
-| one_lane | 491 ns, 393 cycles | 5.600 | 3.513 | 2.566 | 12.393 | 24.071 | 53.2% (11.679 mW) |
+| full_load | 2121 to 2312 ns, 153 cycles | 8.425 | 7.928 | 5.591 | 22.850 | 44.791 | 100% (21.944 mW) |
+| one_lane | 491 ns, 393 cycles | 5.600 | 3.513 | 2.567 | 12.393 | 24.072 | 53.2% (11.680 mW) |
 | idle | 1001 ns, 801 cycles | 2.669 | 0.152 | 0.079 | 1.289 | 4.189 | 13.2% (2.901 mW) |
 
 The sign-off command adds the specification's macro power (2.5 mW for each active edge bank and
@@ -80,27 +72,27 @@ The sign-off command adds the specification's macro power (2.5 mW for each activ
 load gives 13.0 mV (1.86%) on VDD at (165.6, 19.7) um and 15.5 mV (2.22%) on VSS at (48.0, 106.4)
 um, which scale to 2.33% and 2.78% at 1.25 times full load against 3%.
 
-![static IR drop at full load](runs/img/closure_pass_ir.png)
+![static IR drop at full load](runs/img/eco_chain_ir.png)
 
 ## Closed and open
 
 Closed on the closure pass: the full-load power window (100% macro duty over the window that power
 and IR use), skew at every corner, hold margin (+1.3 to +5.8 ps, by the threshold-voltage stage),
 and tests for the second mutant draw (27 of 30, bar 26). Closed after it: the repair ECO stage on
-the routed tile (hold at FF +8.0 ps). Open, with the pending rows of
+the routed tile (hold at FF +8.0 ps), and a clean-checkout sign-off run with it in the chain
+(release 1.1). Open, with the pending rows of
 `signoff/pending` (own checks under keys without a colon):
 
 - `power_ratio_one_lane`: one busy lane takes 53.2% of full-load standard-cell power against 40%.
   With one lane L = 5.13 mW and the power common to one_lane and full_load I + S = 6.55 mW, the
   target needs I + S at most L/3 = 1.71 mW. Three clock structures were tried and the best is in
   the chain (runs/closure_pass.rst); the update path's share is set by the frozen RTL.
-- The repair ECO stage (`make eco`) is in the chain, but its sign-off run reused the release
-  build's stages up to the detailed route, and no clean-checkout `make signoff` has run with it.
-  The router changed one held net beside a new buffer although its wire was FIXED. The stage lists
-  such a net and checks it for connection and design rules (runs/eco_stage.rst).
 
 Also known:
 
+- In the repair ECO the router changed one held net beside a new buffer although its wire was
+  FIXED. The stage lists such a net and checks it for connection and design rules
+  (runs/eco_stage.rst), so it leaves all but the changed nets' routing alone, not every wire.
 - The placed instance count is far above the plan's 50,000 (see runs/trial_synthesis.rst).
 - BIST start samples the idle state three cycles late, so the host must stop NoC traffic before
   it starts BIST (specification, section Test).
@@ -114,9 +106,9 @@ Also known:
 ## Rebuilding
 
 From a clean checkout, `make signoff` builds everything and runs the sign-off command and our own
-checks; `make handoff` then collects the views in `build/handoff/`. On the release run this took
-147 minutes on 15 cores with `THREADS=8` (detailed routing 63.5 minutes, the sign-off command
-26 minutes), and the repair ECO, which joined the chain after it, adds about 110 minutes. Detailed
+checks; `make handoff` then collects the views in `build/handoff/`. On the release 1.1 run this
+took 256 minutes on 15 cores with `THREADS=8` (detailed routing 67 minutes, the repair ECO
+100 minutes, the sign-off command 27 minutes). Detailed
 routing holds 40 GB and the repair ECO's route 43 GB, so the machine needs 48 GB and nothing else
 large may run beside them. Every other stage stays under 8 GB. The flow repeats exactly at a fixed thread
 count, so keep `THREADS=8`. A stage is redone only when the content of its inputs changes.
