@@ -40,6 +40,12 @@ which is in ``signoff/pending``::
    FAIL one_lane ratio: 53.2% of full-load standard-cell power (11.680 of 21.944 mW), limit 40%
    PASS skew at SS: 76.7 ps between dispatcher.entry_key[4][28]$_DFFE_PP_/CLK (345.2 ps, from _149452__clone_4) and scheduler.start_ptr_b[11]$_DFFE_PP_/CLK (268.5 ps, from _149605__clone_1), limit 80 ps
 
+The sign-off command's clock skew figure reads 97.6 ps, with no bar. As on the third pass it comes
+from ``scan_clk`` in ``scan_shift`` at SS, between the lockup latch ``scan_lockup_7/CLK`` (346.9 ps)
+and ``bank_pairs[2].banks[1].generator.bank_wd[25]`` (249.2 ps), in the sink lines of that
+session's ``sta.tsv``. The same lines spread ``core_clk`` by 66.4, 55.8 and 54.5 ps at SS, TT and
+FF in ``func``, and our clock check, which also counts the macro clock pins, reads 76.7 ps at SS.
+
 The IR map read 15.55 mV (2.22%) on VSS, and ``make signoff`` exited with a failure because of the
 one-lane miss, as it must. ``make handoff`` then collected the views from the
 release build, and every view check passed (14 of 14 views, sign-off verdict PASS, the GDS, the
