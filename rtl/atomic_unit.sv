@@ -89,6 +89,11 @@ module atomic_unit
   logic              side_active;
   logic [3:0]        group_blocked;
   logic              side_link_blocked;
+  logic              host_rx_match;
+  logic [3:0]        host_group_match;
+  logic              update_waits;
+  logic              host_yield;
+  logic              update_first;
   logic [3:0]        slot_valid;
   logic [3:0][9:0]   slot_vertex;
   logic [3:0]        slot_op;
@@ -190,7 +195,7 @@ module atomic_unit
   // closed every side turn, so received updates starved.
   logic side_done;
 
-  assign side_done = (!side_host_valid || slot_take[0]) && (!rx_valid || slot_take[1]);
+  assign side_done = (!side_host_valid || host_yield || slot_take[0]) && (!rx_valid || slot_take[1]);
 
   always_ff @(posedge clk) begin
     if (rst) side_turn <= 1'b0;
@@ -208,7 +213,29 @@ module atomic_unit
     end
   end
 
-  assign side_link_blocked = side_host_valid && host_vertex == rx_vertex;
+  // host and update turns on one vertex
+  // A host request and an update of its vertex that both wait take turns entering the table.
+  // Without turns a stream of GETs or SETs to one vertex, each allocating in the cycle the
+  // previous entry retires, held received and dispatch updates of that vertex for good.
+  assign host_rx_match = rx_valid && host_vertex == rx_vertex;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      host_group_match[i] = group_valid[i] && group_vertex[i] == host_vertex;
+    end
+  end
+
+  assign update_waits = host_rx_match || (|host_group_match);
+  assign host_yield = update_first && update_waits;
+
+  always_ff @(posedge clk) begin
+    if (rst) update_first <= 1'b0;
+    else if (host_ready) update_first <= update_waits;
+    else if (rx_ready && host_rx_match) update_first <= 1'b0;
+    else if (group_active && |(slot_take & host_group_match)) update_first <= 1'b0;
+  end
+
+  assign side_link_blocked = side_host_valid && host_vertex == rx_vertex && !update_first;
 
   // hit detection
   // Both groups are compared against the table and only the results are selected, which
@@ -249,7 +276,7 @@ module atomic_unit
       slot_op = {group_op[3:2], rx_op, 1'b0};
       slot_operand = {group_operand[3:2], rx_operand, host_value[31:0]};
       slot_local = 4'b0001;
-      slot_blocked = {2'b00, side_link_blocked, 1'b0};
+      slot_blocked = {2'b00, side_link_blocked, host_yield};
       slot_hit = {2'b00, compare_hit[5:4]};
       slot_open = {2'b00, compare_open[5:4]};
       slot_early = {2'b00, compare_early[5:4]};

@@ -45,10 +45,16 @@ module link_rx
     if (link_in_valid) in_message_q <= link_in_data[64:0];
   end
 
+  // The up and credit flops clear one edge after the synchronized reset rises, so the
+  // reset also masks both ports. The neighbor then never sees this side up in reset.
+  logic up_q;
+
   always_ff @(posedge clk) begin
-    if (rst) link_in_up <= 1'b0;
-    else link_in_up <= 1'b1;
+    if (rst) up_q <= 1'b0;
+    else up_q <= 1'b1;
   end
+
+  assign link_in_up = up_q & ~rst;
 
   // Owner check
   logic owner_match;
@@ -152,11 +158,15 @@ module link_rx
     else owed_q <= owed_next;
   end
 
+  logic credit_q;
+
   always_ff @(posedge clk) begin
-    if (rst) link_in_credit <= 1'b0;
-    else if (grant | link_in_credit) link_in_credit <= grant;
+    if (rst) credit_q <= 1'b0;
+    else if (grant | credit_q) credit_q <= grant;
   end
 
-  assign busy = received | (count_q != 3'd0) | rx_valid | (owed_q != 4'd0) | link_in_credit;
+  assign link_in_credit = credit_q & ~rst;
+
+  assign busy = received | (count_q != 3'd0) | rx_valid | (owed_q != 4'd0) | credit_q;
 
 endmodule

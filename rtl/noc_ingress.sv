@@ -108,13 +108,18 @@ module noc_ingress
   // Ready stays high only while the buffer can take both the flit that may be
   // in the port register next cycle and one more accepted in that cycle.
   logic ready_next;
+  logic ready_q;
 
-  assign ready_next = ~bist_active & ({1'b0, skid_count_next} + 3'(noc_in_ready) < 3'(SKID_DEPTH));
+  assign ready_next = ~bist_active & ({1'b0, skid_count_next} + 3'(ready_q) < 3'(SKID_DEPTH));
 
   always_ff @(posedge clk) begin
-    if (rst) noc_in_ready <= 1'b0;
-    else noc_in_ready <= ready_next;
+    if (rst) ready_q <= 1'b0;
+    else ready_q <= ready_next;
   end
+
+  // The ready flop clears one edge after the synchronized reset rises, so the reset also
+  // masks the port. Otherwise a flit could be taken at that edge and lost in reset.
+  assign noc_in_ready = ready_q & ~rst;
 
   // Head decode
   logic [FLIT_BITS-1:0] head;
@@ -182,6 +187,7 @@ module noc_ingress
   logic desc_slot_free;
   logic host_slot_free;
   logic fence_clear;
+  logic get_waiting;
   logic pop_desc;
   logic pop_edge;
   logic pop_get;
@@ -189,11 +195,14 @@ module noc_ingress
   logic pop_bad;
 
   assign decode_enable = head_valid & ~bist_active & ~fence_valid;
+  assign get_waiting = host_valid & ~host_is_set;
   assign desc_slot_free = ~desc_valid | desc_ready;
   assign host_slot_free = ~host_valid | host_ready;
   assign fence_clear = tile_quiet_q & (settle_q == 3'd0) & ~desc_valid & ~host_valid & ~edge_wr_valid & ~set_pending;
 
-  assign pop_desc = decode_enable & is_desc & desc_slot_free & ~set_pending;
+  // A GET waiting in the host register is not yet in the table, so a later descriptor
+  // waits behind it. Otherwise the descriptor's updates could reach the vertex first.
+  assign pop_desc = decode_enable & is_desc & desc_slot_free & ~set_pending & ~get_waiting;
   assign pop_edge = decode_enable & is_edge & ~is_bad;
   assign pop_get = decode_enable & is_get & host_slot_free;
   assign pop_set = decode_enable & is_set & host_slot_free & ~set_full;

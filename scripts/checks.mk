@@ -33,7 +33,9 @@ define expect_failure
 endef
 
 # Vt mix
-VT_CHECK = CHECK_DATABASE=$(CHECKS_PLACED) CHECK_SLVT_MAX_PCT=$(1) $(CHECKS_OPENROAD) scripts/check_vt_mix.tcl
+# Both the Vt mix and the gating share are counted on the final database, after the clock tree, the
+# repair ECO and the threshold-voltage swaps.
+VT_CHECK = CHECK_DATABASE=$(CHECKS_FINAL).odb CHECK_SLVT_MAX_PCT=$(1) $(CHECKS_OPENROAD) scripts/check_vt_mix.tcl
 
 vt-check:
 	@mkdir -p $(CHECKS_BUILD)
@@ -43,7 +45,7 @@ vt-check-bad:
 	$(call expect_failure,vt_check_bad,$(call VT_CHECK,2),slvt+share)
 
 # Clock gating
-GATING_CHECK = CHECK_DATABASE=$(CHECKS_PLACED) CHECK_MIN_GATED_PCT=$(1) CHECK_MAX_GATES=$(2) \
+GATING_CHECK = CHECK_DATABASE=$(CHECKS_FINAL).odb CHECK_MIN_GATED_PCT=$(1) CHECK_MAX_GATES=$(2) \
 	$(CHECKS_OPENROAD) scripts/check_gating.tcl
 
 gating-check:
