@@ -45,6 +45,7 @@ WAIT_ALL = 0x18
 SAMPLE = 0x19
 BURST = 0x1A
 AXI_RACE = 0x1B
+AFTER_MARK = 0x1C
 
 # neighbor commands
 NB_DRAIN = 0
@@ -94,6 +95,9 @@ PROBE_WORD = 0
 # cycles between the lane starts of descriptors that an idle tile accepts back to back
 START_SPACING = 8
 
+# cycles from an entry's allocation in the pending-address table to its retirement
+ENTRY_CYCLES = 6
+
 
 class Program:
     def __init__(self, name, lanes, seed):
@@ -138,8 +142,9 @@ class Program:
     def send(self, flit, gap=0):
         self.emit(NOC, a=gap, data=flit)
 
-    def expect(self, flit, mask_prop=False, mask_pointer=False, optional=False, alternative=None):
-        flags = int(mask_prop) | int(mask_pointer) << 1 | int(optional) << 2
+    def expect(self, flit, mask_prop=False, mask_pointer=False, optional=False, alternative=None,
+               lossy=False):
+        flags = int(mask_prop) | int(mask_pointer) << 1 | int(optional) << 2 | int(lossy) << 6
         if alternative is not None:
             flags |= 1 << 3
         self.emit(EXPECT, a=alternative or 0, b=flags, data=flit)
@@ -151,7 +156,7 @@ class Program:
         self.send(flit, gap)
         return tag
 
-    def get(self, vertex, gap=0, alternative=None):
+    def get(self, vertex, gap=0, alternative=None, lossy=False):
         tag = self.new_tag()
         word, prop_known, pointer_known = self.tile.get_expectation(vertex)
         if alternative is not None:
@@ -159,7 +164,7 @@ class Program:
             prop_known = True
             alternative = alternative[1]
         self.expect(getr_flit(tag, vertex, word), mask_prop=not prop_known,
-                    mask_pointer=not pointer_known, alternative=alternative)
+                    mask_pointer=not pointer_known, alternative=alternative, lossy=lossy)
         self.send(get_flit(tag, vertex), gap)
         return tag
 
@@ -842,6 +847,36 @@ def run_link(p):
     p.neighbor(NB_WAIT_COUNT, 12)
     p.get_all(locals_five)
     p.check_counters()
+
+    # A GET stream to one vertex from cycle 0 and a received update of it in cycle 60,
+    # followed by one a cycle to vertices on the other banks. The update waits at most for
+    # the GET in the table and for one more that holds the turn, two entry lifetimes, and
+    # the updates behind it wait no longer. GETs taken once it has settled must show it.
+    p.note("link: update beside GETs")
+    values = random.Random(77)
+    target = 77
+    others = [vertex for vertex in range(361, 413) if vertex % 4 != target % 4]
+    for vertex in [target] + others:
+        p.set(vertex, values.getrandbits(31))
+    p.fence(wait=True)
+
+    def batch():
+        p.link_in(make_key(TILE, target), OP_ADD, 12345, gap=60)
+        for vertex in others:
+            p.link_in(make_key(TILE, vertex), OP_ADD, 1)
+
+    batch()
+    p.neighbor(NB_SETTLE_TIMED, 0)
+    p.tile.settle_link()
+    old = p.tile.prop[target]
+    stream = [p.get(target, alternative=((old + 12345) & MASK32, old)) for _ in range(30)]
+    batch()
+    p.neighbor(NB_SETTLE_TIMED, 2 * ENTRY_CYCLES)
+    p.tile.settle_link()
+    p.emit(MARK, a=2)
+    p.wait_tags(stream)
+    p.emit(AFTER_MARK, a=stream[0], b=stream[-1], data=2 | 1 << 8)
+    p.get(target)
     p.finish()
 
 
@@ -1157,9 +1192,90 @@ def run_hazards(p):
             if lane != short_lane:
                 p.emit(CHECK_PENDING, a=tag)
         p.wait_tags(tags)
+    hazards_host_turns(p)
     p.fence(wait=True)
     p.check_counters(loose=True)
     p.finish()
+
+
+def hazards_host_turns(p):
+    values = random.Random(900)
+    u, v = 900, 901
+
+    # The GETs in front fill the held result port, so the GET of the common vertex still
+    # waits outside the table when the descriptor behind it is decoded. The port stays held
+    # for 100 cycles, well past the time the descriptor's update needs to reach the table.
+    p.note("hazards: GET before a descriptor")
+    p.fence(wait=True)
+    first = [make_key(TILE, value) for value in (7, 40, 41)]
+    second = [make_key(TILE, value) for value in (40, 42)]
+    p.set(u, 0, p.write_list(0, 0, first, pool=second))
+    p.set(v, 0, p.write_list(1, 0, second, pool=first))
+    for vertex in range(1, 7):
+        p.set(vertex, values.getrandbits(32))
+    p.set(40, 0x3E8)
+    p.fence(wait=True)
+    p.emit(READY, a=0, b=100)
+    tags = [p.get(vertex, gap=1) for vertex in range(1, 7)]
+    tags.append(p.get(40, gap=5))
+    tags.append(p.desc(u, v, OP_ADD, 1, gap=5))
+    p.wait(100)
+    p.emit(READY, a=100, b=100)
+    p.wait_tags(tags)
+    p.fence(wait=True)
+    p.get(40)
+
+    # A GET stream to one vertex beside a descriptor that updates it once. No other key of
+    # the lists is on that vertex's bank, so the GETs cost the other updates no port slot.
+    # Host requests take at most every other turn at the table, so the descriptor may take
+    # twice its idle time, plus two entry lifetimes for its update to the GETs' vertex. The
+    # stream outlasts that bound, and its DONE must come while the GETs still go on.
+    p.note("hazards: GETs beside dispatch")
+    target = 150
+    keys = [make_key(TILE, value) for value in range(200)
+            if value % 4 != target % 4 or value == target]
+    p.set(u, 0, p.write_list(0, 0, keys))
+    p.set(v, 0, p.write_list(1, 64, keys))
+    p.set(target, values.getrandbits(31))
+    p.fence(wait=True)
+    baseline = p.desc(u, v, OP_ADD, 1)
+    p.wait_tag(baseline)
+    p.fence(wait=True)
+    old = p.tile.prop[target]
+    loaded = p.desc(u, v, OP_ADD, 1)
+    stream = [p.get(target, gap=3 if index == 0 else 0, alternative=((old + 1) & MASK32, old))
+              for index in range(50)]
+    p.wait_tag(loaded)
+    p.emit(MARK, a=1)
+    p.emit(LATENCY, a=loaded, b=baseline, data=100 << 32 | 2 * ENTRY_CYCLES)
+    p.wait_tags(stream)
+    p.emit(AFTER_MARK, a=stream[0], b=stream[-1], data=1)
+    p.fence(wait=True)
+    p.get(target)
+
+    # A GET among received and dispatch updates of its vertex, ADD and MIN in turn so that
+    # none coalesce. Three entries of the vertex at most stand before it: the one live when
+    # it arrives and one update from each source that holds a turn.
+    p.note("hazards: GET among updates")
+    target = 4 * 95 + 3
+    single = 902
+    p.set(single, 0, p.write_list(2, 100, [make_key(TILE, target)]))
+    p.set(target, values.getrandbits(31))
+    p.fence(wait=True)
+    baseline = p.get(target)
+    p.wait_tag(baseline)
+    for index in range(40):
+        p.link_in(make_key(TILE, target), OP_MIN if index % 2 else OP_ADD,
+                  values.getrandbits(31) if index % 2 else 1)
+    tags = [p.desc(single, single, OP_ADD, 1) for _ in range(8)]
+    for offset in range(12):
+        tag = p.get(target, gap=offset % 3)
+        p.wait_tag(tag)
+        p.emit(LATENCY, a=tag, b=baseline, data=3 * ENTRY_CYCLES)
+    p.wait_tags(tags)
+    p.settle()
+    p.fence(wait=True)
+    p.get(target)
 
 
 def run_arrival(p):
@@ -1296,6 +1412,25 @@ def run_reset_core(p):
         p.wait_resets()
         p.axi_read(REG_ID)
         p.axi_read(REG_TILE_ID, mask=MASK22)
+
+    # GETs offered every cycle across a core reset that falls from two cycles before the first
+    # GET to one after it, with link updates arriving meanwhile. No port may take a request or
+    # return a credit while the logic is in reset. GETs taken before it may be lost, and those
+    # held at the port through it are taken after it and answered.
+    p.note("reset_core: flits across reset")
+    p.emit(WAIT_ALL)
+    p.neighbor(NB_DRAIN, 1)
+    for offset in range(4):
+        for index in range(16):
+            p.link_in(make_key(TILE, 960 + index), OP_ADD, 1)
+        p.core_reset(16, delay=8)
+        for index in range(8):
+            p.get(950 + index % 4, gap=6 + offset if index == 0 else 0, lossy=True)
+        p.wait_resets()
+        p.emit(WAIT_ALL)
+        p.emit(FLUSH, a=1)
+    p.settle()
+    p.axi_read(REG_TILE_ID, mask=MASK22)
 
     p.note("reset_core: access in reset")
     p.emit(WAIT_ALL)

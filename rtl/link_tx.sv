@@ -102,10 +102,16 @@ module link_tx
   // Output register
   logic [MESSAGE_BITS-1:0] message_q;
 
+  logic valid_q;
+
   always_ff @(posedge clk) begin
-    if (rst) link_out_valid <= 1'b0;
-    else if (send | link_out_valid) link_out_valid <= send;
+    if (rst) valid_q <= 1'b0;
+    else if (send | valid_q) valid_q <= send;
   end
+
+  // The valid flop clears one edge after the synchronized reset rises, so the reset also
+  // masks the port. A tile in reset then sends nothing.
+  assign link_out_valid = valid_q & ~rst;
 
   always_ff @(posedge clk) begin
     if (send) message_q <= queue_q[read_ptr_q];
@@ -113,6 +119,6 @@ module link_tx
 
   assign link_out_data = {31'd0, message_q};
 
-  assign busy = (count_q != 3'd0) | link_out_valid;
+  assign busy = (count_q != 3'd0) | valid_q;
 
 endmodule

@@ -128,15 +128,20 @@ module noc_egress
   // Output register
   // noc_out_ready is used unregistered here, as the load enable and the pop.
   logic out_free;
+  logic valid_q;
   logic [RESULT_BITS-1:0] out_result_q;
 
-  assign out_free = ~noc_out_valid | noc_out_ready;
+  assign out_free = ~valid_q | noc_out_ready;
   assign pop = out_free & (count_q != 3'd0);
 
   always_ff @(posedge clk) begin
-    if (rst) noc_out_valid <= 1'b0;
-    else if (out_free) noc_out_valid <= count_q != 3'd0;
+    if (rst) valid_q <= 1'b0;
+    else if (out_free) valid_q <= count_q != 3'd0;
   end
+
+  // The valid flop clears one edge after the synchronized reset rises, so the reset also
+  // masks the port. A tile in reset then offers no result.
+  assign noc_out_valid = valid_q & ~rst;
 
   always_ff @(posedge clk) begin
     if (pop) out_result_q <= queue_q[read_ptr_q];
@@ -147,13 +152,13 @@ module noc_egress
   // Completed descriptors
   logic done_sent;
 
-  assign done_sent = noc_out_valid & noc_out_ready & (out_result_q[RESULT_BITS-1 -: 4] == RESULT_DONE);
+  assign done_sent = valid_q & noc_out_ready & (out_result_q[RESULT_BITS-1 -: 4] == RESULT_DONE);
 
   always_ff @(posedge clk) begin
     if (rst) desc_done <= 1'b0;
     else if (done_sent | desc_done) desc_done <= done_sent;
   end
 
-  assign busy = (count_q != 3'd0) | noc_out_valid | (|grant_q) | fence_grant_q;
+  assign busy = (count_q != 3'd0) | valid_q | (|grant_q) | fence_grant_q;
 
 endmodule

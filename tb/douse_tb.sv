@@ -30,6 +30,7 @@ module douse_tb;
   localparam logic [7:0] OP_SAMPLE = 8'h19;
   localparam logic [7:0] OP_BURST = 8'h1A;
   localparam logic [7:0] OP_AXI_RACE = 8'h1B;
+  localparam logic [7:0] OP_AFTER_MARK = 8'h1C;
 
   // parameters set by the program
   localparam int P_FIGURES = 0;
@@ -166,6 +167,7 @@ module douse_tb;
   logic [7:0]   expected_flags [int];
   logic [31:0]  expected_alternative [int];
   bit           result_seen [int];
+  logic [255:0] result_flit [int];
   int unsigned  accept_cycle [int];
   int unsigned  arrival_cycle [int];
 
@@ -206,6 +208,10 @@ module douse_tb;
   int          axi_high_samples;
 
   // resets
+  logic        core_sync_first;
+  logic        core_sync_second;
+  bit          core_reset_marked;
+  int          lossy_tags [$];
   int          core_resets_pending;
   int          axi_resets_pending;
   int          core_low_samples;
@@ -287,6 +293,30 @@ module douse_tb;
   always @(posedge clk)
     cycle <= cycle + 1;
 
+  // core reset behind its two-flop synchronizer, as the logic sees it in this cycle
+
+  always @(posedge clk) begin
+    core_sync_second <= core_sync_first;
+    core_sync_first <= rst_n;
+  end
+
+  function automatic bit core_in_reset();
+    return core_sync_second !== 1'b1;
+  endfunction
+
+  // Requests marked lossy that were taken before the reset and are not answered may be lost.
+  // Those not yet taken are held at the port and must be answered after it.
+  task automatic mark_lost_to_reset();
+    int waiting [$];
+    foreach (lossy_tags[index]) begin
+      if (!accept_cycle.exists(lossy_tags[index]))
+        waiting.push_back(lossy_tags[index]);
+      else if (!result_seen[lossy_tags[index]])
+        expected_flags[lossy_tags[index]][2] = 1'b1;
+    end
+    lossy_tags = waiting;
+  endtask
+
   // NoC source. Inputs change at the falling edge; a transfer seen there
   // happens at the next rising edge, so the flit is retired one falling edge later.
 
@@ -313,6 +343,17 @@ module douse_tb;
       end
     end
     noc_fire = noc_in_valid && noc_in_ready;
+    if (checks_on && core_in_reset()) begin
+      if (noc_fire) begin
+        fail("noc_in_ready took a flit while the core is in reset");
+        // the flit is lost, so its result is not waited for
+        if (expected_flags.exists(int'(noc_in_data[251:236])))
+          expected_flags[int'(noc_in_data[251:236])][2] = 1'b1;
+      end
+      if (!core_reset_marked)
+        mark_lost_to_reset();
+    end
+    core_reset_marked = core_in_reset();
     if (noc_in_ready)
       ready_high_total = ready_high_total + 1;
     if (link_in_credit)
@@ -345,6 +386,7 @@ module douse_tb;
       return;
     end
     result_seen[tag] = 1;
+    result_flit[tag] = flit;
     arrival_cycle[tag] = cycle + 1;
     mask = '1;
     if (flags[0])
@@ -427,6 +469,16 @@ module douse_tb;
     r_hold_resp = s_axi_rresp;
     r_hold_data = s_axi_rdata;
     axi_high_samples = axi_rst_n ? axi_high_samples + 1 : 0;
+  end
+
+  // The link is not up and returns no credit in any cycle in which the logic is in reset.
+  always @(negedge clk) begin
+    if (checks_on && core_in_reset()) begin
+      if (link_in_up)
+        fail("link_in_up high while the core is in reset");
+      if (link_in_credit)
+        fail("link_in_credit high while the core is in reset");
+    end
   end
 
   // ports in reset; the synchronizers take two edges, so we look from the fifth
@@ -833,15 +885,51 @@ module douse_tb;
     end
   endtask
 
-  task automatic check_latency(input int tag, input int base, input logic [31:0] bound);
+  // The bound is a number of cycles plus a share of the idle time in percent.
+  task automatic check_latency(input int tag, input int base, input logic [31:0] cycles,
+                               input logic [31:0] percent);
     int latency;
     int baseline;
+    int bound;
     latency = int'(arrival_cycle[tag]) - int'(accept_cycle[tag]);
     baseline = int'(arrival_cycle[base]) - int'(accept_cycle[base]);
+    bound = int'(cycles) + baseline * int'(percent) / 100;
     $display("note: tag %0d took %0d cycles against %0d on an idle tile", tag, latency, baseline);
-    if (latency - baseline > int'(bound))
+    if (latency - baseline > bound)
       fail($sformatf("tag %0d took %0d cycles more than on an idle tile, bound %0d", tag,
                      latency - baseline, bound));
+  endtask
+
+  // Requests of a stream taken at or after a mark. At least one must be, so the stream
+  // outlasted the event that the mark records, and with exact set each must return its
+  // expected result and not the alternative.
+  task automatic check_after_mark(input int first, input int last, input logic [31:0] options);
+    int taken;
+    logic [255:0] mask;
+    int unsigned from_cycle;
+    from_cycle = mark_cycle[options[2:0]];
+    taken = 0;
+    for (int tag = first; tag <= last; tag++) begin
+      if (!accept_cycle.exists(tag) || accept_cycle[tag] < from_cycle)
+        continue;
+      taken = taken + 1;
+      if (!options[8] || !result_seen[tag])
+        continue;
+      mask = '1;
+      if (expected_flags[tag][0])
+        mask[31:0] = '0;
+      if (expected_flags[tag][1])
+        mask[63:32] = '0;
+      if (((result_flit[tag] ^ expected_flit[tag]) & mask) != '0)
+        fail($sformatf("tag %0d taken in cycle %0d, after mark %0d in cycle %0d: %h, expected %h",
+                       tag, accept_cycle[tag], options[2:0], from_cycle,
+                       result_flit[tag][63:0], expected_flit[tag][63:0]));
+    end
+    $display("note: %0d of tags %0d to %0d taken after mark %0d (cycle %0d)", taken, first, last,
+             options[2:0], from_cycle);
+    if (taken == 0)
+      fail($sformatf("no request of tags %0d to %0d was taken after mark %0d (cycle %0d)", first,
+                     last, options[2:0], from_cycle));
   endtask
 
   // A counter read is stamped with the middle of its transfer. The crossing
@@ -992,6 +1080,8 @@ module douse_tb;
           expected_flags[int'(data[251:236])] = b[7:0];
           expected_alternative[int'(data[251:236])] = a;
           result_seen[int'(data[251:236])] = 0;
+          if (b[6])
+            lossy_tags.push_back(int'(data[251:236]));
         end
         OP_AXI_WR: begin
           run_axi_write(a, b, data);
@@ -1047,11 +1137,12 @@ module douse_tb;
         OP_SEED: random_state = a | 32'h1;
         OP_QUIET: quiet_window = a[0];
         OP_NOTE: note(data);
-        OP_LATENCY: check_latency(int'(a), int'(b), data[31:0]);
+        OP_LATENCY: check_latency(int'(a), int'(b), data[31:0], data[63:32]);
         OP_WAIT_ALL: wait_for_all();
         OP_SAMPLE: sample_register(a[11:0], int'(b), int'(data[31:0]));
         OP_BURST: check_burst(int'(a), int'(b), int'(data[31:0]));
         OP_AXI_RACE: run_axi_race(a, b, data);
+        OP_AFTER_MARK: check_after_mark(int'(a), int'(b), data[31:0]);
         default: fatal($sformatf("unknown opcode %h at program line %0d", op, pc));
       endcase
       if (op == OP_PARAM && a == P_WATCHDOG)
@@ -1278,6 +1369,7 @@ module douse_tb;
     axi_resets_pending = 0;
     core_low_samples = 0;
     axi_low_samples = 0;
+    core_reset_marked = 0;
     ready_high_total = 0;
     credit_total = 0;
     settle_baseline = 0;
