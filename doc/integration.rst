@@ -259,10 +259,10 @@ length (specification, section Resets):
      - the AXI slave and any response it holds; the core keeps running
 
 The 16 cycles of ``rst_n`` cover a register request that the AXI side may
-still launch on a stale up flag, with four cycles to spare. From the fifth
-cycle of a reset until it ends, the port outputs that the interface
-specification names (section Resets at the ports) are held low, among them
-``link_in_up``, which the neighbour must see low for at least three cycles.
+still launch on a stale up flag, with four cycles to spare. From cycle 2 of
+a reset until it ends, the port outputs that the interface specification
+names (section Resets at the ports) are held low, among them ``link_in_up``,
+which the neighbour must see low for at least three cycles.
 The reset inputs are timed by ``set_max_delay`` of one core period into their
 synchronizers, without a hold check.
 
@@ -274,7 +274,9 @@ signed-off constraints. The budget is the external delay on the port, set
 against the mean clock arrival at the tile's port registers. Every input is
 registered at the boundary and every output comes from a flop, except
 ``noc_out_ready``, ``s_axi_bready`` and ``s_axi_rready``, which load their
-output register in the same cycle.
+output register in the same cycle. The five core outputs that the interface
+specification names under Resets at the ports, and the three AXI readies, are
+also masked by the synchronized reset of their domain.
 
 .. list-table:: Port budgets and flat sign-off slack at SS in ``func`` (ps)
    :header-rows: 1
@@ -588,7 +590,8 @@ specification, sections Ports, NoC requests, Results and Ordering. The credit
 link between neighbours, with its eight-entry receive buffer, credit return and
 up bits, is in section Link, and the behaviour of both ports through a reset of
 either tile in section Resets at the ports. A tile with no neighbour holds
-``link_out_up`` low. Each tile's ``TILE_ID`` and ``NEIGHBOR_ID`` registers set
+``link_out_up`` low, and software on it sets ``NEIGHBOR_ID`` equal to
+``TILE_ID``, so that no key is remote. Each tile's ``TILE_ID`` and ``NEIGHBOR_ID`` registers set
 which keys are local and which go out on the link, and both reset to 0, so
 software writes them before sending work.
 

@@ -52,7 +52,8 @@ corner. Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output drives
      - 1
      - clk
      - 500
-     - from a flop, low in reset and during BIST
+     - from a flop masked by the synchronized reset, low in reset and during
+       BIST
    * - ``noc_in_data``
      - in
      - 256
@@ -227,7 +228,9 @@ with three exceptions. ``noc_out_ready``, ``s_axi_bready`` and
 ``s_axi_rready`` drive their output register's load enable and queue pop in
 the cycle they arrive, because a registered ready would repeat or drop a
 transfer. Their internal paths therefore get the rest of the cycle: 785 ps on
-the NoC and 1,325 ps on AXI, after the clock uncertainty.
+the NoC and 1,325 ps on AXI, after the clock uncertainty. The five core outputs
+that Resets at the ports names, and the three AXI readies, pass one more gate,
+which masks them with the synchronized reset of their domain.
 
 All handshakes are valid/ready. A transfer happens in a cycle in which both are
 high, and valid never waits for ready. ``noc_in_ready`` can be low in any
@@ -235,6 +238,9 @@ cycle, and a sender must hold its flit until it is taken. ``noc_out_ready``
 may toggle in every cycle. The AXI slave takes a write only when
 ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high, and raises
 ``s_axi_awready`` and ``s_axi_wready`` together.
+
+A count of cycles from a change at an input starts at the first clock edge
+that samples the new level: cycle 1 is the period after that edge.
 
 NoC requests
 ------------
@@ -361,7 +367,7 @@ bits       field
 =========  ==================================================
 
 The receiver holds eight messages. It drives ``link_in_up`` low while its tile
-is in reset and high from the second cycle after the synchronized reset ends.
+is in reset (see Resets at the ports).
 The transmitter sends one message in a cycle in which ``link_out_valid`` is
 high, and only while it holds a credit and sees ``link_out_up`` high. Credits
 work as follows:
@@ -373,6 +379,8 @@ work as follows:
   that leaves the buffer.
 * An entry leaves the buffer when its update has entered the atomic unit's
   pending-address table, or when its key is unroutable and it is dropped.
+  Updates enter the table in arrival order. An unroutable message is dropped
+  as it arrives, so its credit can come before those of updates that wait.
 * Each cycle in which a credit line is high returns one credit. Credits can be
   returned in consecutive cycles, at most one a cycle.
 * During BIST the receiver keeps its buffer and returns no credits. Messages
@@ -395,13 +403,15 @@ updates that A sent on valid credits while A was going down.
 A received message is applied as a local update to vertex key[9:0] when
 owner(key) equals ``TILE_ID``. Otherwise it is dropped and counts in
 ``DROP_COUNT``. Received updates enter the atomic unit on their own path,
-which takes turns with the dispatch stage whenever both wait, so they never
-wait behind this tile's dispatch or link transmitter. Two tiles that mostly
+which takes turns with the dispatch stage whenever both wait, and with host
+requests of the same vertex, so they never wait behind this tile's dispatch,
+its link transmitter or a stream of GETs or SETs. Two tiles that mostly
 update each other's vertices therefore cannot block each other.
 
-A tile with no neighbor holds ``link_out_up`` low. A FENCE then treats the
-link as drained once the transmit queue is empty, because updates already sent
-to a peer in reset are lost anyway.
+A tile with no neighbor holds ``link_out_up`` low. Software on such a tile
+sets ``NEIGHBOR_ID`` equal to ``TILE_ID``, so that no key is remote. A FENCE
+treats a link whose peer is down as drained once the transmit queue is empty,
+because updates already sent to a peer in reset are lost anyway.
 
 Registers
 ---------
@@ -437,9 +447,8 @@ writable register.
    * - 0x00C
      - ``STATUS``
      - RO
-     - 0
-     - [0] idle (no work anywhere in the core), [1] link peer up,
-       [2] BIST running
+     - live
+     - [0] idle, [1] link peer up, [2] BIST running
    * - 0x010
      - ``BIST_CTRL``
      - WO
@@ -492,6 +501,10 @@ writable register.
      - 0
      - link messages received
 
+``STATUS`` [0] idle means no request, result or update anywhere in the core,
+no link message in either direction and no credit owed to the neighbor. A
+result waiting at the result port counts, a BIST run does not.
+
 Counters are 32 bits and wrap. A counter lags its event by two core cycles,
 so a checker compares counters once the tile is idle. Writes to read-only
 registers are ignored and answered OKAY. An access to any other address (0x018,
@@ -531,7 +544,9 @@ ports by about three core cycles, so the host stops NoC traffic before it
 starts BIST. A flit that arrives in that window is held, not refused, and its
 outcome is undefined. During the run ``STATUS`` [2] is high, ``noc_in_ready``
 is low, no link credit is returned, and received link messages wait in the
-buffer. A run takes 2,563 core cycles. ``BIST_STATUS`` [0] rises when it ends
+buffer. Received link messages keep the tile busy, so a start is taken only in
+a pause of the neighbor's sends. Messages that arrive after the start has been
+taken wait in the buffer until the run ends. A run takes 2,563 core cycles. ``BIST_STATUS`` [0] rises when it ends
 and the fail bits are then valid, so a passing run reads exactly 0x1. A run
 clears the done and fail bits when it starts and leaves counters, ``TILE_ID``
 and ``NEIGHBOR_ID`` unchanged. Vertex and edge contents are undefined
@@ -592,8 +607,10 @@ checker must accept both.
      - the FENCER is sent after every result of an earlier request, once every
        earlier DESC, EDGE, GET and SET is complete, every update they caused
        has been applied here or has entered the neighbor's table, and all
-       eight link credits are back (or the peer is down). No later request starts before the FENCER
-       is in the result queue. While the peer is down, the credits do not count,
+       eight link credits are back (or the peer is down). A FENCE that meets
+       the peer's rise may be answered before the new grant is complete, since
+       nothing was sent while the peer was down. No later request starts
+       before the FENCER is in the result queue. While the peer is down, the credits do not count,
        but queued updates still hold the FENCE. Updates received on the link
        never hold it, so a FENCE that finds no other work is answered as fast
        as on an idle tile.
@@ -628,17 +645,20 @@ Resets at the ports
 order and at any time. Their minimum lengths and the behaviour of each domain
 are given in the specification, section Resets. At the ports:
 
-* Each reset is synchronized by two flops, so the logic enters and leaves
-  reset two to three cycles of its clock after the input falls or rises.
-* From the fifth ``clk`` cycle of ``rst_n`` low until the reset ends,
-  ``noc_in_ready``, ``noc_out_valid``, ``link_out_valid``, ``link_in_credit``
-  and ``link_in_up`` are low. Results and updates inside the tile are lost.
-  ``noc_in_ready`` rises in the second cycle after the synchronized reset
-  ends, and a flit held at the port through the reset is then taken normally.
-* From the fifth ``axi_clk`` cycle of ``axi_rst_n`` low until the reset ends,
-  ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
-  ``s_axi_rvalid`` are low. An access under way is dropped without a response.
-  After the reset an access waits for its ready and is then answered
+* Each reset is synchronized by two flops, so the logic behind the ports is
+  in reset from cycle 2 of the input low to cycle 2 of the input high.
+* From cycle 2 of ``rst_n`` low until the reset ends, ``noc_in_ready``,
+  ``noc_out_valid``, ``link_out_valid``, ``link_in_credit`` and
+  ``link_in_up`` are low. The synchronized reset masks each of them, so no
+  flit, result, message or credit crosses a core port at an edge at which
+  the logic behind it is in reset. Results and updates inside the tile are
+  lost. ``noc_in_ready`` and ``link_in_up`` rise in cycle 3 of ``rst_n``
+  high, and a flit held at the port through the reset is then taken
   normally.
+* From cycle 2 of ``axi_rst_n`` low until the reset ends, ``s_axi_awready``,
+  ``s_axi_wready`` and ``s_axi_arready`` are low, and ``s_axi_bvalid`` and
+  ``s_axi_rvalid`` are low from cycle 3. An access under way is dropped
+  without a response. After the reset an access waits for its ready and is
+  then answered normally.
 * The core keeps running through an AXI reset, and its registers keep their
   values.

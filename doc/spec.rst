@@ -138,8 +138,8 @@ transmitter stops dispatch the same way when it has no credit.
 The 140-cycle target is a property of the lane, and the throughput run of the
 testbench measures it. All lanes merge pairs of 256-key lists whose keys
 interleave, so every pair takes the full 127 steps, with no two operands on
-one edge bank and with one key in eight common, which stays below the drain
-rate. The run prints ``FIGURE intersect_cycles N``, the longest lane time.
+one edge bank, with one key in eight common and no vertex updated by two
+lanes, which stays below the drain rate. The run prints ``FIGURE intersect_cycles N``, the longest lane time.
 The testbench sees only the ports, so it first sends one pair of empty lists
 per lane and measures the time from DESC to DONE of each, then sends the real
 pairs the same way and charges each real pair its port time less that of the
@@ -279,18 +279,28 @@ any later descriptor's lookups issue.
 
 Updates come from two places. Dispatch offers a group of four. Host requests
 and received link updates form a second group, the host request in slot 0 and
-the link update in slot 1. The link slot waits only when the host slot holds
-the same vertex, and a waiting GET does not hold it up. When both groups wait,
-they take turns, and the second group keeps its turn until every one of its
-slots has entered the table. A received update therefore waits at most one
-cycle for its turn, plus any stall on a hit of its own and the few cycles until
-its bank's write slots open, and never waits behind this tile's dispatch or link
-transmitter. Handing the turn back every cycle is not enough: dispatch
-allocating one bank every other cycle closes that bank's write slot in exactly
-the cycles of the other group's turns, and the random run of the testbench saw
-received updates wait over 200 cycles that way before the rule was added. Without that share two tiles that mostly update
-each other's vertices could each hold a remote update in dispatch waiting for a
-credit, with the received updates stuck behind it, and both would hang.
+the link update in slot 1. When both groups wait, they take turns, and the
+second group keeps its turn until every one of its slots has entered the table
+or yields. Handing the turn back every cycle would not be enough, because
+dispatch allocating one bank every other cycle closes that bank's write slot
+in exactly the cycles of the other group's turns.
+
+A host request and a waiting update of the same vertex (the link slot, or any
+slot of the dispatch group) also take turns. When a host request enters the
+table while such an update waits, the next host request of that vertex yields
+until that update has entered. Otherwise the host request goes first, and the
+link slot waits while the host slot holds its vertex. A GET that waits for
+the previous GETR to be taken is not offered yet, so it holds nothing up. Without these turns a
+stream of GETs or SETs to one vertex, each allocating in the cycle the previous
+entry retires, would hold updates of that vertex for as long as it lasts, and
+with them the link's receive buffer and the dispatch group. A received update
+therefore waits at most one cycle for the group turn, plus its stalls on hits,
+among them at most two host entries of its vertex, and the few cycles until its
+bank's write slots open. It never waits behind this tile's dispatch or link
+transmitter, so two tiles that mostly update each other's vertices cannot hang
+each other. A host request among updates of its vertex waits at most for one
+update entry to enter and retire before its own turn. Order between a host
+request and updates that are not yet in the table stays free.
 
 A link credit goes back only once its update has entered the table (allocated
 or coalesced) or has been dropped for an unroutable key. A FENCE waits for all
@@ -378,8 +388,10 @@ inside the tile are lost, and so are at most two updates that the neighbor sent
 just before it saw the tile go down. The macros keep their contents, except that a
 read-modify-write in flight may or may not have written its word. The core
 port outputs go low (``noc_in_ready``, ``noc_out_valid``, ``link_out_valid``,
-``link_in_credit``, ``link_in_up``), so the neighbor drops its credits and
-holds its updates until the tile comes back. The core's up flag falls, and the
+``link_in_credit``, ``link_in_up``) in the cycle the synchronized reset rises,
+since it masks them. Their flops clear only at the next edge, and without the
+mask a flit could be taken at that edge and lost. The neighbor drops its
+credits and holds its updates until the tile comes back. The core's up flag falls, and the
 AXI side answers a pending core register access with SLVERR. After the reset
 the core side takes no request until it has seen the AXI request low, so an
 aborted access is never carried out late. The AXI side keeps running and still
@@ -1071,7 +1083,9 @@ models. Runs are chosen with ``+test=NAME``.
        requests and link updates held during BIST
    * - reset_core
      - register map, core reset in mid-traffic and in every cycle of a
-       register transfer, an access in the first cycle after
+       register transfer, an access in the first cycle after, flits offered
+       every cycle across a reset with no transfer at any port while the core
+       is in reset
    * - reset_axi
      - AXI reset in every cycle of a register transfer with the core busy,
        both resets together at random offsets
@@ -1082,12 +1096,16 @@ models. Runs are chosen with ``+test=NAME``.
      - credit exhaustion, received updates applied and dropped, FENCEs among
        received updates as fast as on an idle tile, own sends stuck while
        received updates drain, the peer going down, this tile reset while the
-       neighbor holds its credits
+       neighbor holds its credits, a received update beside a stream of GETs
+       to its vertex entering within two entry lifetimes
    * - hazards
      - two updates to one vertex at every spacing from 1 to 7 cycles from the
        link, and from 0 to 6 cycles from two lanes on every bank and group
        slot, runs of GET and SET on one vertex, SET and edge write ordering
-       around FENCE and descriptors, a pointer lookup on a saturated bank
+       around FENCE and descriptors, a pointer lookup on a saturated bank, a
+       GET held outside the table before a descriptor that updates its vertex,
+       a descriptor's update beside a stream of GETs to its vertex, and a GET
+       among updates of its vertex answered within three entry lifetimes
    * - arrival
      - the first request and the first link update at a tile that has been
        idle
