@@ -49,12 +49,15 @@ close $report
 source flow/scan_swap.tcl
 
 # Core size
+# The outline was sized at RTL freeze from that netlist, at 53% utilization and 1.3 to 1, and every
+# later netlist keeps it. The die is snapped to whole rows and to the 0.108 um M1 and site grid.
+set die_width 255.204
+set die_height 196.290
+set core_margin 3.24
+set row_height 0.27
+
 # Utilization counts standard cells after the scan swap, taps and macros over the core area.
 # Taps are estimated from the platform's 25 um tap distance, one per row and span plus the end caps.
-set target_utilization 0.53
-set aspect 1.3
-set row_height 0.27
-set core_margin 3.24
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -68,20 +71,8 @@ foreach inst [$block getInsts] {
 }
 set tap_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_L]
 set tap_area [expr {double([$tap_master getWidth]) * [$tap_master getHeight] / $dbu / $dbu}]
-set tap_estimate 0
-for {set pass 0} {$pass < 3} {incr pass} {
-  set core_area [expr {($cell_area + $macro_area + $tap_estimate * $tap_area) / $target_utilization}]
-  set core_height [expr {sqrt($core_area / $aspect)}]
-  set tap_estimate [expr {int($core_height / $row_height * ($aspect * $core_height / 25.0 + 2))}]
-}
-
-# Die of exactly 1.3 to 1 around that core, snapped to whole rows and to the 0.108 um M1 and site grid
-set a [expr {$aspect}]
-set b [expr {-2.0 * $core_margin * ($aspect + 1.0)}]
-set c [expr {4.0 * $core_margin * $core_margin - $core_area}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set die_height [expr {round(($die_height - 2 * $core_margin) / $row_height) * $row_height + 2 * $core_margin}]
-set die_width [expr {round($aspect * $die_height / 0.108) * 0.108}]
+set rows [expr {round(($die_height - 2 * $core_margin) / $row_height)}]
+set tap_estimate [expr {int($rows * (($die_width - 2 * $core_margin) / 25.0 + 2))}]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
