@@ -224,3 +224,78 @@ of the change with its clock-tree-stage figures.
      - low
      - The per-instance table replaces the estimate.
      - ``make power-units`` on the closure pass
+
+Ordering and reset mends
+------------------------
+
+The mends of the atomic unit's turns, the ingress hold behind a GET and the
+reset masks at the core ports were reviewed by one reader who had only the
+requirements, the specification and the interface specification, after the
+RTL was written and while the tile was laid out. Where the reader's case rests
+on a sentence that the RTL does not follow, the fix is to the sentence.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - MR-1
+     - SET1 and a received ADD to one vertex arrive together, then SET2. As
+       written, SET2 yields to the ADD while the ADD waits for the host slot,
+       and both tiles hang.
+     - high
+     - Sentence only. A yielding host request counts as done for the turn and
+       does not hold up the link slot, which the RTL already did.
+     - link (received update beside a GET stream); the SET form was not run
+   * - MR-2
+     - A dispatch update of a vertex waits behind received updates of that
+       vertex for as long as the neighbor keeps sending them, since the side
+       group holds its turn while its link slot waits on a hit.
+     - medium
+     - None yet. The specification lists it as a known limit.
+     - none
+   * - MR-3
+     - A stream of SETs to one vertex holds the side group's turn on each hit,
+       so dispatch gets about one cycle in six.
+     - low
+     - None yet, listed as a known limit.
+     - none
+   * - MR-4
+     - A stream of SETs to a descriptor's vertex holds its lookup, and the
+       scheduler behind it, for the whole stream.
+     - low
+     - None yet, listed as a known limit. The 24-cycle lookup bound already
+       leaves those cycles out.
+     - none
+   * - MR-5
+     - The Murphi table model treats both groups as one stream and the link
+       model predates the reset masks, so neither checks the new rules.
+     - medium
+     - None yet. The models were not changed or rerun for the mends.
+     - none
+   * - MR-6
+     - ``s_axi_bvalid`` or ``s_axi_rvalid`` high when ``axi_rst_n`` falls stays
+       high through cycle 2, so a response can transfer at the edge that ends
+       cycle 2 while the AXI logic is in reset.
+     - medium
+     - None in this layout. The interface gives the exact cycle (low from
+       cycle 3), and masking both valids is the mend.
+     - none
+   * - MR-7
+     - The AXI reset table put the ready mask in the cycle the flops clear,
+       one cycle after the interface's figure.
+     - low
+     - The table now puts the mask one cycle earlier.
+     - reset_axi
+   * - MR-8
+     - The ingress hold of a descriptor behind a GET was stated only by its
+       outcome, and with the result port stalled it stops the request port
+       after two GETs and a descriptor.
+     - low
+     - The specification states the hold and that the host must take results
+       without waiting for its requests to be accepted.
+     - hazards (GET held outside the table before a descriptor)

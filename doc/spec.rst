@@ -273,7 +273,11 @@ cycles after it issues, so a lookup is answered at most 24 cycles after it was
 requested. Cycles in which it waits for a SET to its vertex, which is in the
 table, are not counted, because stopping allocations would not help them. The
 ingress also holds a descriptor until every SET accepted before it has been
-written. An edge write is handed to its bank in the cycle it is decoded and
+written, and while a GET waits in the host register outside the table, so that
+the GET never sees the descriptor's updates. With the result port stalled, a
+second GET waits there and the request port stops behind the next descriptor,
+so the host must take results without waiting for its requests to be accepted.
+An edge write is handed to its bank in the cycle it is decoded and
 written with priority over reads the cycle after, so it is in the bank before
 any later descriptor's lookups issue.
 
@@ -288,9 +292,12 @@ in exactly the cycles of the other group's turns.
 A host request and a waiting update of the same vertex (the link slot, or any
 slot of the dispatch group) also take turns. When a host request enters the
 table while such an update waits, the next host request of that vertex yields
-until that update has entered. Otherwise the host request goes first, and the
-link slot waits while the host slot holds its vertex. A GET that waits for
-the previous GETR to be taken is not offered yet, so it holds nothing up. Without these turns a
+until an update of that vertex has entered. A yielding host request counts as
+done for the side group's turn and does not hold up the link slot, which may
+enter ahead of it. Otherwise the host request goes first, and the link slot
+waits while the host slot holds its vertex. A GET that waits for
+the previous GETR to be taken is not offered to the table yet, so it holds up
+no update there (the ingress holds later descriptors behind it, as above). Without these turns a
 stream of GETs or SETs to one vertex, each allocating in the cycle the previous
 entry retires, would hold updates of that vertex for as long as it lasts, and
 with them the link's receive buffer and the dispatch group. A received update
@@ -301,6 +308,16 @@ transmitter, so two tiles that mostly update each other's vertices cannot hang
 each other. A host request among updates of its vertex waits at most for one
 update entry to enter and retire before its own turn. Order between a host
 request and updates that are not yet in the table stays free.
+
+Two limits of these rules are known and not mended. There is no turn between
+the link slot and a dispatch slot of one vertex, and the side group holds its
+turn while its link slot waits on a hit, so a dispatch update waits for as long
+as the neighbor keeps sending updates of its vertex without a pause. The side
+group also holds its turn while a SET waits on the entry of the SET before it,
+so a stream of SETs to one vertex leaves dispatch about one cycle in six. A
+pointer lookup waits while a SET to its vertex is in the table, so a stream of
+SETs to a descriptor's vertex holds that descriptor, and the scheduler behind
+it, for as long as the stream lasts.
 
 A link credit goes back only once its update has entered the table (allocated
 or coalesced) or has been dropped for an unroutable key. A FENCE waits for all
@@ -453,8 +470,8 @@ the free clock.
      - 1
    * - clock gates open with the reset in their enable
      - 1
-   * - every AXI flop is cleared, the request falls and the readies are
-       masked
+   * - every AXI flop is cleared and the request falls (the readies are
+       masked one cycle earlier, as the synchronized reset rises)
      - 1
    * - needed
      - 3

@@ -93,6 +93,10 @@ Also known:
 - In the repair ECO the router changed one held net beside a new buffer although its wire was
   FIXED. The stage lists such a net and checks it for connection and design rules
   (runs/eco_stage.rst), so it leaves all but the changed nets' routing alone, not every wire.
+- The atomic unit's unit testbench (`tb/unit/atomic_unit_tb.sv`, which no make target runs) fails
+  its check that the two update groups alternate, because the second group keeps its turn until
+  all its slots are in the table. It fails the same way on release 1.1's RTL. The turn bounds are
+  checked at the ports by the hazards and link runs of the top-level bench.
 - The placed instance count is far above the plan's 50,000 (see runs/trial_synthesis.rst).
 - BIST start samples the idle state three cycles late, so the host must stop NoC traffic before
   it starts BIST (specification, section Test).
