@@ -877,7 +877,40 @@ def run_link(p):
     p.wait_tags(stream)
     p.emit(AFTER_MARK, a=stream[0], b=stream[-1], data=2 | 1 << 8)
     p.get(target)
+    link_update_beside_sets(p, values)
     p.finish()
+
+
+def link_update_beside_sets(p, values):
+    # A SET stream to one vertex, 30 back to back, and a received update of it that reaches
+    # the table together with the first SET or three cycles behind it. The update waits for
+    # that SET's entry and may then lose one turn to the next SET, so it may settle two
+    # entry lifetimes and two cycles for its bank's slots later than on an idle tile. The
+    # allowance also covers the delay of its send. The update may apply before any SET
+    # still outside the table, so the final word is the last SET's value, or that value
+    # plus the operand if the update entered last.
+    p.note("link: update beside SETs")
+    target = 430
+    operand = 0x1357
+    p.set(target, values.getrandbits(31))
+    p.fence(wait=True)
+    p.link_in(make_key(TILE, target), OP_ADD, operand)
+    p.neighbor(NB_SETTLE_TIMED, 0)
+    p.tile.settle_link()
+    p.fence(wait=True)
+
+    for delay in (0, 3):
+        stream = [values.getrandbits(31) for _ in range(30)]
+        for value in stream:
+            p.set(target, value)
+        p.link_in(make_key(TILE, target), OP_ADD, operand, gap=delay)
+        p.neighbor(NB_SETTLE_TIMED, 2 * ENTRY_CYCLES + 2 + delay)
+        p.tile.settle_link()
+        p.fence(wait=True)
+        p.get(target, alternative=(stream[-1], (stream[-1] + operand) & MASK32))
+        p.set(target, values.getrandbits(31))
+        p.fence(wait=True)
+        p.get(target)
 
 
 def run_hazards(p):
@@ -1276,6 +1309,44 @@ def hazards_host_turns(p):
     p.settle()
     p.fence(wait=True)
     p.get(target)
+    hazards_get_beside_two_updates(p, values)
+
+
+def hazards_get_beside_two_updates(p, values):
+    # SET1 and GET2 of one vertex beside a received ADD and the MIN of a one-key descriptor.
+    # The gaps fit the path latencies of an idle tile. In the first pass the ADD
+    # arrives with SET1 and the MIN three cycles later, so both wait on SET1's entry and
+    # GET2 yields to an update. In the second the ADD comes one cycle after SET1, no update
+    # waits when SET1 enters, and GET2 goes first. Either way GET2 waits at most for the
+    # rest of SET1's entry and for one update entry, two entry lifetimes more than an idle
+    # GET. The order of ADD and MIN is free, so the final word takes either.
+    p.note("hazards: GET beside two updates")
+    target = 4 * 97 + 1
+    single = 903
+    p.set(single, 0, p.write_list(2, 104, [make_key(TILE, target)]))
+    p.set(target, values.getrandbits(31))
+    p.fence(wait=True)
+    baseline = p.get(target)
+    p.wait_tag(baseline)
+    p.fence(wait=True)
+
+    for set_gap, link_gap in ((23, 24), (22, 24)):
+        first = values.getrandbits(31)
+        operand = 0x2468
+        limit = values.getrandbits(31)
+        tag = p.desc(single, single, OP_MIN, limit)
+        p.set(target, first, gap=set_gap)
+        late = p.get(target)
+        p.link_in(make_key(TILE, target), OP_ADD, operand, gap=link_gap)
+        p.wait_tag(late)
+        p.emit(LATENCY, a=late, b=baseline, data=2 * ENTRY_CYCLES)
+        p.wait_tag(tag)
+        p.settle()
+        p.fence(wait=True)
+        added = (first + operand) & MASK32
+        p.get(target, alternative=(min(added, limit), (min(first, limit) + operand) & MASK32))
+        p.set(target, values.getrandbits(31))
+        p.fence(wait=True)
 
 
 def run_arrival(p):
