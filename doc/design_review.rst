@@ -250,7 +250,8 @@ on a sentence that the RTL does not follow, the fix is to the sentence.
      - high
      - Sentence only. A yielding host request counts as done for the turn and
        does not hold up the link slot, which the RTL already did.
-     - link (received update beside a GET stream); the SET form was not run
+     - link (received update beside a GET stream and beside a SET stream),
+       hazards (GET behind a SET beside a received and a dispatch update)
    * - MR-2
      - A dispatch update of a vertex waits behind received updates of that
        vertex for as long as the neighbor keeps sending them, since the side

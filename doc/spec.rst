@@ -1114,7 +1114,7 @@ models. Runs are chosen with ``+test=NAME``.
        received updates as fast as on an idle tile, own sends stuck while
        received updates drain, the peer going down, this tile reset while the
        neighbor holds its credits, a received update beside a stream of GETs
-       to its vertex entering within two entry lifetimes
+       or SETs to its vertex entering within two entry lifetimes
    * - hazards
      - two updates to one vertex at every spacing from 1 to 7 cycles from the
        link, and from 0 to 6 cycles from two lanes on every bank and group
@@ -1122,7 +1122,8 @@ models. Runs are chosen with ``+test=NAME``.
        around FENCE and descriptors, a pointer lookup on a saturated bank, a
        GET held outside the table before a descriptor that updates its vertex,
        a descriptor's update beside a stream of GETs to its vertex, and a GET
-       among updates of its vertex answered within three entry lifetimes
+       among updates of its vertex answered within three entry lifetimes, a
+       GET behind a SET beside a received and a dispatch update of its vertex
    * - arrival
      - the first request and the first link update at a tile that has been
        idle
