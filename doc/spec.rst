@@ -312,12 +312,14 @@ request and updates that are not yet in the table stays free.
 Two limits of these rules are known and not mended. There is no turn between
 the link slot and a dispatch slot of one vertex, and the side group holds its
 turn while its link slot waits on a hit, so a dispatch update waits for as long
-as the neighbor keeps sending updates of its vertex without a pause. The side
-group also holds its turn while a SET waits on the entry of the SET before it,
-so a stream of SETs to one vertex leaves dispatch about one cycle in six. A
-pointer lookup waits while a SET to its vertex is in the table, so a stream of
-SETs to a descriptor's vertex holds that descriptor, and the scheduler behind
-it, for as long as the stream lasts.
+as the neighbor keeps sending updates of its vertex. One update every six
+cycles is enough, and one every 12 cycles when host requests of the vertex
+come in between (see Protocol models). The side group also holds its turn
+while a SET waits on the entry of the SET before it, so a stream of SETs to
+one vertex leaves dispatch about one cycle in six. A pointer lookup waits
+while a SET to its vertex is in the table, so a stream of SETs to a
+descriptor's vertex holds that descriptor, and the scheduler behind it, for
+as long as the stream lasts.
 
 A link credit goes back only once its update has entered the table (allocated
 or coalesced) or has been dropped for an unroutable key. A FENCE waits for all
@@ -1010,9 +1012,10 @@ placement. The mbist run of the testbench must pass on the final netlist.
 Protocol models
 ---------------
 
-Two Murphi models check the protocols that carry ordering and credits:
-the credit link between two tiles, and the pending-address table with its
-read-modify-write pipeline, cycle by cycle. ``make model`` runs them outside
+Three Murphi models check the protocols that carry ordering and credits:
+the credit link between two tiles, the pending-address table with its
+read-modify-write pipeline, cycle by cycle, and the turns between the
+dispatch group, host requests and link updates in front of that table. ``make model`` runs them outside
 CI, each within five minutes, and also builds each model once with a known bad
 setting and fails unless the model still finds that counterexample.
 
@@ -1046,6 +1049,52 @@ out SETs outside the table, FENCE, busy flags, counters and BIST, and it uses
 an aging limit of 2 instead of 16, since the bound after the stop does not
 depend on it.
 
+The turn model holds one vertex on one bank, a dispatch group of two slots,
+the host slot with GET and SET, and the link slot, with arrivals free in
+every cycle. It follows the group turn, the host and update turns, the stage
+table with the coalescing cutoff, and the one GET in flight, whose result the
+host may leave untaken. It runs as two start states. The data run takes ADD,
+MIN and SET values modulo 4 and checks the property and each GET against the
+requests applied in the order they enter the table, since order between the
+three sources is free until then. It also checks one entry per vertex, one
+port access a cycle, no GET result overwritten and no two updates coalesced
+into one bank stage (31,949 states). The turn run keeps every value at 0 and
+counts, for each request, the cycles in which it is offered to the table and
+not taken (1,786,160 states). Both runs take about a minute together. The
+rule for a cycle is always enabled, so the wait bounds stand in for deadlock
+detection.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - request
+     - longest wait
+     - worst case
+   * - link update
+     - 12 cycles
+     - the dispatch group allocates the vertex in the update's first cycle,
+       then a host request of the vertex goes first, 6 + 6
+   * - host request
+     - 12 cycles
+     - it arrives behind a live entry and yields, loses one cycle to the
+       dispatch turn and waits out the dispatch entry, 5 + 1 + 6
+   * - dispatch group
+     - 73 cycles
+     - each slot waits behind two link entries and three host entries, since
+       each link entry clears the host's turn, plus one turn cycle, and the
+       second slot also behind the first slot's entry, 5 + 2 x 31 + 6
+
+Each bound is reached in the model and none is exceeded. The dispatch bound holds only with the
+link paced, so the turn run lets the link send at most two updates in a row
+and then leaves the link slot empty for 12 cycles. ``make model`` also builds
+the turn model without the pacing, and with a pause of 11 cycles, and fails
+unless both still find a dispatch group that waits too long. The turn model
+leaves out a second vertex, so allocations of two vertices on one bank and
+the host vertex compared against another vertex's update are not checked
+here. It also leaves out the other banks, lookups, the dispatch skid
+register, FENCE, BIST, SET pointers, counters and the ingress hold.
+
 The models settled these points:
 
 * The internal reset must last at least three cycles. With two, a credit that
@@ -1066,6 +1115,14 @@ The models settled these points:
 * The next group is taken in the cycle in which the last pending slot of the
   current one is accepted, so two groups that reach one vertex can be one cycle
   apart.
+* A dispatch update is held for good by a neighbor that sends one update of
+  its vertex every six cycles, each arriving in the cycle the previous entry
+  retires. A dispatch group that stalls hands the turn to the side group, so
+  the side group holds the turn in every cycle the vertex is free.
+* With host requests of that vertex in between, one link update every 12
+  cycles is enough. Each link update that enters clears the turn that the
+  host request before it gave to the dispatch update, so host and link
+  entries alternate, each in the cycle the other retires.
 
 Verification
 ------------

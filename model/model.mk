@@ -1,4 +1,4 @@
-# Murphi models of the neighbor link and the pending-address table
+# Murphi models of the neighbor link, the pending-address table and its group turns
 
 MODEL_SOURCE ?= model
 MODEL_BUILD ?= build/model
@@ -52,6 +52,9 @@ model:
 	$(call model_verifier,$(MODEL_SOURCE)/table.m,table,2)
 	$(call model_pass,table)
 
+	$(call model_verifier,$(MODEL_SOURCE)/turns.m,turns,2)
+	$(call model_pass,turns)
+
 # A reset of two cycles lets a credit granted before the fall reach the
 # reset transmitter, so the credit count must break.
 	sed 's/^  RESET_HOLD : 3;/  RESET_HOLD : 2;/' $(MODEL_SOURCE)/link.m > $(MODEL_BUILD)/link_short_reset.m
@@ -64,3 +67,17 @@ model:
 	grep -q '^  CUTOFF : 3;' $(MODEL_BUILD)/table_late_cutoff.m
 	$(call model_verifier,$(MODEL_BUILD)/table_late_cutoff.m,table_late_cutoff,1)
 	$(call model_catch,table_late_cutoff,property equals the serial result once its vertex is idle)
+
+# A neighbor that sends an update of the vertex each time its entry retires
+# holds a waiting dispatch update for good.
+	sed 's/^  LINK_RUN : 2;/  LINK_RUN : 0;/' $(MODEL_SOURCE)/turns.m > $(MODEL_BUILD)/turns_no_pause.m
+	grep -q '^  LINK_RUN : 0;' $(MODEL_BUILD)/turns_no_pause.m
+	$(call model_verifier,$(MODEL_BUILD)/turns_no_pause.m,turns_no_pause,2)
+	$(call model_catch,turns_no_pause,dispatch group waited too long)
+
+# With host requests of the vertex, a link pause shorter than two entry
+# lifetimes still lets host and link entries alternate ahead of dispatch.
+	sed 's/^  LINK_PAUSE : 12;/  LINK_PAUSE : 11;/' $(MODEL_SOURCE)/turns.m > $(MODEL_BUILD)/turns_short_pause.m
+	grep -q '^  LINK_PAUSE : 11;' $(MODEL_BUILD)/turns_short_pause.m
+	$(call model_verifier,$(MODEL_BUILD)/turns_short_pause.m,turns_short_pause,2)
+	$(call model_catch,turns_short_pause,dispatch group waited too long)

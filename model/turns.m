@@ -1,0 +1,605 @@
+-- Group and host turns of the atomic unit on one vertex bank, cycle by cycle
+-- Leaves out a second vertex, the other banks, lookups, the dispatch skid
+-- register, FENCE, BIST, SET pointers, counters and the ingress hold.
+-- The turn run paces the link, since a steady link stream to the vertex of
+-- a waiting dispatch update holds that update for good.
+
+const
+  GROUP : 2;
+  VERTICES : 1;
+
+  -- A bank holds at most three live entries.
+  ENTRIES : 3;
+
+  -- Last entry age at which a hit with the same operation may coalesce
+  CUTOFF : 2;
+
+  -- Updates the link may send in a row, and the empty cycles that must
+  -- follow them. A LINK_RUN of 0 lets the link send without a pause. The
+  -- pause must cover two entry lifetimes, because a host request and a
+  -- link update can otherwise enter in turn, each in the cycle the other
+  -- retires, ahead of a waiting dispatch update.
+  LINK_RUN : 2;
+  LINK_PAUSE : 12;
+
+  -- Most cycles a request waits while offered to the table. An entry
+  -- holds the vertex for six cycles. A link update may see the dispatch
+  -- group allocate in its first cycle and then a host request go first,
+  -- 6 + 6. A host request may arrive behind a live entry, yield, lose one
+  -- cycle to the dispatch turn and then wait out the dispatch entry,
+  -- 5 + 1 + 6. Each dispatch slot may wait behind LINK_RUN link entries
+  -- and LINK_RUN + 1 host entries, since every link entry clears the host's
+  -- turn, plus one turn cycle, and the second slot also behind the first
+  -- slot's entry, 5 + 2 * (6 * 5 + 1) + 6.
+  LINK_WAIT : 12;
+  HOST_WAIT : 12;
+  GROUP_WAIT : 73;
+
+  ADD_OPERAND : 1;
+  MIN_OPERAND : 0;
+  SET_OPERAND : 2;
+
+type
+  vertex_t : 0..VERTICES - 1;
+  entry_index_t : scalarset(ENTRIES);
+  slot_index_t : 0..GROUP - 1;
+  value_t : 0..3;
+  age_t : 1..5;
+  kind_t : enum { ADD, MIN, GET, SET };
+  outcome_t : enum { IDLE, WAIT, COALESCE, ALLOCATE };
+
+  -- 0 no update, 1 + v an ADD of v, 1 + VERTICES + v a MIN of v
+  update_choice_t : 0..2 * VERTICES;
+
+  -- 0 no request, 1 + v a GET of v, 1 + VERTICES + v a SET of v
+  host_choice_t : 0..2 * VERTICES;
+
+  entry_t : record
+    busy : boolean;
+    vertex : vertex_t;
+    kind : kind_t;
+    age : age_t;
+    acc : value_t;
+    read_data : value_t;
+    result : value_t;
+    expect : value_t;
+  end;
+
+  update_t : record
+    busy : boolean;
+    vertex : vertex_t;
+    kind : kind_t;
+  end;
+
+  -- The host vertex register keeps its value after the request is taken,
+  -- and the turn logic compares it even then.
+  host_t : record
+    busy : boolean;
+    vertex : vertex_t;
+    kind : kind_t;
+  end;
+
+  decision_t : record
+    side_active : boolean;
+    group_active : boolean;
+    host_offered : boolean;
+    host_yield : boolean;
+    link_blocked : boolean;
+    update_waits : boolean;
+    host : outcome_t;
+    link : outcome_t;
+    group : array [slot_index_t] of outcome_t;
+  end;
+
+var
+  -- The data run has every operand and free link arrivals. The turn run
+  -- keeps every value at 0, paces the link and counts waiting cycles.
+  data_run : boolean;
+
+  -- vertex bank and table
+  property : array [vertex_t] of value_t;
+  entry : array [entry_index_t] of entry_t;
+
+  -- request registers
+  group : array [slot_index_t] of update_t;
+  link : update_t;
+  host : host_t;
+
+  -- turn registers
+  side_turn : boolean;
+  update_first : boolean;
+
+  -- GET in flight and its result register
+  get_busy : boolean;
+  getr_valid : boolean;
+
+  -- link pacing
+  link_run : 0..LINK_RUN;
+  link_pause : 0..LINK_PAUSE;
+
+  -- waiting cycles
+  link_wait : 0..LINK_WAIT;
+  host_wait : 0..HOST_WAIT;
+  group_wait : 0..GROUP_WAIT;
+
+  -- Which request registers can take a new request at the end of the
+  -- cycle, worked out from the state when it is reached.
+  group_free : boolean;
+  link_free : boolean;
+  host_free : boolean;
+
+  -- Reference, with every request applied in the order it enters the table
+  golden : array [vertex_t] of value_t;
+
+function apply(kind : kind_t; old : value_t; operand : value_t) : value_t;
+begin
+  switch kind
+    case ADD: return (old + operand) % 4;
+    case MIN: if operand < old then return operand; else return old; endif;
+    case SET: return operand;
+  else
+    return old;
+  endswitch;
+end;
+
+function operand_of(kind : kind_t) : value_t;
+begin
+  if !data_run then
+    return 0;
+  endif;
+  switch kind
+    case ADD: return ADD_OPERAND;
+    case MIN: return MIN_OPERAND;
+  else
+    return SET_OPERAND;
+  endswitch;
+end;
+
+function live_entry(v : vertex_t) : boolean;
+begin
+  return exists e : entry_index_t do entry[e].busy & entry[e].vertex = v endexists;
+end;
+
+-- A bank's read slot of the next cycle is the write slot of the entry in
+-- stage 3.
+function bank_open() : boolean;
+begin
+  return !exists e : entry_index_t do entry[e].busy & entry[e].age = 3 endexists;
+end;
+
+function group_has() : boolean;
+begin
+  return exists i : slot_index_t do group[i].busy endexists;
+end;
+
+-- Outcome of an update slot that is ready. Every slot sits on the one bank,
+-- so only the first slot that misses may allocate.
+function update_outcome(v : vertex_t; kind : kind_t; bank_taken : boolean) : outcome_t;
+begin
+  for e : entry_index_t do
+    if entry[e].busy & entry[e].vertex = v then
+      if entry[e].kind = kind & entry[e].age <= CUTOFF then
+        return COALESCE;
+      endif;
+      return WAIT;
+    endif;
+  endfor;
+  if bank_taken | !bank_open() then
+    return WAIT;
+  endif;
+  return ALLOCATE;
+end;
+
+procedure decide(var d : decision_t);
+var
+  host_group_match : boolean;
+  host_rx_match : boolean;
+  taken : boolean;
+  blocked : boolean;
+begin
+  -- group select
+  d.host_offered := host.busy & (host.kind = SET | !get_busy);
+  d.side_active := (d.host_offered | link.busy) & (!group_has() | side_turn);
+  d.group_active := group_has() & !d.side_active;
+
+  -- host and update turns
+  host_rx_match := link.busy & host.vertex = link.vertex;
+  host_group_match := exists i : slot_index_t do
+                        group[i].busy & group[i].vertex = host.vertex
+                      endexists;
+  d.update_waits := host_rx_match | host_group_match;
+  d.host_yield := update_first & d.update_waits;
+  d.link_blocked := d.host_offered & link.busy & host.vertex = link.vertex & !update_first;
+
+  -- side group
+  d.host := IDLE;
+  d.link := IDLE;
+  taken := false;
+  if d.side_active then
+    if d.host_offered then
+      d.host := WAIT;
+      if !d.host_yield & !live_entry(host.vertex) then
+        d.host := update_outcome(host.vertex, host.kind, false);
+      endif;
+      -- A host request that misses takes the bank's allocation even when
+      -- the write slot closes it.
+      taken := !d.host_yield & !live_entry(host.vertex);
+    endif;
+    if link.busy then
+      d.link := WAIT;
+      if !d.link_blocked then
+        d.link := update_outcome(link.vertex, link.kind, taken);
+      endif;
+    endif;
+  endif;
+
+  -- dispatch group
+  for i : slot_index_t do
+    d.group[i] := IDLE;
+    if d.group_active & group[i].busy then
+      blocked := exists j : slot_index_t do
+                   j < i & group[j].busy & group[j].vertex = group[i].vertex
+                 endexists;
+      d.group[i] := WAIT;
+      if !blocked then
+        d.group[i] := update_outcome(group[i].vertex, group[i].kind, taken);
+        if !live_entry(group[i].vertex) then
+          taken := true;
+        endif;
+      endif;
+    endif;
+  endfor;
+end;
+
+function entered(o : outcome_t) : boolean;
+begin
+  return o = COALESCE | o = ALLOCATE;
+end;
+
+procedure clear_entry(var e : entry_t);
+begin
+  e.busy := false;
+  undefine e.vertex;
+  undefine e.kind;
+  undefine e.age;
+  undefine e.acc;
+  undefine e.read_data;
+  undefine e.result;
+  undefine e.expect;
+end;
+
+procedure clear_update(var u : update_t);
+begin
+  u.busy := false;
+  undefine u.vertex;
+  undefine u.kind;
+end;
+
+procedure load_update(var u : update_t; c : update_choice_t);
+begin
+  if c = 0 then
+    clear_update(u);
+  else
+    u.busy := true;
+    u.vertex := (c - 1) % VERTICES;
+    if c <= VERTICES then
+      u.kind := ADD;
+    else
+      u.kind := MIN;
+    endif;
+  endif;
+end;
+
+-- A request enters the table. The reference takes it here, since order
+-- between the three sources is free until then.
+procedure enter(v : vertex_t; kind : kind_t; o : outcome_t;
+                var merged : array [1..2] of boolean);
+var
+  placed : boolean;
+begin
+  if kind != GET then
+    golden[v] := apply(kind, golden[v], operand_of(kind));
+  endif;
+
+  if o = COALESCE then
+    for e : entry_index_t do
+      if entry[e].busy & entry[e].vertex = v then
+        assert !isundefined(entry[e].acc) "update coalesced after the merge";
+
+        -- Coalesced operands are carried per bank and stage, so two in one
+        -- cycle must go to entries of different ages. The stages have
+        -- advanced already, so an early hit sees age 2.
+        assert !merged[entry[e].age - 1] "two updates coalesced in one bank stage";
+        merged[entry[e].age - 1] := true;
+        entry[e].acc := apply(kind, entry[e].acc, operand_of(kind));
+      endif;
+    endfor;
+  else
+    placed := false;
+    for e : entry_index_t do
+      if !placed & !entry[e].busy then
+        placed := true;
+        entry[e].busy := true;
+        entry[e].vertex := v;
+        entry[e].kind := kind;
+        entry[e].age := 1;
+        if kind = GET then
+          entry[e].expect := golden[v];
+        else
+          entry[e].acc := operand_of(kind);
+        endif;
+      endif;
+    endfor;
+    assert placed "no free entry";
+  endif;
+end;
+
+procedure settle_free();
+var
+  d : decision_t;
+begin
+  decide(d);
+  group_free := forall i : slot_index_t do !group[i].busy | entered(d.group[i]) endforall;
+  link_free := !link.busy | entered(d.link);
+  host_free := !host.busy | entered(d.host);
+end;
+
+-- One clock cycle
+procedure step(group_0 : update_choice_t; group_1 : update_choice_t;
+               link_choice : update_choice_t; host_choice : host_choice_t;
+               getr_ready : boolean);
+var
+  d : decision_t;
+  port_users : 0..3;
+  merged : array [1..2] of boolean;
+  host_taken : boolean;
+  link_taken : boolean;
+  group_taken : boolean;
+  side_done : boolean;
+  getr_load : boolean;
+begin
+  decide(d);
+  port_users := 0;
+  getr_load := false;
+
+  -- read-modify-write stages
+  for e : entry_index_t do
+    alias row : entry[e] do
+      if row.busy then
+        switch row.age
+          case 1:
+            if row.kind != SET then
+              port_users := port_users + 1;
+              row.read_data := property[row.vertex];
+            endif;
+
+          case 3:
+            if row.kind = GET then
+              assert row.read_data = row.expect "GET read a wrong value";
+              getr_load := true;
+            elsif row.kind = SET then
+              row.result := row.acc;
+            else
+              row.result := apply(row.kind, row.read_data, row.acc);
+            endif;
+            undefine row.acc;
+            undefine row.read_data;
+            undefine row.expect;
+
+          case 4:
+            if row.kind != GET then
+              port_users := port_users + 1;
+              property[row.vertex] := row.result;
+            endif;
+            undefine row.result;
+        endswitch;
+
+        if row.age = 5 then
+          clear_entry(row);
+        else
+          row.age := row.age + 1;
+        endif;
+      endif;
+    endalias;
+  endfor;
+
+  assert port_users <= 1 "bank port used twice in one cycle";
+
+  -- entries into the table
+  merged[1] := false;
+  merged[2] := false;
+  host_taken := entered(d.host);
+  link_taken := entered(d.link);
+  if host_taken then
+    enter(host.vertex, host.kind, d.host, merged);
+  endif;
+  if link_taken then
+    enter(link.vertex, link.kind, d.link, merged);
+  endif;
+  for i : slot_index_t do
+    if entered(d.group[i]) then
+      enter(group[i].vertex, group[i].kind, d.group[i], merged);
+    endif;
+  endfor;
+
+  -- turns
+  side_done := (!d.host_offered | d.host_yield | host_taken) & (!link.busy | link_taken);
+  if d.side_active then
+    side_turn := !side_done;
+  elsif d.group_active then
+    side_turn := true;
+  endif;
+
+  if host_taken then
+    update_first := d.update_waits;
+  elsif link_taken & host.vertex = link.vertex then
+    update_first := false;
+  elsif exists i : slot_index_t do
+          entered(d.group[i]) & group[i].vertex = host.vertex
+        endexists then
+    update_first := false;
+  endif;
+
+  -- GET in flight and result
+  if host_taken & host.kind = GET then
+    get_busy := true;
+  elsif getr_valid & getr_ready then
+    get_busy := false;
+  endif;
+  if getr_load then
+    assert !getr_valid | getr_ready "GET result overwritten";
+    getr_valid := true;
+  elsif getr_ready then
+    getr_valid := false;
+  endif;
+
+  -- waiting cycles
+  if data_run then
+    -- not counted
+  elsif link.busy & !link_taken then
+    assert link_wait < LINK_WAIT "link update waited too long";
+    link_wait := link_wait + 1;
+  else
+    link_wait := 0;
+  endif;
+  if data_run then
+    -- not counted
+  elsif d.host_offered & !host_taken then
+    assert host_wait < HOST_WAIT "host request waited too long";
+    host_wait := host_wait + 1;
+  elsif host_taken then
+    host_wait := 0;
+  endif;
+  group_taken := forall i : slot_index_t do !group[i].busy | entered(d.group[i]) endforall;
+  if data_run then
+    -- not counted
+  elsif group_has() & !group_taken then
+    assert group_wait < GROUP_WAIT "dispatch group waited too long";
+    group_wait := group_wait + 1;
+  else
+    group_wait := 0;
+  endif;
+
+  -- request registers
+  for i : slot_index_t do
+    if entered(d.group[i]) then
+      clear_update(group[i]);
+    endif;
+  endfor;
+  if group_0 != 0 then
+    for i : slot_index_t do
+      if i = 0 then
+        load_update(group[i], group_0);
+      else
+        load_update(group[i], group_1);
+      endif;
+    endfor;
+  endif;
+
+  if link_taken then
+    clear_update(link);
+  endif;
+  if link_choice != 0 then
+    load_update(link, link_choice);
+  endif;
+  if LINK_RUN > 0 & !data_run then
+    if link_choice != 0 then
+      link_run := link_run + 1;
+      link_pause := 0;
+    elsif !link.busy & link_run > 0 then
+      link_pause := link_pause + 1;
+      if link_pause = LINK_PAUSE then
+        link_run := 0;
+        link_pause := 0;
+      endif;
+    endif;
+  endif;
+
+  if host_taken then
+    host.busy := false;
+    undefine host.kind;
+  endif;
+  if host_choice != 0 then
+    host.busy := true;
+    host.vertex := (host_choice - 1) % VERTICES;
+    if host_choice <= VERTICES then
+      host.kind := GET;
+    else
+      host.kind := SET;
+    endif;
+  endif;
+
+  settle_free();
+end;
+
+function link_allowed(c : update_choice_t) : boolean;
+begin
+  if c = 0 then
+    return true;
+  endif;
+  return link_free & (LINK_RUN = 0 | data_run | link_run < LINK_RUN);
+end;
+
+procedure reset_state(data : boolean);
+begin
+  data_run := data;
+  for v : vertex_t do
+    property[v] := 0;
+    golden[v] := 0;
+  endfor;
+  for e : entry_index_t do
+    clear_entry(entry[e]);
+  endfor;
+  for i : slot_index_t do
+    clear_update(group[i]);
+  endfor;
+  clear_update(link);
+  host.busy := false;
+  host.vertex := 0;
+  undefine host.kind;
+  side_turn := false;
+  update_first := false;
+  get_busy := false;
+  getr_valid := false;
+  link_run := 0;
+  link_pause := 0;
+  link_wait := 0;
+  host_wait := 0;
+  group_wait := 0;
+  settle_free();
+end;
+
+startstate "data run"
+begin
+  reset_state(true);
+end;
+
+startstate "turn run"
+begin
+  reset_state(false);
+end;
+
+ruleset group_0 : update_choice_t; group_1 : update_choice_t;
+        link_choice : update_choice_t; host_choice : host_choice_t;
+        getr_ready : boolean do
+  rule "cycle"
+    ((group_0 = 0 | GROUP = 1) -> group_1 = 0) &
+    (group_0 != 0 -> group_free) &
+    link_allowed(link_choice) &
+    (host_choice != 0 -> host_free) &
+    (getr_ready -> getr_valid)
+  ==>
+  begin
+    step(group_0, group_1, link_choice, host_choice, getr_ready);
+  end;
+endruleset;
+
+invariant "one live entry per vertex"
+  forall e : entry_index_t do forall f : entry_index_t do
+    (e != f & entry[e].busy & entry[f].busy) -> entry[e].vertex != entry[f].vertex
+  endforall endforall;
+
+invariant "property equals the serial result once its vertex is idle"
+  forall v : vertex_t do
+    !live_entry(v) -> property[v] = golden[v]
+  endforall;
