@@ -255,10 +255,16 @@ on a sentence that the RTL does not follow, the fix is to the sentence.
    * - MR-2
      - A dispatch update of a vertex waits behind received updates of that
        vertex for as long as the neighbor keeps sending them, since the side
-       group holds its turn while its link slot waits on a hit.
+       group holds its turn while its link slot waits on a hit. The turn model
+       then showed that one update every six cycles is enough, and one every
+       12 cycles with host requests of the vertex in between, because each
+       link entry clears the turn that the host request gave to dispatch.
      - medium
-     - None yet. The specification lists it as a known limit.
-     - none
+     - None in this layout. The specification lists it as a known limit. The
+       mend is an age order between the link and dispatch slots of one vertex,
+       and a host turn that only the update it was given to can clear.
+     - turn model (both counterexamples kept as bad settings); no bench
+       test, since it would fail on this RTL
    * - MR-3
      - A stream of SETs to one vertex holds the side group's turn on each hit,
        so dispatch gets about one cycle in six.
@@ -276,8 +282,9 @@ on a sentence that the RTL does not follow, the fix is to the sentence.
      - The Murphi table model treats both groups as one stream and the link
        model predates the reset masks, so neither checks the new rules.
      - medium
-     - None yet. The models were not changed or rerun for the mends.
-     - none
+     - A third model checks the group and host turns (specification,
+       Protocol models). The link model was not changed for the masks.
+     - ``make model`` (turn model)
    * - MR-6
      - ``s_axi_bvalid`` or ``s_axi_rvalid`` high when ``axi_rst_n`` falls stays
        high through cycle 2, so a response can transfer at the edge that ends
