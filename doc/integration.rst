@@ -13,7 +13,10 @@ insertion delay then does the rest.
 This guide gives what the chip team needs to place, connect, time, power and
 test the tiles. Figures come from the release run of release 1.1 at commit
 a5717eb (run record "Release 1.1"), which the sign-off command passed, and
-the hand-off views are that run's.
+the hand-off views are that run's. The RTL has since been mended at the ports
+and in the atomic unit (run record "Ordering and reset mends"), and that RTL
+is not laid out yet, so where this guide describes the mended ports (the
+reset masks in Port budgets), the figures still belong to release 1.1.
 The tile's behaviour is specified in "Douse-SDS scheduler tile" and its ports,
 formats and registers in "Douse-SDS interface".
 
@@ -655,6 +658,11 @@ What rests on estimates
 
 Open items
 ----------
+
+- The mended RTL is not laid out. Its first run routed cleanly and stopped at
+  the repair ECO, whose setup check refused a route at -10.0 ps in ``func``
+  at SS (run record "Ordering and reset mends"). Every figure in this guide
+  is release 1.1's.
 
 - One busy lane takes 53.2% of full-load standard-cell power against the
   specification's 40%, so the tile is not signed off at that target. The update

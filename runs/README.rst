@@ -206,3 +206,14 @@ are for ``core_clk``. Area is cell area without macros.
      - 15,501.1 at sign-off
      - 106,379 standard cells at sign-off, no fill
      - release_1_1.rst
+   * - ordering and reset mends, first layout
+     - 73256dc (clean clone, brought to 3d16fcc for tests and documents)
+     - detailed route 0 violations; repair ECO refused by its setup check
+     - -6.0 routed, -10.0 after the ECO route
+     - n/a
+     - +5.7 (func, stage's FF figure after the ECO)
+     - 0
+     - 0 router violations; 5 new rule-check entries after the ECO
+     - 15,400.9 after global route repair
+     - 92,200 placed, 106,184 standard cells routed
+     - mends_run.rst

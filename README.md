@@ -6,23 +6,28 @@ common neighbor into an atomic add or min on a vertex property held in four vert
 arrives and results leave on a 256-bit NoC port, updates for the neighbor tile's vertices leave
 on a 96-bit credit link, and registers sit behind AXI4-Lite. The tile is built flat in ASAP7 at
 800 MHz (`douse_tile`, `LANES = 3`: 6 edge banks of 256x128 and 4 vertex banks of 256x64), on a
-die of 255.204 x 196.290 um fixed at RTL freeze (commit 6fa2865).
+die of 255.204 x 196.290 um fixed at RTL freeze (commit 6fa2865) and kept through the later mends.
 
 ![routed tile, release 1.1](runs/img/eco_chain_routing.png)
 
-**Release 1.1 is commit a5717eb, tagged `v1.1`** (runs/release_1_1.rst). It is signed off by the
-sign-off command: `make signoff SIGNOFF_FLAGS=--release` in a clean checkout, with an empty build
-folder, built the tile from RTL to GDS with the repair ECO in the chain and ended in `SIGNOFF PASS
-douse_tile: 29 passed` (signoff 1.6d), the record group included, in 256 minutes. Its figures are
-committed in runs/signoff.csv. Every own check passed except one. **The tile is not signed off at
-the one-lane power target**: one busy lane takes 53.2% of full-load standard-cell power against 40%.
-The update path runs at its full-load rate with one lane as with three, which alone keeps the ratio
-above 46%, and the RTL is frozen. The miss stands in `signoff/pending`, so `make signoff` itself
-exits with a failure.
+**Release 1.1 is commit a5717eb, tagged `v1.1`** (runs/release_1_1.rst), and it is the last tile
+signed off. `make signoff SIGNOFF_FLAGS=--release` in a clean checkout, with an empty build folder,
+built it from RTL to GDS with the repair ECO in the chain and ended in `SIGNOFF PASS douse_tile: 29
+passed` (signoff 1.6d), the record group included. Every own check passed except one: one busy
+lane takes 53.2% of full-load standard-cell power against 40%, which stands in `signoff/pending`.
 
-Release 1.0 (commit 430c10d, tag `v1.0`, runs/release_1_0.rst) is the same design without the
-repair ECO stage, which adds 16 hold buffers on the routed tile and raises hold at FF from +5.8 to
-+8.0 ps (runs/eco_stage.rst).
+**The RTL on main is not laid out yet.** After release 1.1 the RTL was mended for three faults at
+the ports and in the atomic unit: a GET held outside the table saw a later descriptor's update,
+GET or SET streams to one vertex held updates of that vertex, and the request port took a flit in
+the first cycle of a core reset. The own checks of the SLVT and gated-flop shares now read the final
+database. The first layout of the mended RTL, from a clean checkout of commit 73256dc, routed with
+0 violations but stopped at the repair ECO, whose setup check refused a route that left func setup
+at -10.0 ps against -6.0 ps before it (runs/mends_run.rst). The figures below are therefore release
+1.1's, of the RTL before the mends. `make signoff` on main stops at that ECO stage, and the item
+stands in `signoff/pending`.
+
+Release 1.0 (commit 430c10d, tag `v1.0`, runs/release_1_0.rst) is release 1.1 without the repair
+ECO stage.
 
 ## Targets and measured results
 
@@ -46,8 +51,8 @@ at SS for setup and at SS, TT and FF for hold, with 5% derates.
 | idle standard-cell power | at most 15% of full load | 13.2% (2.901 of 21.944 mW) | `make power-ratio` |
 | one-lane standard-cell power | at most 40% of full load | 53.2% (11.680 of 21.944 mW): **miss** | `make power-ratio` |
 | macros enabled only for an access | every cycle | no enable without an access in all three power windows | `make macro-check` |
-| SLVT share | at most 28% of cells | 5.49% | `make vt-check` |
-| flops behind clock gates | at least 90% | 99.40%, at most 2 gates on a path | `make gating-check` |
+| SLVT share | at most 28% of cells | 5.49% on release 1.1's placed database; 7.44% on the routed database of the mended RTL's first run (no final database of either was measured) | `make vt-check` |
+| flops behind clock gates | at least 90% | 99.40%, at most 2 gates on a path, on release 1.1's placed database and on the routed database of the mended RTL's first run | `make gating-check` |
 | control outputs known after reset | every one | 22 of 22 on the synthesized and final netlists | `make xcheck xcheck-final` |
 | scan shift | 8 chains | 8 chains of 2,250 to 2,252 flops shift | `make scan-shift` |
 | coverage, lines / branches | at least 90% | 100% / 100% | sign-off function group |
@@ -79,20 +84,31 @@ um, which scale to 2.33% and 2.78% at 1.25 times full load against 3%.
 Closed on the closure pass: the full-load power window (100% macro duty over the window that power
 and IR use), skew at every corner, hold margin (+1.3 to +5.8 ps, by the threshold-voltage stage),
 and tests for the second mutant draw (27 of 30, bar 26). Closed after it: the repair ECO stage on
-the routed tile (hold at FF +8.0 ps), and a clean-checkout sign-off run with it in the chain
-(release 1.1). Open, with the pending rows of
-`signoff/pending` (own checks under keys without a colon):
+the routed tile (hold at FF +8.0 ps), a clean-checkout sign-off run with it in the chain
+(release 1.1), and in the RTL the three port and ordering faults above, each with a bench check
+that fails on release 1.1's RTL. Open, with the pending rows of `signoff/pending` (own checks
+under keys without a colon):
 
-- `power_ratio_one_lane`: one busy lane takes 53.2% of full-load standard-cell power against 40%.
-  With one lane L = 5.13 mW and the power common to one_lane and full_load I + S = 6.55 mW, the
-  target needs I + S at most L/3 = 1.71 mW. Three clock structures were tried and the best is in
-  the chain (runs/closure_pass.rst); the update path's share is set by the frozen RTL.
+- `layout_mended_rtl`: the mended RTL is not laid out. Its first run reached the repair ECO with a
+  clean route, and the ECO's setup check refused it at -10.0 ps in func at SS
+  (`atomic.g_bank[0].u_pipe.late_term[15]`, the late coalescing merge), against -6.0 ps before the
+  ECO and +15.4 ps on release 1.1.
+- `power_ratio_one_lane`: one busy lane takes 53.2% of full-load standard-cell power against 40%
+  on release 1.1. With one lane L = 5.13 mW and the power common to one_lane and full_load
+  I + S = 6.55 mW, the target needs I + S at most L/3 = 1.71 mW. Three clock structures were tried
+  and the best is in the chain (runs/closure_pass.rst); the update path's share is set by the RTL.
 
 Also known:
 
 - In the repair ECO the router changed one held net beside a new buffer although its wire was
   FIXED. The stage lists such a net and checks it for connection and design rules
   (runs/eco_stage.rst), so it leaves all but the changed nets' routing alone, not every wire.
+- A dispatch update of a vertex can wait for good behind received updates of that vertex: one
+  every six cycles is enough, and one every 12 cycles with host requests of the vertex between
+  them (the turn model of `make model`, specification sections Atomic update unit and Protocol
+  models). The mend, an age order between the link and dispatch slots, needs a new layout run.
+- `s_axi_bvalid` and `s_axi_rvalid` are not masked by the AXI reset, so a response can still be
+  taken at the edge that ends cycle 2 of `axi_rst_n` low (design review MR-6).
 - The atomic unit's unit testbench (`tb/unit/atomic_unit_tb.sv`, which no make target runs) fails
   its check that the two update groups alternate, because the second group keeps its turn until
   all its slots are in the table. It fails the same way on release 1.1's RTL. The turn bounds are
