@@ -86,28 +86,45 @@ setup after the ECO route   +15.4 ps              -10.0 ps (``late_term[15]``), 
 ==========================  ====================  =====================
 
 Every failing endpoint lies in ``atomic.g_bank[0].u_pipe.late_term``, the operand of a hit that
-coalesces late into a vertex bank's read-modify-write. Its select comes from the slot's coalesce
-decision, which the mends feed through ``host_yield`` and the changed ``side_link_blocked``, so the
-mends may have lengthened it. We have not read the full path report yet, so that cause is not
-shown. The ECO
-repair brought the path to +5.1 ps on its estimate, and the route of the changed nets lost 15 ps
-of that. The rule-check comparison also listed 5 new entries after the ECO (101 against 96 in 62
-squares), and two held nets were changed by the router (``_000931_``, ``_017769_``). These were not
-read further in this session. The threshold-voltage stage, which swaps cells on failing setup
+coalesces late into a vertex bank's read-modify-write. The worst path after the ECO route, timed
+at SS on the ECO's own extraction of ``5_eco_routed``, starts at ``ingress.host_vertex[7]``::
+
+   place11815/Y (BUFx10_ASAP7_75t_L)        22   37.7   32.6   51.4  474.2 v
+   _087477_/Y (XOR2x2_ASAP7_75t_R)           1    0.7   20.8  145.6  619.9 v
+   _087486_/Y (OR5x1_ASAP7_75t_R)            2    4.5   69.8   99.3  791.0 v
+   _090794_/Y (OR4x1_ASAP7_75t_SL)           2    3.8   43.6   31.0  949.0 ^
+   place8571/Y (BUFx2_ASAP7_75t_L)          32   33.6  222.7   94.4 1043.4 ^
+   _094044_/Y (AO21x1_ASAP7_75t_R)           4    7.0  112.7  149.4 1192.7 ^
+   _094051_/Y (AOI21x1_ASAP7_75t_R)          1    6.8  105.6   77.6 1468.6 v
+   slack (VIOLATED)                                                  -10.0
+
+The XOR and OR tree is a 10-bit compare of the host vertex, and its result reaches a select that
+a BUFx2 drives to 32 loads with a 223 ps slew, which costs about 240 ps in it and the gate after
+it. Which compare it is we have not traced to the RTL names yet. The host vertex compare against
+the link slot's vertex fed the link slot's coalesce before the mends too, and the mends add
+``update_first`` and the host turn to that logic, so it is the likely one. The ECO repair brought
+the path to +5.1 ps on its estimate, and the route of the changed nets lost 15 ps of that. The
+rule-check comparison also listed 5 new entries after the ECO (101 against 96 in 62 squares), and
+two held nets were changed by the router (``_000931_``, ``_017769_``). These were not read further
+in this session. The threshold-voltage stage, which swaps cells on failing setup
 paths, comes after the repair ECO in the chain and did not run, and neither did the sign-off
 command or our own checks.
 
-On the routed database before the ECO (``5_route``), ``vt-check`` and ``gating-check`` read an SLVT share of 7.44% (7,903 of 106,184 standard cells) and 99.40% of flops behind clock gates (17,907 of 18,015), at most 2 gates on a clock path, the first figures after the clock tree and routing since the first pass.
+On the routed database before the ECO (``5_route``), ``vt-check`` and ``gating-check`` read an
+SLVT share of 7.44% (7,903 of 106,184 standard cells) and 99.40% of flops behind clock gates
+(17,907 of 18,015), at most 2 gates on a clock path. These are the first such figures after the
+clock tree and routing since the first pass, though not yet on a final database.
 
-The next run has to take the coalesce path's new logic off the critical path or give the ECO a
-setup repair that survives its route, and then go through the threshold-voltage stage and sign-off.
-No layout picture was made, since the images are drawn from the final database.
+The next run has to take the link slot's coalesce select off this path (the host and link vertex
+compare can be registered a cycle early, since both vertices come from registers) or give the weak
+32-load buffer a stronger driver before the route, and then go through the threshold-voltage stage
+and sign-off. No layout picture was made, since the images are drawn from the final database.
 
 What is still open
 ------------------
 
-The mended RTL is not laid out, and the tile is not signed off at the one-lane power target. The turn rules still let a dispatch update
-wait for good behind a neighbor that sends updates of its vertex every six cycles, or every 12 with
+The mended RTL is not laid out, and the tile is not signed off at the one-lane power target. The
+turn rules still let a dispatch update wait for good behind a neighbor that sends updates of its vertex every six cycles, or every 12 with
 host requests between them, which the turn model of ``make model`` shows (design review MR-2). The
 AXI response valids are not masked by the AXI reset (MR-6). Macro timing, power and IR figures rest
 on the fakeram's typical-only views and are estimates.
