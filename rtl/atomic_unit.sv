@@ -32,6 +32,7 @@ module atomic_unit
   input  logic              rx_valid,
   output logic              rx_ready,
   input  logic [9:0]        rx_vertex,
+  input  logic              host_rx_same,
   input  logic              rx_op,
   input  logic [31:0]       rx_operand,
 
@@ -217,7 +218,9 @@ module atomic_unit
   // A host request and an update of its vertex that both wait take turns entering the table.
   // Without turns a stream of GETs or SETs to one vertex, each allocating in the cycle the
   // previous entry retires, held received and dispatch updates of that vertex for good.
-  assign host_rx_match = rx_valid && host_vertex == rx_vertex;
+  // host_rx_same is host_vertex == rx_vertex, registered at the top level from the
+  // two registers' next values (see douse_tile).
+  assign host_rx_match = rx_valid && host_rx_same;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -235,7 +238,7 @@ module atomic_unit
     else if (group_active && |(slot_take & host_group_match)) update_first <= 1'b0;
   end
 
-  assign side_link_blocked = side_host_valid && host_vertex == rx_vertex && !update_first;
+  assign side_link_blocked = side_host_valid && host_rx_same && !update_first;
 
   // hit detection
   // Both groups are compared against the table and only the results are selected, which

@@ -99,6 +99,14 @@ module axi_slave
   assign s_axi_wready = write_ready_q & ~axi_rst;
   assign s_axi_arready = read_ready_q & ~axi_rst;
 
+  // The response valid flops clear one edge after the reset rises, so the valids are
+  // masked the same way: no response transfers while the slave is in reset.
+  logic bvalid_q;
+  logic rvalid_q;
+
+  assign s_axi_bvalid = bvalid_q & ~axi_rst;
+  assign s_axi_rvalid = rvalid_q & ~axi_rst;
+
   // Address decode
   logic write_take;
   logic read_take;
@@ -169,13 +177,13 @@ module axi_slave
   end
 
   always_ff @(posedge axi_clk) begin
-    if (axi_rst) s_axi_bvalid <= 1'b0;
-    else if (respond | s_axi_bready) s_axi_bvalid <= respond & (local_done ? write_take : access_write);
+    if (axi_rst) bvalid_q <= 1'b0;
+    else if (respond | s_axi_bready) bvalid_q <= respond & (local_done ? write_take : access_write);
   end
 
   always_ff @(posedge axi_clk) begin
-    if (axi_rst) s_axi_rvalid <= 1'b0;
-    else if (respond | s_axi_rready) s_axi_rvalid <= respond & ~(local_done ? write_take : access_write);
+    if (axi_rst) rvalid_q <= 1'b0;
+    else if (respond | s_axi_rready) rvalid_q <= respond & ~(local_done ? write_take : access_write);
   end
 
   always_ff @(posedge axi_clk) begin

@@ -99,6 +99,8 @@ module douse_tile #(
   logic host_ready;
   logic host_is_set;
   logic [9:0] host_vertex;
+  logic host_load;
+  logic [9:0] host_vertex_next;
   logic [63:0] host_value;
   logic [15:0] host_tag;
   logic set_written;
@@ -162,6 +164,8 @@ module douse_tile #(
   logic rx_valid;
   logic rx_ready;
   logic [9:0] rx_vertex;
+  logic rx_load;
+  logic [9:0] rx_vertex_next;
   logic rx_op;
   logic [31:0] rx_operand;
 
@@ -238,6 +242,8 @@ module douse_tile #(
     .host_ready(host_ready),
     .host_is_set(host_is_set),
     .host_vertex(host_vertex),
+    .host_load(host_load),
+    .host_vertex_next(host_vertex_next),
     .host_value(host_value),
     .host_tag(host_tag),
     .set_written(set_written),
@@ -303,6 +309,8 @@ module douse_tile #(
     .rx_valid(rx_valid),
     .rx_ready(rx_ready),
     .rx_vertex(rx_vertex),
+    .rx_load(rx_load),
+    .rx_vertex_next(rx_vertex_next),
     .rx_op(rx_op),
     .rx_operand(rx_operand),
     .received(rx_received),
@@ -568,6 +576,24 @@ module douse_tile #(
     .busy(dispatch_busy)
   );
 
+  // Host-to-link vertex compare of the atomic unit's side group, registered from the
+  // host and link registers' next values: the compare is done for each pair of old and
+  // new values, and the loads, which come late from this cycle's decision, only select
+  // among them. Compared in the cycle it is used, it ran from ingress.host_vertex through
+  // the link slot's block and coalesce bits into the bank pipelines' late operand
+  // registers, the tile's worst path. The flop is on the free-running clock because
+  // both registers load in cycles where the atomic unit's clock is gated.
+  logic host_rx_same;
+
+  always_ff @(posedge clk) begin
+    case ({host_load, rx_load})
+      2'b00: host_rx_same <= host_vertex == rx_vertex;
+      2'b01: host_rx_same <= host_vertex == rx_vertex_next;
+      2'b10: host_rx_same <= host_vertex_next == rx_vertex;
+      default: host_rx_same <= host_vertex_next == rx_vertex_next;
+    endcase
+  end
+
   // Atomic unit with the vertex banks
   logic atomic_clk;
   logic atomic_pulses;
@@ -600,6 +626,7 @@ module douse_tile #(
     .rx_valid(rx_valid),
     .rx_ready(rx_ready),
     .rx_vertex(rx_vertex),
+    .host_rx_same(host_rx_same),
     .rx_op(rx_op),
     .rx_operand(rx_operand),
     .getr_valid(getr_valid),

@@ -22,6 +22,8 @@ module link_rx
   output logic rx_valid,
   input  logic rx_ready,
   output logic [9:0] rx_vertex,
+  output logic rx_load,
+  output logic [9:0] rx_vertex_next,
   output logic rx_op,
   output logic [31:0] rx_operand,
 
@@ -116,6 +118,11 @@ module link_rx
   always_ff @(posedge clk) begin
     if (pop) {rx_op, rx_operand, rx_vertex} <= queue_q[read_ptr_q];
   end
+
+  // The load and the next vertex also go to the atomic unit, which registers its
+  // host-to-link vertex compare from them.
+  assign rx_load = pop;
+  assign rx_vertex_next = queue_q[read_ptr_q][9:0];
 
   // Peer state
   logic peer_up_q;

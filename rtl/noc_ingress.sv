@@ -32,6 +32,8 @@ module noc_ingress
   input  logic host_ready,
   output logic host_is_set,
   output logic [9:0] host_vertex,
+  output logic host_load,
+  output logic [9:0] host_vertex_next,
   output logic [63:0] host_value,
   output logic [15:0] host_tag,
   input  logic set_written,
@@ -246,10 +248,15 @@ module noc_ingress
     else if (host_slot_free) host_valid <= pop_get | pop_set;
   end
 
+  // The load and the next vertex also go to the atomic unit, which registers its
+  // host-to-link vertex compare from them.
+  assign host_load = pop_get | pop_set;
+  assign host_vertex_next = is_set ? head_body[SET_VERTEX_LSB +: 10] : head_body[9:0];
+
   always_ff @(posedge clk) begin
-    if (pop_get | pop_set) begin
+    if (host_load) begin
       host_is_set <= is_set;
-      host_vertex <= is_set ? head_body[SET_VERTEX_LSB +: 10] : head_body[9:0];
+      host_vertex <= host_vertex_next;
       host_value <= head_body[63:0];
       host_tag <= head_tag;
     end
