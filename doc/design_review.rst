@@ -290,9 +290,9 @@ on a sentence that the RTL does not follow, the fix is to the sentence.
        high through cycle 2, so a response can transfer at the edge that ends
        cycle 2 while the AXI logic is in reset.
      - medium
-     - None in this layout. The interface gives the exact cycle (low from
-       cycle 3), and masking both valids is the mend.
-     - none
+     - Both valids are now masked by the synchronized AXI reset, like the
+       readies, and the interface says they are low from cycle 2.
+     - reset_axi
    * - MR-7
      - The AXI reset table put the ready mask in the cycle the flops clear,
        one cycle after the interface's figure.

@@ -656,9 +656,11 @@ are given in the specification, section Resets. At the ports:
   high, and a flit held at the port through the reset is then taken
   normally.
 * From cycle 2 of ``axi_rst_n`` low until the reset ends, ``s_axi_awready``,
-  ``s_axi_wready`` and ``s_axi_arready`` are low, and ``s_axi_bvalid`` and
-  ``s_axi_rvalid`` are low from cycle 3. An access under way is dropped
-  without a response. After the reset an access waits for its ready and is
+  ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid``
+  are low. The synchronized AXI reset masks each of them, so no address,
+  data or response crosses the AXI port at an edge at which the AXI logic
+  is in reset. A response still waiting in cycle 1 can be taken at the edge
+  that ends cycle 1. An access under way is dropped without a response. After the reset an access waits for its ready and is
   then answered normally.
 * The core keeps running through an AXI reset, and its registers keep their
   values.

@@ -73,6 +73,7 @@ P_FIGURES = 0
 P_LANES = 2
 P_WATCHDOG = 3
 P_REF_TAG = 4
+P_AXI_RESET_READY = 5
 P_EMPTY_TAG = 16
 P_REAL_TAG = 24
 P_LIST_WORDS = 32
@@ -1603,6 +1604,25 @@ def run_reset_axi(p):
         p.fence(wait=True)
         p.get_all(commons)
         p.check_counters()
+
+    # A response held with its ready low when the AXI reset falls, and the ready raised at
+    # the second, third or fourth edge that samples axi_rst_n low: from the third the AXI
+    # logic is in reset and the response must not transfer.
+    p.note("reset_axi: response held into reset")
+    p.emit(READY, a=100, b=0)
+    for edge in (2, 3, 4):
+        p.param(P_AXI_RESET_READY, edge)
+        for delay in (12, 16):
+            p.axi_reset(8, delay)
+            p.axi_write(REG_NEIGHBOR_ID, PEER ^ edge, any_resp=True, may_abort=True)
+            p.wait_resets()
+            p.axi_reset(8, delay)
+            p.axi_read(REG_TILE_ID, mask=MASK22, may_abort=True)
+            p.wait_resets()
+    p.param(P_AXI_RESET_READY, 0)
+    p.emit(READY, a=100, b=100)
+    p.axi_write(REG_NEIGHBOR_ID, PEER)
+    p.axi_read(REG_NEIGHBOR_ID, mask=MASK22)
 
     # a write and a read that wait together after an AXI reset
     p.note("reset_axi: write and read race")

@@ -37,6 +37,7 @@ module douse_tb;
   localparam int P_LANES = 2;
   localparam int P_WATCHDOG = 3;
   localparam int P_REF_TAG = 4;
+  localparam int P_AXI_RESET_READY = 5;
   localparam int P_EMPTY_TAG = 16;
   localparam int P_REAL_TAG = 24;
   localparam int P_LIST_WORDS = 32;
@@ -304,6 +305,22 @@ module douse_tb;
     return core_sync_second !== 1'b1;
   endfunction
 
+  // AXI reset behind its two-flop synchronizer, and the count of AXI edges that have
+  // sampled axi_rst_n low
+  logic        axi_sync_first;
+  logic        axi_sync_second;
+  int          axi_low_edges;
+
+  always @(posedge axi_clk) begin
+    axi_sync_second <= axi_sync_first;
+    axi_sync_first <= axi_rst_n;
+    axi_low_edges <= axi_rst_n ? 0 : axi_low_edges + 1;
+  end
+
+  function automatic bit axi_in_reset();
+    return axi_sync_second !== 1'b1;
+  endfunction
+
   // Requests marked lossy that were taken before the reset and are not answered may be lost.
   // Those not yet taken are held at the port and must be answered after it.
   task automatic mark_lost_to_reset();
@@ -437,30 +454,39 @@ module douse_tb;
       if (r_hold && (!s_axi_rvalid || s_axi_rresp != r_hold_resp || s_axi_rdata != r_hold_data))
         fail("read data changed before it was taken");
     end
+    // In an AXI reset the readies are low, or, with P_AXI_RESET_READY = N (2 or more),
+    // high for the N-th edge that samples axi_rst_n low only. A master may drive them
+    // either way in reset, and no response may transfer once the AXI logic is in reset.
     if (!axi_rst_n) begin
-      s_axi_bready = 1'b0;
-      s_axi_rready = 1'b0;
+      s_axi_bready = param[P_AXI_RESET_READY] >= 2 && axi_low_edges + 1 == int'(param[P_AXI_RESET_READY]);
+      s_axi_rready = s_axi_bready;
     end else begin
       s_axi_bready = (next_random() % 100) < axi_ready_percent;
       s_axi_rready = (next_random() % 100) < axi_ready_percent;
     end
-    if (checks_on && s_axi_bvalid && s_axi_bready) begin
-      if (!write_outstanding) begin
-        fail("write response without a write");
-      end else begin
-        b_received = 1;
-        b_resp = s_axi_bresp;
-        write_outstanding = 0;
+    if (checks_on && axi_in_reset() && (s_axi_bvalid && s_axi_bready || s_axi_rvalid && s_axi_rready))
+      fail("AXI response taken while the AXI logic is in reset");
+    // a response taken in reset before the slave sees it belongs to a transfer abandoned
+    // at the reset
+    if (axi_rst_n) begin
+      if (checks_on && s_axi_bvalid && s_axi_bready) begin
+        if (!write_outstanding) begin
+          fail("write response without a write");
+        end else begin
+          b_received = 1;
+          b_resp = s_axi_bresp;
+          write_outstanding = 0;
+        end
       end
-    end
-    if (checks_on && s_axi_rvalid && s_axi_rready) begin
-      if (!read_outstanding) begin
-        fail("read data without a read");
-      end else begin
-        r_received = 1;
-        r_resp = s_axi_rresp;
-        r_data = s_axi_rdata;
-        read_outstanding = 0;
+      if (checks_on && s_axi_rvalid && s_axi_rready) begin
+        if (!read_outstanding) begin
+          fail("read data without a read");
+        end else begin
+          r_received = 1;
+          r_resp = s_axi_rresp;
+          r_data = s_axi_rdata;
+          read_outstanding = 0;
+        end
       end
     end
     b_hold = s_axi_bvalid && !s_axi_bready;

@@ -107,8 +107,6 @@ Also known:
   every six cycles is enough, and one every 12 cycles with host requests of the vertex between
   them (the turn model of `make model`, specification sections Atomic update unit and Protocol
   models). The mend, an age order between the link and dispatch slots, needs a new layout run.
-- `s_axi_bvalid` and `s_axi_rvalid` are not masked by the AXI reset, so a response can still be
-  taken at the edge that ends cycle 2 of `axi_rst_n` low (design review MR-6).
 - The atomic unit's unit testbench (`tb/unit/atomic_unit_tb.sv`, which no make target runs) fails
   its check that the two update groups alternate, because the second group keeps its turn until
   all its slots are in the table. It fails the same way on release 1.1's RTL. The turn bounds are
