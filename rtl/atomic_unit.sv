@@ -218,8 +218,7 @@ module atomic_unit
   // A host request and an update of its vertex that both wait take turns entering the table.
   // Without turns a stream of GETs or SETs to one vertex, each allocating in the cycle the
   // previous entry retires, held received and dispatch updates of that vertex for good.
-  // host_rx_same is host_vertex == rx_vertex, registered at the top level from the
-  // two registers' next values (see douse_tile).
+  // host_rx_same is host_vertex == rx_vertex, registered at the top level.
   assign host_rx_match = rx_valid && host_rx_same;
 
   always_comb begin

@@ -576,13 +576,11 @@ module douse_tile #(
     .busy(dispatch_busy)
   );
 
-  // Host-to-link vertex compare of the atomic unit's side group, registered from the
-  // host and link registers' next values: the compare is done for each pair of old and
-  // new values, and the loads, which come late from this cycle's decision, only select
-  // among them. Compared in the cycle it is used, it ran from ingress.host_vertex through
-  // the link slot's block and coalesce bits into the bank pipelines' late operand
-  // registers, the tile's worst path. The flop is on the free-running clock because
-  // both registers load in cycles where the atomic unit's clock is gated.
+  // Host and link vertex compare
+  // The atomic unit's side group needs host_vertex == rx_vertex early in its cycle, so the
+  // compare is registered from both registers' next values. Each pair of old and new values
+  // is compared, and the loads, which come late, only select a result. The flop runs on the
+  // free clock because both registers load in cycles where the atomic unit's clock is off.
   logic host_rx_same;
 
   always_ff @(posedge clk) begin

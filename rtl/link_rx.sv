@@ -119,8 +119,7 @@ module link_rx
     if (pop) {rx_op, rx_operand, rx_vertex} <= queue_q[read_ptr_q];
   end
 
-  // The load and the next vertex also go to the atomic unit, which registers its
-  // host-to-link vertex compare from them.
+  // load and next vertex, for the registered host and link vertex compare
   assign rx_load = pop;
   assign rx_vertex_next = queue_q[read_ptr_q][9:0];
 

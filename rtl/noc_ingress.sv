@@ -248,8 +248,7 @@ module noc_ingress
     else if (host_slot_free) host_valid <= pop_get | pop_set;
   end
 
-  // The load and the next vertex also go to the atomic unit, which registers its
-  // host-to-link vertex compare from them.
+  // load and next vertex, for the registered host and link vertex compare
   assign host_load = pop_get | pop_set;
   assign host_vertex_next = is_set ? head_body[SET_VERTEX_LSB +: 10] : head_body[9:0];
 
