@@ -21,6 +21,13 @@ proc record_cells {} {
   return $cells
 }
 
+# A cell swapped to another flavour in place keeps its outline, pin shapes and nets, so its wires and their
+# parasitics stand, and it stays locked in legalization.
+proc flavour_swap {old new} {
+  expr {[lindex $old 0] ne [lindex $new 0] && [lrange $old 1 end] eq [lrange $new 1 end]
+    && [regsub {_(L|R|SL)$} [lindex $old 0] {}] eq [regsub {_(L|R|SL)$} [lindex $new 0] {}]}
+}
+
 proc changed_nets {} {
   global cells_before
   set cells [record_cells]
@@ -28,7 +35,7 @@ proc changed_nets {} {
   dict for {name cell} $cells {
     if {![dict exists $cells_before $name]} {
       foreach net [lindex $cell 3] { dict set nets $net 1 }
-    } elseif {[dict get $cells_before $name] ne $cell} {
+    } elseif {[dict get $cells_before $name] ne $cell && ![flavour_swap [dict get $cells_before $name] $cell]} {
       foreach net [concat [lindex [dict get $cells_before $name] 3] [lindex $cell 3]] { dict set nets $net 1 }
     }
   }
@@ -117,7 +124,8 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
-      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+      && [regsub {_(L|R|SL)$} [lindex [dict get $cells_before $name] 0] {}]
+         eq [regsub {_(L|R|SL)$} [[$inst getMaster] getName] {}]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -133,6 +141,7 @@ set touched {}
 set moved {}
 set added 0
 set resized 0
+set swapped 0
 set removed 0
 dict for {name cell} $cells_after {
   if {![dict exists $cells_before $name]} {
@@ -142,6 +151,10 @@ dict for {name cell} $cells_after {
     continue
   }
   set old [dict get $cells_before $name]
+  if {[flavour_swap $old $cell]} {
+    incr swapped
+    continue
+  }
   if {[lindex $old 0] ne [lindex $cell 0]} { incr resized }
   if {[lrange $old 0 2] ne [lrange $cell 0 2]} { lappend moved $name }
   if {$old ne $cell} {
@@ -221,7 +234,7 @@ check_placement
 # has ended, because the router's first pass over the tile needs nearly all of the machine's memory.
 write_db $build/5_eco_placed.odb
 set file [open $build/5_eco_state.tcl w]
-foreach name {before added resized removed mended rerouted fills_back gap_fill} {
+foreach name {before added resized swapped removed mended rerouted fills_back gap_fill} {
   puts $file [list set $name [set $name]]
 }
 puts $file [list set fill_count [llength $fills]]

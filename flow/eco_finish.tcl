@@ -181,7 +181,7 @@ puts \$file \[exec cat \$build/5_eco_drc_square.rpt\]\n"
 
 # Summary
 set summary [open $build/reports/eco_summary.txt w]
-puts $summary "cells added $added, resized $resized, removed $removed, hold endpoints buffered by hand $mended"
+puts $summary "cells added $added, resized $resized, swapped in flavour in place $swapped, removed $removed, hold endpoints buffered by hand $mended"
 puts $summary "nets rerouted [llength $rerouted], of them [llength $released] released held nets, in $attempts routes"
 puts $summary "fill cells $fill_count, put back $fills_back, gap fill $gap_fill"
 if {!$failed} {
