@@ -1279,6 +1279,8 @@ extracts the routed wires in a session of its own, repairs setup by sizing and
 hold with buffers on that extraction with an 8 ps hold margin in ``func``,
 ``mbist`` and ``scan_shift``, legalizes only the new and resized cells, and
 gives the nets whose pins changed new guides by an incremental global route.
+A cell that the repair only swaps to another flavour keeps its place, and its
+nets keep their wires and their extracted parasitics.
 The detailed route runs in a later session, once the repair session has ended,
 because its first pass over the tile needs about 43 GB. Every other routed net
 is held as a FIXED wire, and only the nets without wires are routed. The stage
