@@ -11,12 +11,10 @@ must deliver ``clk`` to every tile's pin at the same time, and the tile's own
 insertion delay then does the rest.
 
 This guide gives what the chip team needs to place, connect, time, power and
-test the tiles. Figures come from the release run of release 1.1 at commit
-a5717eb (run record "Release 1.1"), which the sign-off command passed, and
-the hand-off views are that run's. The RTL has since been mended at the ports
-and in the atomic unit (run record "Ordering and reset mends"), and that RTL
-is not laid out yet, so where this guide describes the mended ports (the
-reset masks in Port budgets), the figures still belong to release 1.1.
+test the tiles. Figures come from the release 1.2 run (run record "Release
+1.2"), which the sign-off command passed, and the hand-off views are that
+run's. Release 1.2 is the RTL mended at the ports and in the atomic unit after
+release 1.1 (run record "Ordering and reset mends").
 The tile's behaviour is specified in "Douse-SDS scheduler tile" and its ports,
 formats and registers in "Douse-SDS interface".
 
@@ -188,21 +186,21 @@ clock pins:
      - TT
      - FF
    * - ``core_clk``, ``clk`` to flops and macros
-     - 268.5 / 305.8 / 345.2
-     - 207.3 / 239.4 / 269.5
-     - 175.2 / 205.2 / 235.0
+     - 264.3 / 305.0 / 339.5
+     - 205.6 / 238.7 / 270.6
+     - 174.0 / 204.4 / 236.2
    * - ``clk`` through the test clock mux to the AXI flops (``scan_mode`` = 1)
-     - 348.2 / 352.8 / 362.8
-     - 271.5 / 275.9 / 283.7
-     - 230.3 / 234.9 / 241.5
+     - 358.0 / 366.1 / 373.0
+     - 280.6 / 287.5 / 292.8
+     - 239.0 / 245.5 / 249.9
    * - ``axi_clk`` to the AXI flops
-     - 155.6 / 160.2 / 170.2
-     - 114.6 / 119.1 / 126.8
-     - 92.0 / 96.6 / 103.2
+     - 156.9 / 164.9 / 171.9
+     - 115.9 / 122.8 / 128.1
+     - 93.3 / 99.8 / 104.2
 
-At SS the flops lie between 268.5 and 345.2 ps and the macro clock pins between
-285.8 and 330.0 ps, 76.7 ps of skew in all, and the skew is 62.2 ps at TT and
-59.7 ps at FF. The path through the test clock mux clocks only scan shift at
+At SS the flops lie between 264.3 and 335.6 ps and the macro clock pins between
+286.0 and 339.5 ps, 75.2 ps of skew in all, and the skew is 65.1 ps at TT and
+62.1 ps at FF. The path through the test clock mux clocks only scan shift at
 100 MHz, where the lockup latch covers its distance from the core tree, so the
 350 ps cap on core flops and macros does not apply to it. The port budgets below count from
 the mean clock arrival at the tile's registers, which the sign-off command
@@ -217,21 +215,21 @@ measures as the midpoint of the early and late arrival with derates:
      - TT
      - FF
    * - ``core_clk`` (``func``)
-     - 282.2
-     - 221.2
-     - 189.7
+     - 281.3
+     - 220.5
+     - 189.0
    * - ``axi_clk`` (``func``)
-     - 148.9
-     - 110.8
-     - 90.1
+     - 153.2
+     - 114.2
+     - 93.0
    * - ``scan_clk`` (``scan_shift``)
-     - 282.4
-     - 221.4
-     - 189.9
+     - 281.6
+     - 220.7
+     - 189.2
 
 The timing views also carry clock-tree arcs from each clock pin
-(``min_clock_tree_path``, ``max_clock_tree_path``), for ``clk`` 214.8 and
-300.9 ps at SS on a rising edge. ``write_timing_model`` measures them without
+(``min_clock_tree_path``, ``max_clock_tree_path``), for ``clk`` 211.9 and
+295.5 ps at SS on a rising edge. ``write_timing_model`` measures them without
 the port driver and without derates, so they do not match the tables above.
 
 Resets
@@ -295,38 +293,38 @@ also masked by the synchronized reset of their domain.
      - ``core_clk``
      - 440
      - 500
-     - 292.1, 500.4
-     - 125.3, 112.3
+     - 308.4, 253.7
+     - 85.5, 113.9
    * - link (``link_*``)
      - ``core_clk``
      - 625
      - 625
-     - 285.2, 366.9
-     - 101.4, 102.3
+     - 356.8, 189.3
+     - 58.7, 91.4
    * - AXI4-Lite (``s_axi_*``)
      - ``axi_clk``
      - 1,100
      - 1,100
-     - 469.4, 1,067.9
-     - 161.1, 104.0
+     - 349.1, 1,058.7
+     - 191.5, 106.6
    * - scan (``scan_in``, ``scan_out``)
      - ``core_clk``
      - 625
      - 625
-     - 62.6, 262.4
-     - 50.9, 115.3
+     - 71.1, 201.6
+     - 28.7, 108.9
 
 The minimum input and output delays are 0, and the same budgets hold in
 ``mbist``, and in ``scan_shift`` against ``scan_clk``. The sign-off command
 lists the worst path of each end point, so an input whose worst path ends
 where another path is worse does not appear in it. The sign-off
 command passed the port skew of every mode and corner: at SS the port registers
-lie within 30.3 ps of the mean on ``core_clk`` (limit 62.5 ps) and within
-9.6 ps on ``axi_clk`` (limit 125 ps).
+lie within 25.0 ps of the mean on ``core_clk`` (limit 62.5 ps) and within
+7.5 ps on ``axi_clk`` (limit 125 ps).
 
 The link budgets give each of two neighbours half the period, which leaves the
 wire between them nothing by budget. It is paid from the slack that the two
-ends leave, at SS at least 366.9 ps at the link outputs and 285.2 ps at the
+ends leave, at SS at least 189.3 ps at the link outputs and 356.8 ps at the
 link inputs.
 
 ``make handoff-ports`` times the SS view in OpenSTA as the one instance of a
@@ -348,66 +346,69 @@ again at all 210 timed outputs.
      - hold, per port
    * - NoC inputs
      - 161
-     - +64.4
-     - +49.8 to +64.4
-     - +42.8
-     - +44.5 to +50.0
+     - +59.7
+     - +50.1 to +59.7
+     - +38.6
+     - +38.6 to +46.8
    * - NoC outputs
      - 95
-     - +10.8
-     - +6.6 to +10.8
+     - +24.5
+     - +7.3 to +24.5
      - +10.3
-     - +8.3 to +17.0
+     - +9.1 to +214.5
    * - link inputs
      - 68
-     - +54.9
-     - +45.1 to +54.9
-     - +42.4
-     - +41.8 to +43.6
+     - +50.0
+     - +40.0 to +50.2
+     - +40.7
+     - +39.3 to +42.9
    * - link outputs
      - 68
-     - +11.4
-     - +6.1 to +11.4
-     - +3.5
-     - +1.8 to +12.2
+     - +22.2
+     - +7.0 to +22.2
+     - +24.1
+     - +6.9 to +223.3
    * - AXI inputs
      - 50
-     - +62.3
-     - +35.2 to +62.3
-     - +21.2
-     - +21.2 to +28.1
+     - +70.9
+     - +37.5 to +70.9
+     - +12.9
+     - +22.5 to +28.4
    * - AXI outputs
      - 39
-     - +16.7
-     - +10.7 to +16.7
-     - +7.0
-     - +5.9 to +87.3
+     - +16.2
+     - +10.7 to +16.2
+     - +6.4
+     - +5.8 to +104.6
    * - scan inputs
      - 8 (7 for hold)
-     - +105.9
-     - +45.5 to +105.9
-     - +41.9
-     - +40.6 to +50.5
+     - +107.2
+     - +43.4 to +107.2
+     - +39.6
+     - +39.6 to +49.7
    * - scan outputs
      - 8
-     - +16.1
-     - +6.5 to +16.1
-     - +2.2
-     - +2.2 to +19.7
+     - +19.5
+     - +7.0 to +19.5
+     - +9.7
+     - +8.7 to +29.5
 
 The view reads more slack than the flat tile at every port, by about 50 ps of
-setup and 40 ps of hold at the inputs and about 10 ps at the outputs. Two
+setup and 40 ps of hold at the inputs and 7 to 25 ps of setup at the outputs. Two
 effects are at work. The flat budgets count from the reference register's late
 arrival on a setup path and its early arrival on a hold path, which lie either
-side of the mean (282.2 ps at SS), while the view's budgets count from the
+side of the mean (281.3 ps at SS), while the view's budgets count from the
 mean. The view's arcs, in turn, lie near the delays without derates. On the
 third pass, for example, ``noc_out_valid`` left 464.7 ps after the ``clk`` pin
 in the view, against 497.4 ps late and 423.8 ps early in the flat tile (a flat
 OpenSTA run of ours). At the inputs both effects favour the view, and at the
-outputs they partly cancel. The largest difference, +105.9 ps at
-``scan_in[7]``, is a path into the AXI domain that the flat tile bounds by
-``set_max_delay``. The largest hold difference at the AXI outputs, +87.3 ps,
-is not explained yet. Until the views are corrected, chip timing of a port path with
+outputs they partly cancel. On release 1.1 the largest difference, then
++105.9 ps at ``scan_in[7]``, was a path into the AXI domain that the flat tile
+bounds by ``set_max_delay``; on release 1.2 it is +107.2 ps at a scan input,
+which we have not traced to its port. The largest hold differences, +214.5 ps
+at a NoC output, +223.3 ps at a link output and +104.6 ps at an AXI output,
+are not explained yet. The NoC and link outputs now pass through the reset
+mask after their flops. Until the views are corrected, chip timing of a port path with
 them must keep these differences as margin, and the flat budgets remain the
 contract.
 
@@ -425,7 +426,7 @@ origin, with centres at (25 + 50i, 25 + 50j) um for i = 0 to 4 and j = 0 to 3,
 VDD where i + j is even and VSS where it is odd. That is 20 bumps, 10 of each
 net. A 16 um pad covers two M9 straps of its own net, and the sign-off IR
 analysis takes four landing points on each of those straps as its sources.
-Full load at sign-off is 66.2 mW at TT, which is 94.6 mA at 0.7 V, about
+Full load at sign-off is 66.4 mW at TT, which is 94.9 mA at 0.7 V, about
 9.5 mA for each VDD bump.
 
 The tile is 255.204 um wide and 196.290 um high, which are not multiples of
@@ -439,7 +440,7 @@ Power and IR drop
 
 Power is measured at TT on the final netlist with extracted parasitics, over
 the windows of the testbench's three power runs, by ``make power-ratio`` on
-the release run of release 1.1. The full-load window covers
+the release 1.2 run. The full-load window covers
 exactly the cycles in which all ten macros are accessed (``make macro-check``
 reads 100% duty at the macro pins). The macro column is the fakeram Liberty's
 own power, an estimate.
@@ -458,35 +459,35 @@ own power, an estimate.
      - standard cells to full load
    * - full_load
      - 2121 to 2312 ns, 153 cycles
-     - 8.425
-     - 7.928
-     - 5.591
+     - 8.686
+     - 7.950
+     - 5.526
      - 22.850
-     - 44.791
-     - 100% (21.944 mW)
+     - 45.009
+     - 100% (22.162 mW)
    * - one_lane
      - 491 ns, 393 cycles
-     - 5.600
-     - 3.513
-     - 2.567
+     - 5.825
+     - 3.502
+     - 2.575
      - 12.393
-     - 24.072
-     - 53.2% (11.680 mW)
+     - 24.294
+     - 53.7% (11.902 mW)
    * - idle
      - 1001 ns, 801 cycles
-     - 2.669
-     - 0.152
-     - 0.079
+     - 2.978
+     - 0.156
+     - 0.070
      - 1.289
-     - 4.189
-     - 13.2% (2.901 mW)
+     - 4.493
+     - 14.5% (3.204 mW)
 
 The specification limits standard-cell power to 15% of full load when idle,
 which is met, and to 40% with one lane busy, which is missed (see Open items).
-Including the macros, one_lane draws 53.7% and idle 9.4% of full load. The
+Including the macros, one_lane draws 54.0% and idle 10.0% of full load. The
 sign-off command counts the specification's macro power on top of the
 Liberty figure (2.5 mW for each active edge bank and 1.5 mW for each active
-vertex bank, 21 mW at full load), which gives 66.2 mW at full load, and it
+vertex bank, 21 mW at full load), which gives 66.4 mW at full load, and it
 sizes the IR analysis from that.
 
 Static IR drop at that full load, from the sign-off command's analysis with
@@ -502,28 +503,28 @@ the bump sites above as ideal sources:
      - at 1.25 x full load
      - limit at 1.25 x
    * - VDD
-     - 13.0 mV, 1.86%
-     - (165.6, 19.7), a clock leaf buffer beside a vertex bank
-     - 2.33%
+     - 12.1 mV, 1.73%
+     - (154.4, 24.4), at vertex bank 2
+     - 2.17%
      - 3%
    * - VSS
-     - 15.5 mV, 2.22%
-     - (48.0, 106.4), a clock leaf buffer below the west edge banks
-     - 2.78%
+     - 13.4 mV, 1.91%
+     - (213.1, 72.4), a clock buffer of the core tree east of the vertex banks
+     - 2.39%
      - 3%
 
 Static drop is linear in current, so 1.25 times full load scales it by 1.25.
 The chip's own grid and package drop add to this, so the chip's share of the
-3% is what the tile leaves: 0.67% on VDD and 0.22% on VSS at 1.25 times full
-load. The map is in the run record "Release 1.1" and is drawn by
+3% is what the tile leaves: 0.83% on VDD and 0.61% on VSS at 1.25 times full
+load. The map is in the run record "Release 1.2" and is drawn by
 ``make ir-map``.
 
 Scan
 ----
 
 Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, and all start and end
-at the north edge beside their pins. They hold 18,014 flops, with 2,252 flops
-in chains 0 to 6 and 2,250 in chain 7. Chain 7 begins with the 77 AXI flops and
+at the north edge beside their pins. They hold 18,019 flops, with 2,253 flops
+in chains 0 to 6 and 2,248 in chain 7. Chain 7 begins with the 77 AXI flops and
 a lockup latch (``scan_lockup_7``, ``DLLx1``, open while its clock is low) on
 the AXI clock after the test clock mux, then continues into the core. The scan
 flops are ``SDFH`` with only a QN output, but each chain as stitched passes an
@@ -538,11 +539,11 @@ A tester shifts as follows:
 2. Clock ``clk`` at up to 100 MHz, the 10 ns period of the signed-off
    ``scan_shift`` mode. Each rising edge moves every chain by one bit, with
    ``scan_in`` sampled and ``scan_out`` changing on that edge.
-3. A bit applied to ``scan_in[i]`` appears on ``scan_out[i]`` after 2,252
-   rising edges (2,250 for chain 7, whose lockup latch adds no cycle).
+3. A bit applied to ``scan_in[i]`` appears on ``scan_out[i]`` after 2,253
+   rising edges (2,248 for chain 7, whose lockup latch adds no cycle).
 
 ``make scan-shift`` shifts 256 bits through every chain of the final netlist
-and passed on release 1.1. Only shift is timed. No mode times a capture
+and passed on release 1.2. Only shift is timed. No mode times a capture
 cycle (``scan_en`` low with ``scan_mode`` high), and the project has no test
 patterns. After a reset every ``scan_out`` reads 1 on the final netlist
 (``make xcheck-final``).
@@ -583,7 +584,7 @@ on a busy tile or during a run gets SLVERR and starts nothing. A run takes
 ``BIST_STATUS`` [0] rises with the fail bits valid, so a passing run reads
 exactly 0x1. The contents of every edge and vertex bank are undefined
 afterwards, and software loads them again. The ``mbist`` mode times the BIST
-paths at 800 MHz, with +62.7 ps of setup slack at SS.
+paths at 800 MHz, with +13.1 ps of setup slack at SS.
 
 Protocols
 ---------
@@ -601,32 +602,30 @@ software writes them before sending work.
 What was signed off
 -------------------
 
-The sign-off command (signoff 1.6d) passed the release run of release 1.1
-(``make signoff`` with the release bars in a clean checkout of commit a5717eb,
-tag ``v1.1``, run record "Release 1.1") with 29 groups, the record group
-included. Release 1.1 adds the repair ECO stage to the chain of release 1.0
-(commit 430c10d, tag ``v1.0``) and of the closure pass's clean rebuild
-(commit 7a5e9d2), which the command passed before it. It
-judged the tile flat in ``func``, ``scan_shift`` and ``mbist`` at SS, TT and
-FF, with 5% derates early and late and its own extraction:
+The sign-off command (signoff 1.6d) passed the release 1.2 run (``make
+signoff`` with ``--record`` in a clean clone, run record "Release 1.2") with
+28 groups, the record group writing the figures. Release 1.1 (commit a5717eb,
+tag ``v1.1``) and release 1.0 (commit 430c10d, tag ``v1.0``) passed before it
+on the RTL before the mends. It judged the tile flat in ``func``,
+``scan_shift`` and ``mbist`` at SS, TT and FF, with 5% derates early and late
+and its own extraction:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - item
-     - release 1.1
+     - release 1.2
    * - setup at SS, ``func`` / ``mbist`` / ``scan_shift``
-     - +15.4 / +62.7 / +830.2 ps
+     - +13.1 / +13.1 / +831.5 ps
    * - hold, every mode
-     - +8.0 ps at FF (worst, inside a vertex read-modify-write pipeline),
-       +15.8 ps at TT, +22.4 ps at SS
+     - +4.0 ps at FF (worst), +17.2 ps at TT, +25.4 ps at SS
    * - port budgets, port skew, clock slew
      - pass in every mode and corner
    * - slew, capacitance
-     - 0 pins over; worst slew 298.7 ps against 320
+     - 0 pins over; worst slew 287.4 ps against 320
    * - static IR drop at full load
-     - 1.86% VDD, 2.22% VSS against 2.4%
+     - 1.73% VDD, 1.91% VSS against 2.4%
    * - DRC, LVS, equivalence, crossings
      - pass
    * - netlist simulations
@@ -634,11 +633,11 @@ FF, with 5% derates early and late and its own extraction:
    * - mutants
      - 28 of 30, and 19 of 20 in control logic
 
-Our own checks on the same build passed the outline, the SLVT share (5.49%),
-clock gating (99.40% of flops), clock insertion at SS and skew at SS, TT and
+Our own checks on the same build passed the outline, the SLVT share (6.26%),
+clock gating (99.38% of flops), clock insertion at SS and skew at SS, TT and
 FF, scan shift through all eight chains, known outputs after reset on the
 synthesized and final netlists, macro enables in all three power windows, idle
-power (13.2%) and the IR map. One-lane power missed (53.2% against 40%).
+power (14.5%) and the IR map. One-lane power missed (53.7% against 40%).
 ``make handoff`` ties the views to this run: the GDS, the final database and
 the three mode SDCs carry the checksums that the sign-off command recorded.
 
@@ -659,18 +658,16 @@ What rests on estimates
 Open items
 ----------
 
-- The mended RTL is not laid out. Its first run routed cleanly and stopped at
-  the repair ECO, whose setup check refused a route at -10.0 ps in ``func``
-  at SS (run record "Ordering and reset mends"). Every figure in this guide
-  is release 1.1's.
-
-- One busy lane takes 53.2% of full-load standard-cell power against the
+- One busy lane takes 53.7% of full-load standard-cell power against the
   specification's 40%, so the tile is not signed off at that target. The update
   path runs at its full-load rate with one lane as with three, and that alone
   holds the ratio above 46% (specification, section Power targets).
-- The timing views read up to 64 ps more setup and 43 ps more hold slack at
-  the NoC and link inputs, and up to 17 ps at most outputs, than the flat tile
-  at SS.
+- The timing views read up to 60 ps more setup and 41 ps more hold slack at
+  the NoC and link inputs, up to 25 ps more setup at the outputs, and up to
+  223 ps more hold at single NoC and link outputs, than the flat tile at SS.
+- Idle standard-cell power is 14.5% of full load against 15%, 0.5 points
+  under the limit, after a 0.31 mW rise in idle clock power from release 1.1
+  that has not been traced.
 - The GDS carries the DEF's ten placement blockages around the macros on layer
   31/0, which the platform's layer map does not name. They are no mask layer,
   and the chip's merge drops them until the GDS stage streams without them.
@@ -678,8 +675,9 @@ Open items
   them, and the router must follow the tile's own bit order.
 - The bump sites of abutting tiles do not form one 50 um lattice (Power grid
   and bumps).
-- Hold at FF is +8.0 ps, the repair ECO's margin. Paths into the macros take
-  their hold times from the typical-only macro view.
+- Hold at FF is +4.0 ps, under the repair ECO's 8 ps margin: the ECO met the
+  margin on its estimate, and the routed result read 4.0 ps. Paths into the
+  macros take their hold times from the typical-only macro view.
 - Scan capture is not timed, and the project has no test patterns.
 - In the repair ECO the router changed one held net beside a new buffer,
   although its wire was FIXED. The stage checks that net for connection and

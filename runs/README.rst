@@ -217,3 +217,14 @@ are for ``core_clk``. Area is cell area without macros.
      - 15,400.9 after global route repair
      - 92,200 placed, 106,184 standard cells routed
      - mends_run.rst
+   * - release 1.2, mended RTL
+     - 2ab4308 to the detailed route, 7978c10 from the repair ECO (clean clone, make restarted once)
+     - routed, repair ECO, threshold-voltage ECO, GDS, sign-off with ``--record``: SIGNOFF PASS, 28 groups
+     - +13.1
+     - 0
+     - +4.0 (func and scan_shift, FF)
+     - 0
+     - 0 (sign-off DRC pass); 4 new rule-check entries after the ECO
+     - 15,535.3 at sign-off
+     - 92,002 placed, 106,408 standard cells at sign-off, no fill
+     - release_1_2.rst

@@ -8,53 +8,47 @@ on a 96-bit credit link, and registers sit behind AXI4-Lite. The tile is built f
 800 MHz (`douse_tile`, `LANES = 3`: 6 edge banks of 256x128 and 4 vertex banks of 256x64), on a
 die of 255.204 x 196.290 um fixed at RTL freeze (commit 6fa2865) and kept through the later mends.
 
-![routed tile, release 1.1](runs/img/eco_chain_routing.png)
+![routed tile, release 1.2](runs/img/release_1_2_routing.png)
 
-**Release 1.1 is commit a5717eb, tagged `v1.1`** (runs/release_1_1.rst), and it is the last tile
-signed off. `make signoff SIGNOFF_FLAGS=--release` in a clean checkout, with an empty build folder,
-built it from RTL to GDS with the repair ECO in the chain and ended in `SIGNOFF PASS douse_tile: 29
-passed` (signoff 1.6d), the record group included. Every own check passed except one: one busy
-lane takes 53.2% of full-load standard-cell power against 40%, which stands in `signoff/pending`.
+**Release 1.2 is the last tile signed off** (runs/release_1_2.rst). It holds the RTL mended after
+release 1.1: a GET held outside the table no longer sees a later descriptor's update, host requests
+and waiting updates of one vertex take turns, and no core or AXI port transfers while the logic
+behind it is in reset. `make signoff SIGNOFF_FLAGS=--record` in a clean clone built it from RTL to
+GDS (stages up to the detailed route from commit 2ab4308, the repair ECO and later from 7978c10,
+which changed only the ECO script and the specification) and ended in `SIGNOFF PASS douse_tile: 28
+passed` (signoff 1.6d). Every own check passed except one: one busy lane takes 53.7% of full-load
+standard-cell power against 40%, which stands in `signoff/pending`.
 
-**The RTL on main is not laid out yet.** After release 1.1 the RTL was mended for three faults at
-the ports and in the atomic unit: a GET held outside the table saw a later descriptor's update,
-GET or SET streams to one vertex held updates of that vertex, and the request port took a flit in
-the first cycle of a core reset. The own checks of the SLVT and gated-flop shares now read the final
-database. The first layout of the mended RTL, from a clean checkout of commit 73256dc, routed with
-0 violations but stopped at the repair ECO, whose setup check refused a route that left func setup
-at -10.0 ps against -6.0 ps before it (runs/mends_run.rst). The figures below are therefore release
-1.1's, of the RTL before the mends. `make signoff` on main stops at that ECO stage, and the item
-stands in `signoff/pending`.
-
-Release 1.0 (commit 430c10d, tag `v1.0`, runs/release_1_0.rst) is release 1.1 without the repair
+Release 1.1 (commit a5717eb, tag `v1.1`, runs/release_1_1.rst) is the tile before the mends, and
+release 1.0 (commit 430c10d, tag `v1.0`, runs/release_1_0.rst) is release 1.1 without the repair
 ECO stage.
 
 ## Targets and measured results
 
-Figures come from the release 1.1 run (commit a5717eb, runs/release_1_1.rst), measured by the
-sign-off command or by our own checks on its routed, extracted database. Timing is
+Figures come from the release 1.2 run (runs/release_1_2.rst, commits 2ab4308 and 7978c10),
+measured by the sign-off command or by our own checks on its final, extracted database. Timing is
 at SS for setup and at SS, TT and FF for hold, with 5% derates.
 
 | target | specification | measured | measured by |
 |---|---|---|---|
 | lane time, two 256-key lists | at most 140 cycles | 135 cycles | bench `test=throughput`, sign-off function group |
 | full-load bank duty, edge / vertex | at least 95% | 100% / 100% at the macro pins over the 153-cycle power window | `make macro-check` |
-| core clock setup | 800 MHz | +15.4 ps in func, +62.7 ps in mbist at SS | sign-off |
-| hold at SS, TT and FF | no negative slack | +8.0 ps at FF (worst), +15.8 ps at TT, +22.4 ps at SS | sign-off |
-| slew | 320 ps | 0 pins over, worst 298.7 ps at SS | sign-off |
-| clock insertion at every core flop and macro | at most 350 ps at SS | 268.5 to 345.2 ps | `make clock-check` |
-| core clock skew | at most 80 ps | 76.7 ps at SS, 62.2 ps at TT, 59.7 ps at FF | `make clock-check` |
-| utilization | 53% | 52.65% placed; 57.0% at sign-off after the clock tree and repairs | sign-off |
+| core clock setup | 800 MHz | +13.1 ps in func and in mbist at SS | sign-off |
+| hold at SS, TT and FF | no negative slack | +4.0 ps at FF (worst), +17.2 ps at TT, +25.4 ps at SS | sign-off |
+| slew | 320 ps | 0 pins over, worst 287.4 ps at SS | sign-off |
+| clock insertion at every core flop and macro | at most 350 ps at SS | 264.3 to 339.5 ps | `make clock-check` |
+| core clock skew | at most 80 ps | 75.2 ps at SS, 65.1 ps at TT, 62.1 ps at FF | `make clock-check` |
+| utilization | 53% | 52.74% placed; 57.1% at sign-off after the clock tree and repairs | sign-off |
 | width to height | 1.3 | 1.3001 | `make outline-check` |
-| placed instances | about 50,000 | 91,604 placed, 106,379 standard cells at sign-off (taps excluded, no fill) | sign-off |
-| static IR drop at 1.25 x full load | 3% per rail (2.4% at full load) | 1.86% on VDD, 2.22% on VSS at full load (13.0 and 15.5 mV), 2.33% and 2.78% scaled | sign-off, `make ir-map` |
-| idle standard-cell power | at most 15% of full load | 13.2% (2.901 of 21.944 mW) | `make power-ratio` |
-| one-lane standard-cell power | at most 40% of full load | 53.2% (11.680 of 21.944 mW): **miss** | `make power-ratio` |
+| placed instances | about 50,000 | 92,002 placed, 106,408 standard cells at sign-off (taps excluded, no fill) | sign-off |
+| static IR drop at 1.25 x full load | 3% per rail (2.4% at full load) | 1.73% on VDD, 1.91% on VSS at full load (12.1 and 13.4 mV), 2.17% and 2.39% scaled | sign-off, `make ir-map` |
+| idle standard-cell power | at most 15% of full load | 14.5% (3.204 of 22.162 mW) | `make power-ratio` |
+| one-lane standard-cell power | at most 40% of full load | 53.7% (11.902 of 22.162 mW): **miss** | `make power-ratio` |
 | macros enabled only for an access | every cycle | no enable without an access in all three power windows | `make macro-check` |
-| SLVT share | at most 28% of cells | 5.49% on release 1.1's placed database; 7.44% on the routed database of the mended RTL's first run (no final database of either was measured) | `make vt-check` |
-| flops behind clock gates | at least 90% | 99.40%, at most 2 gates on a path, on release 1.1's placed database and on the routed database of the mended RTL's first run | `make gating-check` |
+| SLVT share | at most 28% of cells | 6.26% (6,659 of 106,408) on the final database | `make vt-check` |
+| flops behind clock gates | at least 90% | 99.38% (17,907 of 18,019), at most 2 gates on a path, on the final database | `make gating-check` |
 | control outputs known after reset | every one | 22 of 22 on the synthesized and final netlists | `make xcheck xcheck-final` |
-| scan shift | 8 chains | 8 chains of 2,250 to 2,252 flops shift | `make scan-shift` |
+| scan shift | 8 chains | 8 chains of 2,248 to 2,253 flops shift | `make scan-shift` |
 | coverage, lines / branches | at least 90% | 100% / 100% | sign-off function group |
 | mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | sign-off function group |
 | netlist simulations | every bench run | 24 of 24 on the synthesized and final netlists | sign-off |
@@ -63,53 +57,55 @@ at SS for setup and at SS, TT and FF for hold, with 5% derates.
 ## Power and IR drop
 
 At TT on the final netlist with extracted parasitics, over the bench's three power windows
-(`make power-ratio`, release 1.1, commit a5717eb). The macro column is the fakeram Liberty's own
-power, an estimate.
+(`make power-ratio`, release 1.2 run). The macro column is the fakeram Liberty's own power, an
+estimate.
 
 | run | window | clock (mW) | sequential (mW) | combinational (mW) | macro (mW) | total (mW) | standard cells to full load |
 |---|---|---|---|---|---|---|---|
-| full_load | 2121 to 2312 ns, 153 cycles | 8.425 | 7.928 | 5.591 | 22.850 | 44.791 | 100% (21.944 mW) |
-| one_lane | 491 ns, 393 cycles | 5.600 | 3.513 | 2.567 | 12.393 | 24.072 | 53.2% (11.680 mW) |
-| idle | 1001 ns, 801 cycles | 2.669 | 0.152 | 0.079 | 1.289 | 4.189 | 13.2% (2.901 mW) |
+| full_load | 2121 to 2312 ns, 153 cycles | 8.686 | 7.950 | 5.526 | 22.850 | 45.009 | 100% (22.162 mW) |
+| one_lane | 491 ns, 393 cycles | 5.825 | 3.502 | 2.575 | 12.393 | 24.294 | 53.7% (11.902 mW) |
+| idle | 1001 ns, 801 cycles | 2.978 | 0.156 | 0.070 | 1.289 | 4.493 | 14.5% (3.204 mW) |
+
+Idle clock power is 0.31 mW above release 1.1's (2.669 mW), which leaves the idle ratio 0.5
+points under its limit. We have not traced where the tree spends it.
 
 The sign-off command adds the specification's macro power (2.5 mW for each active edge bank and
-1.5 mW for each active vertex bank) and reads 66.2 mW at full load. Its static IR analysis at that
-load gives 13.0 mV (1.86%) on VDD at (165.6, 19.7) um and 15.5 mV (2.22%) on VSS at (48.0, 106.4)
-um, which scale to 2.33% and 2.78% at 1.25 times full load against 3%.
+1.5 mW for each active vertex bank) and reads 66.4 mW at full load. Its static IR analysis at that
+load gives 12.1 mV (1.73%) on VDD at (154.4, 24.4) um and 13.4 mV (1.91%) on VSS at (213.1, 72.4)
+um, which scale to 2.17% and 2.39% at 1.25 times full load against 3%.
 
-![static IR drop at full load](runs/img/eco_chain_ir.png)
+![static IR drop at full load](runs/img/release_1_2_ir.png)
 
 ## Closed and open
 
 Closed on the closure pass: the full-load power window (100% macro duty over the window that power
-and IR use), skew at every corner, hold margin (+1.3 to +5.8 ps, by the threshold-voltage stage),
-and tests for the second mutant draw (27 of 30, bar 26). Closed after it: the repair ECO stage on
-the routed tile (hold at FF +8.0 ps), a clean-checkout sign-off run with it in the chain
-(release 1.1), and in the RTL the three port and ordering faults above, each with a bench check
-that fails on release 1.1's RTL. Open, with the pending rows of `signoff/pending` (own checks
-under keys without a colon):
+and IR use), skew at every corner, hold margin, and tests for the second mutant draw (27 of 30,
+bar 26). Closed after it: the repair ECO stage on the routed tile, a clean-checkout sign-off run
+with it in the chain (release 1.1), and in the RTL the port, ordering and reset faults above, each
+with a bench check that fails on release 1.1's RTL, laid out and signed off as release 1.2. Open,
+with the pending rows of `signoff/pending` (own checks under keys without a colon):
 
-- `layout_mended_rtl`: the mended RTL is not laid out. Its first run reached the repair ECO with a
-  clean route, and the ECO's setup check refused it at -10.0 ps in func at SS
-  (`atomic.g_bank[0].u_pipe.late_term[15]`, the late coalescing merge), against -6.0 ps before the
-  ECO and +15.4 ps on release 1.1.
-- `power_ratio_one_lane`: one busy lane takes 53.2% of full-load standard-cell power against 40%
-  on release 1.1. With one lane L = 5.13 mW and the power common to one_lane and full_load
-  I + S = 6.55 mW, the target needs I + S at most L/3 = 1.71 mW. Three clock structures were tried
+- `power_ratio_one_lane`: one busy lane takes 53.7% of full-load standard-cell power against 40%
+  on release 1.2. With one lane L = 5.13 mW and the power common to one_lane and full_load
+  I + S = 6.77 mW, the target needs I + S at most L/3 = 1.71 mW. Three clock structures were tried
   and the best is in the chain (runs/closure_pass.rst); the update path's share is set by the RTL.
 
 Also known:
 
-- In the repair ECO the router changed one held net beside a new buffer although its wire was
-  FIXED. The stage lists such a net and checks it for connection and design rules
-  (runs/eco_stage.rst), so it leaves all but the changed nets' routing alone, not every wire.
+- In the repair ECO the router changed two held nets beside new buffers although their wires were
+  FIXED. The stage lists such nets and checks them for connection and design rules
+  (runs/eco_stage.rst), so it leaves all but the changed nets' routing alone, not every wire. Its
+  rule-check comparison listed 4 new entries on release 1.2, which were not read further; the
+  sign-off DRC of the final GDS passed.
+- The sign-off command's clock skew figure reads 109.4 ps on release 1.2 (no bar; 97.6 ps on
+  release 1.1, from `scan_clk` in `scan_shift`). It was not traced on release 1.2.
 - A dispatch update of a vertex can wait for good behind received updates of that vertex: one
   every six cycles is enough, and one every 12 cycles with host requests of the vertex between
   them (the turn model of `make model`, specification sections Atomic update unit and Protocol
-  models). The mend, an age order between the link and dispatch slots, needs a new layout run.
+  models). The mend, an age order between the link and dispatch slots, is not made.
 - The atomic unit's unit testbench (`tb/unit/atomic_unit_tb.sv`, which no make target runs) fails
   its check that the two update groups alternate, because the second group keeps its turn until
-  all its slots are in the table. It fails the same way on release 1.1's RTL. The turn bounds are
+  all its slots are in the table. It failed the same way on release 1.1's RTL. The turn bounds are
   checked at the ports by the hazards and link runs of the top-level bench.
 - The placed instance count is far above the plan's 50,000 (see runs/trial_synthesis.rst).
 - BIST start samples the idle state three cycles late, so the host must stop NoC traffic before
@@ -124,10 +120,10 @@ Also known:
 ## Rebuilding
 
 From a clean checkout, `make signoff` builds everything and runs the sign-off command and our own
-checks; `make handoff` then collects the views in `build/handoff/`. On the release 1.1 run this
-took 256 minutes on 15 cores with `THREADS=8` (detailed routing 67 minutes, the repair ECO
-100 minutes, the sign-off command 27 minutes). Detailed
-routing holds 40 GB and the repair ECO's route 43 GB, so the machine needs 48 GB and nothing else
+checks; `make handoff` then collects the views in `build/handoff/`. On the release 1.2 run this
+took about 247 minutes on 15 cores with `THREADS=8` (detailed routing 71 minutes, the repair ECO
+73 minutes, the threshold-voltage stage 24 minutes, the sign-off command 33 minutes). Detailed
+routing holds 40 GB and the repair ECO's route 44 GB, so the machine needs 48 GB and nothing else
 large may run beside them. Every other stage stays under 8 GB. The flow repeats exactly at a fixed thread
 count, so keep `THREADS=8`. A stage is redone only when the content of its inputs changes.
 `build/` may be a link to a folder elsewhere; every result in it is rebuilt from committed files.
