@@ -128,3 +128,6 @@ turn rules still let a dispatch update wait for good behind a neighbor that send
 host requests between them, which the turn model of ``make model`` shows (design review MR-2). The
 AXI response valids are not masked by the AXI reset (MR-6). Macro timing, power and IR figures rest
 on the fakeram's typical-only views and are estimates.
+
+The next layout (run record "Release 1.2") registered the host and link vertex compare, masked the
+AXI response valids and went through sign-off.
