@@ -604,7 +604,9 @@ What was signed off
 
 The sign-off command (signoff 1.6d) passed the release 1.2 run (``make
 signoff`` with ``--record`` in a clean clone, run record "Release 1.2") with
-28 groups, the record group writing the figures. Release 1.1 (commit a5717eb,
+28 groups, the record group writing the figures, and again with the release
+bars on the same build with 29 groups, the record group comparing every
+figure (tag ``v1.2``). Release 1.1 (commit a5717eb,
 tag ``v1.1``) and release 1.0 (commit 430c10d, tag ``v1.0``) passed before it
 on the RTL before the mends. It judged the tile flat in ``func``,
 ``scan_shift`` and ``mbist`` at SS, TT and FF, with 5% derates early and late

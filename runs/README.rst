@@ -219,7 +219,7 @@ are for ``core_clk``. Area is cell area without macros.
      - mends_run.rst
    * - release 1.2, mended RTL
      - 2ab4308 to the detailed route, 7978c10 from the repair ECO (clean clone, make restarted once)
-     - routed, repair ECO, threshold-voltage ECO, GDS, sign-off with ``--record``: SIGNOFF PASS, 28 groups
+     - routed, repair ECO, threshold-voltage ECO, GDS, sign-off with ``--record``: SIGNOFF PASS, 28 groups; with ``--release`` on the same build: SIGNOFF PASS, 29 groups
      - +13.1
      - 0
      - +4.0 (func and scan_shift, FF)

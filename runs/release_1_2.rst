@@ -46,6 +46,17 @@ ended at 21:49::
    N/A   record       18 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS douse_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+On the same build, after runs/signoff.csv was committed (eec0055), the sign-off command with the
+release bars, in an output folder of its own, passed every group and compared the record::
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS douse_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make handoff`` then collected the views from this build, and every view check passed, with the
+GDS, the final database and the three mode SDCs equal to what the sign-off command recorded.
+``make handoff-ports`` timed the SS view at its ports against the flat tile and passed (table in
+the integration notes, section Port budgets).
+
 The repair ECO accepted its result after one route of 32 nets, with 12 hold buffers and no setup
 move::
 
@@ -125,6 +136,7 @@ figure reads 109.4 ps with no bar (97.6 ps on release 1.1, where it came from ``
 ``scan_shift``), and we did not trace this one either. The ECO's rule-check comparison listed 4
 new entries (148 against 144 in 71 squares), and the router changed two held nets
 (``_005802_``, ``_017651_``), which the stage checked for connection; these were not read further.
-The build was restarted once, at the repair ECO, so no single clean make produced it. A dispatch
+The build was restarted once, at the repair ECO, so no single uninterrupted clean make produced
+it, and a clean rebuild of the tagged commit has not been run. A dispatch
 update can still wait for good behind link updates of its vertex (design review MR-2). Macro
 timing, power and IR figures rest on the fakeram's typical-only views and are estimates.

@@ -16,8 +16,12 @@ and waiting updates of one vertex take turns, and no core or AXI port transfers 
 behind it is in reset. `make signoff SIGNOFF_FLAGS=--record` in a clean clone built it from RTL to
 GDS (stages up to the detailed route from commit 2ab4308, the repair ECO and later from 7978c10,
 which changed only the ECO script and the specification) and ended in `SIGNOFF PASS douse_tile: 28
-passed` (signoff 1.6d). Every own check passed except one: one busy lane takes 53.7% of full-load
-standard-cell power against 40%, which stands in `signoff/pending`.
+passed` (signoff 1.6d). On the same build the sign-off command with the release bars
+(`signoff run --release`, commit eec0055) ended in `SIGNOFF PASS douse_tile: 29 passed`, its record
+group finding every figure of runs/signoff.csv. The tag `v1.2` marks the commit that holds this
+record; its RTL, constraints and flow scripts are those of 7978c10. Every own check passed except
+one: one busy lane takes 53.7% of full-load standard-cell power against 40%, which stands in
+`signoff/pending`.
 
 Release 1.1 (commit a5717eb, tag `v1.1`, runs/release_1_1.rst) is the tile before the mends, and
 release 1.0 (commit 430c10d, tag `v1.0`, runs/release_1_0.rst) is release 1.1 without the repair
