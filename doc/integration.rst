@@ -668,8 +668,8 @@ Open items
   the NoC and link inputs, up to 25 ps more setup at the outputs, and up to
   223 ps more hold at single NoC and link outputs, than the flat tile at SS.
 - Idle standard-cell power is 14.5% of full load against 15%, 0.5 points
-  under the limit, after a 0.31 mW rise in idle clock power from release 1.1
-  that has not been traced.
+  under the limit, after a 0.31 mW rise in idle clock power from release 1.1,
+  in the clock tree's ungated root buffers and delay chains.
 - The GDS carries the DEF's ten placement blockages around the macros on layer
   31/0, which the platform's layer map does not name. They are no mask layer,
   and the chip's merge drops them until the GDS stage streams without them.

@@ -131,7 +131,10 @@ What is open or unchecked
 
 The tile is not signed off at the one-lane power target (53.7% against 40%, 53.2% on release
 1.1). Idle power came to 14.5% against 15%, from 13.2% on release 1.1, almost all of it in clock
-power (2.978 against 2.669 mW). We have not traced that rise. The sign-off command's clock skew
+power (2.978 against 2.669 mW). By ``make power-units`` on this build the rise lies in the clock
+tree's ungated levels: root buffers 1.703 mW and delay chains 0.921 mW when idle, against 1.515
+and 0.793 mW in the closure pass's unit table. Why the tree builder spent more there on this
+placement was not read. The sign-off command's clock skew
 figure reads 109.4 ps with no bar (97.6 ps on release 1.1, where it came from ``scan_clk`` in
 ``scan_shift``), and we did not trace this one either. The ECO's rule-check comparison listed 4
 new entries (148 against 144 in 71 squares), and the router changed two held nets

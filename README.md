@@ -71,7 +71,9 @@ estimate.
 | idle | 1001 ns, 801 cycles | 2.978 | 0.156 | 0.070 | 1.289 | 4.493 | 14.5% (3.204 mW) |
 
 Idle clock power is 0.31 mW above release 1.1's (2.669 mW), which leaves the idle ratio 0.5
-points under its limit. We have not traced where the tree spends it.
+points under its limit. `make power-units` puts the rise in the clock tree's ungated root buffers
+(1.703 mW) and delay chains (0.921 mW), against 1.515 and 0.793 mW in the closure pass's unit
+table; why the tree builder spent more there on this placement was not read.
 
 The sign-off command adds the specification's macro power (2.5 mW for each active edge bank and
 1.5 mW for each active vertex bank) and reads 66.4 mW at full load. Its static IR analysis at that
