@@ -99,6 +99,9 @@ START_SPACING = 8
 # cycles from an entry's allocation in the pending-address table to its retirement
 ENTRY_CYCLES = 6
 
+# longest wait of a dispatch group at the table, from the turn model
+DISPATCH_WAIT = 40
+
 
 class Program:
     def __init__(self, name, lanes, seed):
@@ -1286,6 +1289,7 @@ def hazards_host_turns(p):
     p.emit(AFTER_MARK, a=stream[0], b=stream[-1], data=1)
     p.fence(wait=True)
     p.get(target)
+    hazards_link_turns(p, u, v, target, baseline)
 
     # A GET among received and dispatch updates of its vertex, ADD and MIN in turn so that
     # none coalesce. Three entries of the vertex at most stand before it: the one live when
@@ -1311,6 +1315,57 @@ def hazards_host_turns(p):
     p.fence(wait=True)
     p.get(target)
     hazards_get_beside_two_updates(p, values)
+
+
+def hazards_link_turns(p, u, v, target, baseline):
+    # The same descriptor beside a stream of received MINs to the common vertex, first one
+    # every six cycles, each arriving as the entry before it retires, then one every 12 with
+    # a GET of the vertex in between. A dispatch ADD cannot coalesce into a MIN entry, so its
+    # update waits for turns against both sources. The descriptor may take twice its idle
+    # time plus the dispatch group's longest wait, and each stream outlasts that bound. The
+    # vertex holds 5, below every MIN operand, so the final word is 6 in any order.
+    values = random.Random(150)
+    for note, count, link_gap, get_gap in (("hazards: link beside dispatch", 400, 5, None),
+                                           ("hazards: link, GETs and dispatch", 125, 11, 11)):
+        p.note(note)
+        p.set(target, 5)
+        p.fence(wait=True)
+        loaded = p.desc(u, v, OP_ADD, 1)
+        for index in range(count):
+            p.link_in(make_key(TILE, target), OP_MIN, 0x10000 + values.getrandbits(16),
+                      gap=6 if index == 0 else link_gap)
+        stream = []
+        if get_gap is not None:
+            stream = [p.get(target, gap=get_gap, alternative=(6, 5)) for _ in range(count)]
+        p.wait_tag(loaded)
+        p.emit(LATENCY, a=loaded, b=baseline, data=100 << 32 | DISPATCH_WAIT)
+        p.wait_tags(stream)
+        p.settle()
+        p.fence(wait=True)
+        p.get(target, alternative=(6, 6))
+    p.set(target, values.getrandbits(31))
+    p.fence(wait=True)
+
+    # Received ADDs, one every other cycle, each to another vertex on the bank of every
+    # common key. Without turns on the bank, side allocations in every side turn close the
+    # bank's slots in every dispatch turn.
+    p.note("hazards: link beside dispatch bank")
+    keys = [make_key(TILE, value) for value in range(2, 200, 4)]
+    p.set(u, 0, p.write_list(0, 0, keys))
+    p.set(v, 0, p.write_list(1, 64, keys))
+    p.fence(wait=True)
+    baseline = p.desc(u, v, OP_ADD, 1)
+    p.wait_tag(baseline)
+    p.fence(wait=True)
+    loaded = p.desc(u, v, OP_ADD, 1)
+    others = list(range(202, 1000, 4))
+    for index in range(600):
+        p.link_in(make_key(TILE, others[index % len(others)]), OP_ADD, 1, gap=1)
+    p.wait_tag(loaded)
+    p.emit(LATENCY, a=loaded, b=baseline, data=100 << 32 | DISPATCH_WAIT)
+    p.settle()
+    p.fence(wait=True)
+    p.get_all(others[:8])
 
 
 def hazards_get_beside_two_updates(p, values):

@@ -32,6 +32,8 @@ module atomic_unit
   input  logic              rx_valid,
   output logic              rx_ready,
   input  logic [9:0]        rx_vertex,
+  input  logic              rx_load,
+  input  logic [9:0]        rx_vertex_next,
   input  logic              host_rx_same,
   input  logic              rx_op,
   input  logic [31:0]       rx_operand,
@@ -91,10 +93,15 @@ module atomic_unit
   logic [3:0]        group_blocked;
   logic              side_link_blocked;
   logic              host_rx_match;
-  logic [3:0]        host_group_match;
-  logic              update_waits;
+  logic [3:0]        host_group_bank;
+  logic [3:0]        rx_group_same;
+  logic [3:0]        rx_group_bank;
+  logic [3:0][1:0]   load_bank;
   logic              host_yield;
-  logic              update_first;
+  logic              rx_yield;
+  logic              host_after_rx;
+  logic              host_after_group;
+  logic              rx_after_group;
   logic [3:0]        slot_valid;
   logic [3:0][9:0]   slot_vertex;
   logic [3:0]        slot_op;
@@ -191,12 +198,15 @@ module atomic_unit
   assign side_active = side_has && (!group_has || side_turn);
   assign group_active = group_has && !side_active;
 
-  // The side group keeps its turn until all its slots are in the table. Handing the turn back
-  // each cycle let dispatch allocate a bank every other cycle, and the bank's write slots then
-  // closed every side turn, so received updates starved.
+  // The side group keeps its turn until all its slots are in the table or yield. Handing the
+  // turn back each cycle let dispatch allocate a bank every other cycle, and the bank's write
+  // slots then closed every side turn, so received updates starved. A link slot held back by a
+  // yielding host request counts as done too, or neither would ever move.
   logic side_done;
+  logic rx_done;
 
-  assign side_done = (!side_host_valid || host_yield || slot_take[0]) && (!rx_valid || slot_take[1]);
+  assign rx_done = !rx_valid || rx_yield || (side_link_blocked && host_yield) || slot_take[1];
+  assign side_done = (!side_host_valid || host_yield || slot_take[0]) && rx_done;
 
   always_ff @(posedge clk) begin
     if (rst) side_turn <= 1'b0;
@@ -214,30 +224,65 @@ module atomic_unit
     end
   end
 
-  // host and update turns on one vertex
-  // A host request and an update of its vertex that both wait take turns entering the table.
-  // Without turns a stream of GETs or SETs to one vertex, each allocating in the cycle the
-  // previous entry retires, held received and dispatch updates of that vertex for good.
+  // turns between sources
+  // A host request or link update that enters the table while a dispatch slot on its vertex
+  // bank waits yields to the dispatch group on that bank next time, until a dispatch slot
+  // there has entered. A host request and a link update of one vertex take turns the same
+  // way. Without this a stream from one source held the others: on one vertex each entry
+  // allocated as the one before retired, and on one bank side allocations in every side turn
+  // closed the bank's slots in every dispatch turn.
   // host_rx_same is host_vertex == rx_vertex, registered at the top level.
   assign host_rx_match = rx_valid && host_rx_same;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      host_group_match[i] = group_valid[i] && group_vertex[i] == host_vertex;
+      host_group_bank[i] = group_valid[i] && group_vertex[i][1:0] == host_vertex[1:0];
     end
   end
 
-  assign update_waits = host_rx_match || (|host_group_match);
-  assign host_yield = update_first && update_waits;
+  // Registered from next values like host_rx_same. A value missed while the clock is off
+  // does no harm, because the group is then empty until a load, which has the clock on.
+  assign load_bank[0] = skid_valid ? skid_vertex[0][1:0] : grp_vertex[0][1:0];
+  assign load_bank[1] = skid_valid ? skid_vertex[1][1:0] : grp_vertex[1][1:0];
+  assign load_bank[2] = skid_valid ? skid_vertex[2][1:0] : grp_vertex[2][1:0];
+  assign load_bank[3] = skid_valid ? skid_vertex[3][1:0] : grp_vertex[3][1:0];
 
   always_ff @(posedge clk) begin
-    if (rst) update_first <= 1'b0;
-    else if (host_ready) update_first <= update_waits;
-    else if (rx_ready && host_rx_match) update_first <= 1'b0;
-    else if (group_active && |(slot_take & host_group_match)) update_first <= 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      case ({rx_load, group_load})
+        2'b00: rx_group_same[i] <= rx_vertex[1:0] == group_vertex[i][1:0];
+        2'b01: rx_group_same[i] <= rx_vertex[1:0] == load_bank[i];
+        2'b10: rx_group_same[i] <= rx_vertex_next[1:0] == group_vertex[i][1:0];
+        default: rx_group_same[i] <= rx_vertex_next[1:0] == load_bank[i];
+      endcase
+    end
   end
 
-  assign side_link_blocked = side_host_valid && host_rx_same && !update_first;
+  assign rx_group_bank = group_valid & rx_group_same & {4{rx_valid}};
+
+  assign host_yield = (host_after_rx && host_rx_match) || (host_after_group && |host_group_bank);
+  assign rx_yield = rx_after_group && |rx_group_bank;
+
+  always_ff @(posedge clk) begin
+    if (rst) host_after_rx <= 1'b0;
+    else if (host_ready) host_after_rx <= host_rx_match;
+    else if (rx_ready && host_rx_match) host_after_rx <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) host_after_group <= 1'b0;
+    else if (host_ready) host_after_group <= |host_group_bank;
+    else if (group_active && |(slot_take & host_group_bank)) host_after_group <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) rx_after_group <= 1'b0;
+    else if (rx_ready) rx_after_group <= |rx_group_bank;
+    else if (group_active && |(slot_take & rx_group_bank)) rx_after_group <= 1'b0;
+  end
+
+  // The host request goes first unless it owes the link slot a turn.
+  assign side_link_blocked = side_host_valid && host_rx_same && !host_after_rx;
 
   // hit detection
   // Both groups are compared against the table and only the results are selected, which
@@ -278,7 +323,7 @@ module atomic_unit
       slot_op = {group_op[3:2], rx_op, 1'b0};
       slot_operand = {group_operand[3:2], rx_operand, host_value[31:0]};
       slot_local = 4'b0001;
-      slot_blocked = {2'b00, side_link_blocked, host_yield};
+      slot_blocked = {2'b00, side_link_blocked || rx_yield, host_yield};
       slot_hit = {2'b00, compare_hit[5:4]};
       slot_open = {2'b00, compare_open[5:4]};
       slot_early = {2'b00, compare_early[5:4]};

@@ -624,6 +624,8 @@ module douse_tile #(
     .rx_valid(rx_valid),
     .rx_ready(rx_ready),
     .rx_vertex(rx_vertex),
+    .rx_load(rx_load),
+    .rx_vertex_next(rx_vertex_next),
     .host_rx_same(host_rx_same),
     .rx_op(rx_op),
     .rx_operand(rx_operand),
