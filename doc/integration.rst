@@ -276,8 +276,8 @@ against the mean clock arrival at the tile's port registers. Every input is
 registered at the boundary and every output comes from a flop, except
 ``noc_out_ready``, ``s_axi_bready`` and ``s_axi_rready``, which load their
 output register in the same cycle. The five core outputs that the interface
-specification names under Resets at the ports, and the three AXI readies, are
-also masked by the synchronized reset of their domain.
+specification names under Resets at the ports, and the three AXI readies and
+two response valids, are also masked by the synchronized reset of their domain.
 
 .. list-table:: Port budgets and flat sign-off slack at SS in ``func`` (ps)
    :header-rows: 1

@@ -229,8 +229,9 @@ with three exceptions. ``noc_out_ready``, ``s_axi_bready`` and
 the cycle they arrive, because a registered ready would repeat or drop a
 transfer. Their internal paths therefore get the rest of the cycle: 785 ps on
 the NoC and 1,325 ps on AXI, after the clock uncertainty. The five core outputs
-that Resets at the ports names, and the three AXI readies, pass one more gate,
-which masks them with the synchronized reset of their domain.
+that Resets at the ports names, and the three AXI readies and two response
+valids, pass one more gate, which masks them with the synchronized reset of
+their domain.
 
 All handshakes are valid/ready. A transfer happens in a cycle in which both are
 high, and valid never waits for ready. ``noc_in_ready`` can be low in any

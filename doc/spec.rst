@@ -472,8 +472,9 @@ the free clock.
      - 1
    * - clock gates open with the reset in their enable
      - 1
-   * - every AXI flop is cleared and the request falls (the readies are
-       masked one cycle earlier, as the synchronized reset rises)
+   * - every AXI flop is cleared and the request falls (the readies and
+       response valids are masked one cycle earlier, as the synchronized
+       reset rises)
      - 1
    * - needed
      - 3
