@@ -353,12 +353,13 @@ class Program:
 
 # list shapes
 
-def dense_lists(owner, steps, first=0):
+def dense_lists(owner, steps, first=0, stride=6):
     """Each word pair shares its second and last key, so a lane pops both sides
-    every step. Common keys of step i sit in vertex banks {2,1} or {0,3}."""
+    every step. Common keys of step i sit in vertex banks {2,1} or {0,3}, and
+    with a stride of 8 in the same two banks every step."""
     side_a, side_b, common = [], [], []
     for step in range(steps):
-        base = first + 6 * step
+        base = first + stride * step
         side_a += [base, base + 2, base + 3, base + 5]
         side_b += [base + 1, base + 2, base + 4, base + 5]
         common += [base + 2, base + 5]
@@ -1366,6 +1367,44 @@ def hazards_link_turns(p, u, v, target, baseline):
     p.settle()
     p.fence(wait=True)
     p.get_all(others[:8])
+    hazards_link_bank_turn(p)
+
+
+def hazards_link_bank_turn(p):
+    # Two descriptors on lanes 0 and 1 give the dispatch group four updates a step, one on
+    # each bank. Lane 0's common keys sit in banks 1 and 0 and lane 1's in 3 and 2, so bank 3
+    # takes group slot 2. Received ADDs to other vertices of bank 3 come in meanwhile, each
+    # timed on its own. A received update that enters while a dispatch slot on its bank waits
+    # makes the next one there yield until a dispatch slot on that bank enters, here always
+    # slot 2. An update may lose one cycle to the group turn and then waits for two
+    # allocations on its bank, the dispatch one it owes and its own. A bank is never closed
+    # more than three cycles in a row, since two allocations on it are never three apart, and
+    # the turns alternate, so each allocation comes within four cycles and an update settles
+    # at most 1 + 2 x 4 cycles later than on an idle tile.
+    p.note("hazards: link and group slot 2")
+    values = random.Random(160)
+    p.reuse_pointer_vertices()
+    low_a, low_b, low_common = dense_lists(TILE, 58, first=3, stride=8)
+    high_a, high_b, high_common = dense_lists(TILE, 48, first=1, stride=8)
+    pairs = [p.pair(0, 1, 0, low_a, low_b), p.pair(2, 3, 0, high_a, high_b)]
+    common = vertices_of(low_common + high_common)
+    targets = [8 * step + 7 for step in range(7)]
+    for vertex in common + targets:
+        p.set(vertex, values.getrandbits(31))
+    p.fence(wait=True)
+
+    p.link_in(make_key(TILE, targets[0]), OP_ADD, 1, gap=4)
+    p.neighbor(NB_SETTLE_TIMED, 0)
+    p.tile.settle_link()
+    tags = [p.desc(*pair, OP_ADD, 1) for pair in pairs]
+    p.wait(40)
+    for vertex in targets[1:]:
+        p.link_in(make_key(TILE, vertex), OP_ADD, 1, gap=4)
+        p.neighbor(NB_SETTLE_TIMED, 1 + 2 * 4)
+        p.tile.settle_link()
+    p.wait_tags(tags)
+    p.fence(wait=True)
+    p.get_all(targets + common[::8])
 
 
 def hazards_get_beside_two_updates(p, values):
