@@ -100,7 +100,7 @@ START_SPACING = 8
 ENTRY_CYCLES = 6
 
 # longest wait of a dispatch group at the table, from the turn model
-DISPATCH_WAIT = 40
+DISPATCH_WAIT = 37
 
 
 class Program:

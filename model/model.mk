@@ -68,16 +68,16 @@ model:
 	$(call model_verifier,$(MODEL_BUILD)/table_late_cutoff.m,table_late_cutoff,1)
 	$(call model_catch,table_late_cutoff,property equals the serial result once its vertex is idle)
 
-# A neighbor that sends an update of the vertex each time its entry retires
-# holds a waiting dispatch update for good.
-	sed 's/^  LINK_RUN : 2;/  LINK_RUN : 0;/' $(MODEL_SOURCE)/turns.m > $(MODEL_BUILD)/turns_no_pause.m
-	grep -q '^  LINK_RUN : 0;' $(MODEL_BUILD)/turns_no_pause.m
-	$(call model_verifier,$(MODEL_BUILD)/turns_no_pause.m,turns_no_pause,2)
-	$(call model_catch,turns_no_pause,dispatch group waited too long)
+# Without the link's turn for dispatch, a link MIN every six cycles holds a
+# dispatch ADD of the vertex for good.
+	sed 's/^  RX_AFTER_GROUP : true;/  RX_AFTER_GROUP : false;/' $(MODEL_SOURCE)/turns.m > $(MODEL_BUILD)/turns_no_link_turn.m
+	grep -q '^  RX_AFTER_GROUP : false;' $(MODEL_BUILD)/turns_no_link_turn.m
+	$(call model_verifier,$(MODEL_BUILD)/turns_no_link_turn.m,turns_no_link_turn,2)
+	$(call model_catch,turns_no_link_turn,dispatch group waited too long)
 
-# With host requests of the vertex, a link pause shorter than two entry
-# lifetimes still lets host and link entries alternate ahead of dispatch.
-	sed 's/^  LINK_PAUSE : 12;/  LINK_PAUSE : 11;/' $(MODEL_SOURCE)/turns.m > $(MODEL_BUILD)/turns_short_pause.m
-	grep -q '^  LINK_PAUSE : 11;' $(MODEL_BUILD)/turns_short_pause.m
-	$(call model_verifier,$(MODEL_BUILD)/turns_short_pause.m,turns_short_pause,2)
-	$(call model_catch,turns_short_pause,dispatch group waited too long)
+# With one host flag shared by both turns, a link entry clears the turn the
+# host owes dispatch, so a host request enters twice ahead of a dispatch slot.
+	sed 's/^  LINK_CLEARS_HOST_TURN : false;/  LINK_CLEARS_HOST_TURN : true;/' $(MODEL_SOURCE)/turns.m > $(MODEL_BUILD)/turns_shared_host_turn.m
+	grep -q '^  LINK_CLEARS_HOST_TURN : true;' $(MODEL_BUILD)/turns_shared_host_turn.m
+	$(call model_verifier,$(MODEL_BUILD)/turns_shared_host_turn.m,turns_shared_host_turn,2)
+	$(call model_catch,turns_shared_host_turn,dispatch group waited too long)

@@ -1,8 +1,6 @@
 -- Group and host turns of the atomic unit on one vertex bank, cycle by cycle
 -- Leaves out a second vertex, the other banks, lookups, the dispatch skid
 -- register, FENCE, BIST, SET pointers, counters and the ingress hold.
--- The turn run paces the link, since a steady link stream to the vertex of
--- a waiting dispatch update holds that update for good.
 
 const
   GROUP : 2;
@@ -14,26 +12,21 @@ const
   -- Last entry age at which a hit with the same operation may coalesce
   CUTOFF : 2;
 
-  -- Updates the link may send in a row, and the empty cycles that must
-  -- follow them. A LINK_RUN of 0 lets the link send without a pause. The
-  -- pause must cover two entry lifetimes, because a host request and a
-  -- link update can otherwise enter in turn, each in the cycle the other
-  -- retires, ahead of a waiting dispatch update.
-  LINK_RUN : 2;
-  LINK_PAUSE : 12;
+  -- turn switches
+  RX_AFTER_GROUP : true;
+  LINK_CLEARS_HOST_TURN : false;
 
   -- Most cycles a request waits while offered to the table. An entry
-  -- holds the vertex for six cycles. A link update may see the dispatch
-  -- group allocate in its first cycle and then a host request go first,
-  -- 6 + 6. A host request may arrive behind a live entry, yield, lose one
-  -- cycle to the dispatch turn and then wait out the dispatch entry,
-  -- 5 + 1 + 6. Each dispatch slot may wait behind LINK_RUN link entries
-  -- and LINK_RUN + 1 host entries, since every link entry clears the host's
-  -- turn, plus one turn cycle, and the second slot also behind the first
-  -- slot's entry, 5 + 2 * (6 * 5 + 1) + 6.
-  LINK_WAIT : 12;
-  HOST_WAIT : 12;
-  GROUP_WAIT : 73;
+  -- holds the vertex for six cycles. A link update may arrive behind a
+  -- host entry, yield a turn cycle and a dispatch entry to the group, and
+  -- then see a host request go first, 5 + 1 + 6 + 6. A host request may
+  -- arrive behind its previous entry and owe both the link and the group
+  -- a turn, 5 + 6 + 1 + 6. Each dispatch slot may wait behind one link
+  -- entry and one host entry, plus one turn cycle, and the second slot
+  -- also behind the first slot's entry, 5 + 2 * (6 * 2 + 1) + 6.
+  LINK_WAIT : 18;
+  HOST_WAIT : 18;
+  GROUP_WAIT : 37;
 
   ADD_OPERAND : 1;
   MIN_OPERAND : 0;
@@ -83,9 +76,12 @@ type
     side_active : boolean;
     group_active : boolean;
     host_offered : boolean;
+    host_rx_match : boolean;
+    host_group_bank : boolean;
+    rx_group_bank : boolean;
     host_yield : boolean;
-    link_blocked : boolean;
-    update_waits : boolean;
+    rx_yield : boolean;
+    link_blocked_by_host : boolean;
     host : outcome_t;
     link : outcome_t;
     group : array [slot_index_t] of outcome_t;
@@ -93,7 +89,7 @@ type
 
 var
   -- The data run has every operand and free link arrivals. The turn run
-  -- keeps every value at 0, paces the link and counts waiting cycles.
+  -- keeps every value at 0 and counts waiting cycles.
   data_run : boolean;
 
   -- vertex bank and table
@@ -107,15 +103,13 @@ var
 
   -- turn registers
   side_turn : boolean;
-  update_first : boolean;
+  host_after_rx : boolean;
+  host_after_group : boolean;
+  rx_after_group : boolean;
 
   -- GET in flight and its result register
   get_busy : boolean;
   getr_valid : boolean;
-
-  -- link pacing
-  link_run : 0..LINK_RUN;
-  link_pause : 0..LINK_PAUSE;
 
   -- waiting cycles
   link_wait : 0..LINK_WAIT;
@@ -192,8 +186,6 @@ end;
 
 procedure decide(var d : decision_t);
 var
-  host_group_match : boolean;
-  host_rx_match : boolean;
   taken : boolean;
   blocked : boolean;
 begin
@@ -202,14 +194,19 @@ begin
   d.side_active := (d.host_offered | link.busy) & (!group_has() | side_turn);
   d.group_active := group_has() & !d.side_active;
 
-  -- host and update turns
-  host_rx_match := link.busy & host.vertex = link.vertex;
-  host_group_match := exists i : slot_index_t do
-                        group[i].busy & group[i].vertex = host.vertex
-                      endexists;
-  d.update_waits := host_rx_match | host_group_match;
-  d.host_yield := update_first & d.update_waits;
-  d.link_blocked := d.host_offered & link.busy & host.vertex = link.vertex & !update_first;
+  -- turns between sources
+  d.host_rx_match := link.busy & host.vertex = link.vertex;
+  d.host_group_bank := exists i : slot_index_t do
+                         group[i].busy & group[i].vertex = host.vertex
+                       endexists;
+  d.rx_group_bank := link.busy &
+                     exists i : slot_index_t do
+                       group[i].busy & group[i].vertex = link.vertex
+                     endexists;
+  d.host_yield := (host_after_rx & d.host_rx_match) |
+                  (host_after_group & d.host_group_bank);
+  d.rx_yield := rx_after_group & d.rx_group_bank;
+  d.link_blocked_by_host := d.host_offered & d.host_rx_match & !host_after_rx;
 
   -- side group
   d.host := IDLE;
@@ -227,7 +224,7 @@ begin
     endif;
     if link.busy then
       d.link := WAIT;
-      if !d.link_blocked then
+      if !d.link_blocked_by_host & !d.rx_yield then
         d.link := update_outcome(link.vertex, link.kind, taken);
       endif;
     endif;
@@ -356,6 +353,8 @@ var
   link_taken : boolean;
   group_taken : boolean;
   side_done : boolean;
+  rx_done : boolean;
+  group_bank_take : boolean;
   getr_load : boolean;
 begin
   decide(d);
@@ -423,7 +422,8 @@ begin
   endfor;
 
   -- turns
-  side_done := (!d.host_offered | d.host_yield | host_taken) & (!link.busy | link_taken);
+  rx_done := !link.busy | d.rx_yield | (d.link_blocked_by_host & d.host_yield) | link_taken;
+  side_done := (!d.host_offered | d.host_yield | host_taken) & rx_done;
   if d.side_active then
     side_turn := !side_done;
   elsif d.group_active then
@@ -431,13 +431,31 @@ begin
   endif;
 
   if host_taken then
-    update_first := d.update_waits;
-  elsif link_taken & host.vertex = link.vertex then
-    update_first := false;
-  elsif exists i : slot_index_t do
-          entered(d.group[i]) & group[i].vertex = host.vertex
-        endexists then
-    update_first := false;
+    host_after_rx := d.host_rx_match;
+  elsif link_taken & d.host_rx_match then
+    host_after_rx := false;
+  endif;
+
+  group_bank_take := d.group_active &
+                     exists i : slot_index_t do
+                       entered(d.group[i]) & group[i].vertex = host.vertex
+                     endexists;
+  if host_taken then
+    host_after_group := d.host_group_bank;
+  elsif group_bank_take | (LINK_CLEARS_HOST_TURN & link_taken & d.host_rx_match) then
+    host_after_group := false;
+  endif;
+
+  -- Only a waiting link slot sees the group's bank, so an entry of the
+  -- group while the link slot is empty leaves the flag set.
+  group_bank_take := d.group_active & d.rx_group_bank &
+                     exists i : slot_index_t do
+                       entered(d.group[i]) & group[i].vertex = link.vertex
+                     endexists;
+  if link_taken then
+    rx_after_group := RX_AFTER_GROUP & d.rx_group_bank;
+  elsif group_bank_take then
+    rx_after_group := false;
   endif;
 
   -- GET in flight and result
@@ -502,18 +520,6 @@ begin
   if link_choice != 0 then
     load_update(link, link_choice);
   endif;
-  if LINK_RUN > 0 & !data_run then
-    if link_choice != 0 then
-      link_run := link_run + 1;
-      link_pause := 0;
-    elsif !link.busy & link_run > 0 then
-      link_pause := link_pause + 1;
-      if link_pause = LINK_PAUSE then
-        link_run := 0;
-        link_pause := 0;
-      endif;
-    endif;
-  endif;
 
   if host_taken then
     host.busy := false;
@@ -530,14 +536,6 @@ begin
   endif;
 
   settle_free();
-end;
-
-function link_allowed(c : update_choice_t) : boolean;
-begin
-  if c = 0 then
-    return true;
-  endif;
-  return link_free & (LINK_RUN = 0 | data_run | link_run < LINK_RUN);
 end;
 
 procedure reset_state(data : boolean);
@@ -558,11 +556,11 @@ begin
   host.vertex := 0;
   undefine host.kind;
   side_turn := false;
-  update_first := false;
+  host_after_rx := false;
+  host_after_group := false;
+  rx_after_group := false;
   get_busy := false;
   getr_valid := false;
-  link_run := 0;
-  link_pause := 0;
   link_wait := 0;
   host_wait := 0;
   group_wait := 0;
@@ -585,7 +583,7 @@ ruleset group_0 : update_choice_t; group_1 : update_choice_t;
   rule "cycle"
     ((group_0 = 0 | GROUP = 1) -> group_1 = 0) &
     (group_0 != 0 -> group_free) &
-    link_allowed(link_choice) &
+    (link_choice != 0 -> link_free) &
     (host_choice != 0 -> host_free) &
     (getr_ready -> getr_valid)
   ==>
