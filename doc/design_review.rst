@@ -260,16 +260,19 @@ on a sentence that the RTL does not follow, the fix is to the sentence.
        12 cycles with host requests of the vertex in between, because each
        link entry clears the turn that the host request gave to dispatch.
      - medium
-     - None in this layout. The specification lists it as a known limit. The
-       mend is an age order between the link and dispatch slots of one vertex,
-       and a host turn that only the update it was given to can clear.
-     - turn model (both counterexamples kept as bad settings); no bench
-       test, since it would fail on this RTL
+     - A link update or host request that enters while a dispatch slot on its
+       vertex bank waits yields to the dispatch group on that bank until a
+       dispatch slot there has entered, and the host's turn for the link slot
+       is separate from its turn for the dispatch group.
+     - turn model (both counterexamples kept as bad settings), hazards
+       (received MINs beside dispatch, with and without GETs, and received
+       updates on the dispatch bank)
    * - MR-3
      - A stream of SETs to one vertex holds the side group's turn on each hit,
        so dispatch gets about one cycle in six.
      - low
-     - None yet, listed as a known limit.
+     - Partly. Dispatch slots on the SET's bank now get turns. Those on the
+       other banks still get about one cycle in six, a known limit.
      - none
    * - MR-4
      - A stream of SETs to a descriptor's vertex holds its lookup, and the

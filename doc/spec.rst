@@ -289,36 +289,39 @@ or yields. Handing the turn back every cycle would not be enough, because
 dispatch allocating one bank every other cycle closes that bank's write slot
 in exactly the cycles of the other group's turns.
 
-A host request and a waiting update of the same vertex (the link slot, or any
-slot of the dispatch group) also take turns. When a host request enters the
-table while such an update waits, the next host request of that vertex yields
-until an update of that vertex has entered. A yielding host request counts as
-done for the side group's turn and does not hold up the link slot, which may
-enter ahead of it. Otherwise the host request goes first, and the link slot
-waits while the host slot holds its vertex. A GET that waits for
-the previous GETR to be taken is not offered to the table yet, so it holds up
-no update there (the ingress holds later descriptors behind it, as above). Without these turns a
-stream of GETs or SETs to one vertex, each allocating in the cycle the previous
-entry retires, would hold updates of that vertex for as long as it lasts, and
-with them the link's receive buffer and the dispatch group. A received update
-therefore waits at most one cycle for the group turn, plus its stalls on hits,
-among them at most two host entries of its vertex, and the few cycles until its
-bank's write slots open. It never waits behind this tile's dispatch or link
-transmitter, so two tiles that mostly update each other's vertices cannot hang
-each other. A host request among updates of its vertex waits at most for one
-update entry to enter and retire before its own turn. Order between a host
-request and updates that are not yet in the table stays free.
+The sources also owe each other turns. When a host request or a link update
+enters the table while a dispatch slot on its vertex bank waits, the next host
+request or link update on that bank yields until a dispatch slot on that bank
+has entered. When a host request enters while a link update of its vertex
+waits, the next host request of that vertex yields until a link update of that
+vertex has entered. Otherwise the host request goes first, and the link slot
+waits while the host slot holds its vertex. A yielding slot counts as done for
+the side group's turn, and so does a link slot held back by a host request
+that yields. A GET that waits for the previous GETR to be taken is not offered
+to the table yet, so it holds up no update there (the ingress holds later
+descriptors behind it, as above).
 
-Two limits of these rules are known and not mended. There is no turn between
-the link slot and a dispatch slot of one vertex, and the side group holds its
-turn while its link slot waits on a hit, so a dispatch update waits for as long
-as the neighbor keeps sending updates of its vertex. One update every six
-cycles is enough, and one every 12 cycles when host requests of the vertex
-come in between (see Protocol models). The side group also holds its turn
-while a SET waits on the entry of the SET before it, so a stream of SETs to
-one vertex leaves dispatch about one cycle in six. A pointer lookup waits
-while a SET to its vertex is in the table, so a stream of SETs to a
-descriptor's vertex holds that descriptor, and the scheduler behind it, for
+Without these turns one source could hold the others for as long as it kept
+sending. On one vertex, each of its entries would allocate in the cycle the
+one before retires, and a waiting update of the other operation, or a host
+request, would never find the vertex free in its own turn. On one bank, side
+allocations in every side turn would close the bank's slots in every dispatch
+turn, as above. The dispatch group owes no turn, because the side group keeps
+its turn while a slot of it waits, so its host request and link update enter
+first anyway. On one vertex the turn model (see Protocol models) bounds the
+wait of a link update and of a host request at 18 cycles and that of the
+dispatch group at 37 cycles, and stalls for bank slots add a few cycles each.
+A received update thus waits for at most one dispatch entry on its bank, and a
+descriptor's update for at most one host and one link entry, whatever the
+other sources keep sending, so two tiles that mostly update each other's
+vertices cannot hang each other. Order between a host request and updates
+that are not yet in the table stays free.
+
+Two limits of these rules are known. The side group holds its turn while a
+SET waits on the entry of the SET before it, so a stream of SETs to one vertex
+leaves dispatch slots on the other banks about one cycle in six. A pointer
+lookup waits while a SET to its vertex is in the table, so a stream of SETs to
+a descriptor's vertex holds that descriptor, and the scheduler behind it, for
 as long as the stream lasts.
 
 A link credit goes back only once its update has entered the table (allocated
@@ -1052,18 +1055,18 @@ depend on it.
 
 The turn model holds one vertex on one bank, a dispatch group of two slots,
 the host slot with GET and SET, and the link slot, with arrivals free in
-every cycle. It follows the group turn, the host and update turns, the stage
-table with the coalescing cutoff, and the one GET in flight, whose result the
-host may leave untaken. It runs as two start states. The data run takes ADD,
-MIN and SET values modulo 4 and checks the property and each GET against the
-requests applied in the order they enter the table, since order between the
-three sources is free until then. It also checks one entry per vertex, one
-port access a cycle, no GET result overwritten and no two updates coalesced
-into one bank stage (31,949 states). The turn run keeps every value at 0 and
-counts, for each request, the cycles in which it is offered to the table and
-not taken (1,786,160 states). Both runs take about a minute together. The
-rule for a cycle is always enabled, so the wait bounds stand in for deadlock
-detection.
+every cycle. It follows the group turn, the three turns the sources owe each
+other, the stage table with the coalescing cutoff, and the one GET in flight,
+whose result the host may leave untaken. It runs as two start states. The data
+run takes ADD, MIN and SET values modulo 4 and checks the property and each
+GET against the requests applied in the order they enter the table, since
+order between the three sources is free until then. It also checks one entry
+per vertex, one port access a cycle, no GET result overwritten and no two
+updates coalesced into one bank stage (81,990 states). The turn run keeps
+every value at 0 and counts, for each request, the cycles in which it is
+offered to the table and not taken (1,878,394 states). Both runs take about a
+minute together. The rule for a cycle is always enabled, so the wait bounds
+stand in for deadlock detection.
 
 .. list-table::
    :header-rows: 1
@@ -1073,28 +1076,29 @@ detection.
      - longest wait
      - worst case
    * - link update
-     - 12 cycles
-     - the dispatch group allocates the vertex in the update's first cycle,
-       then a host request of the vertex goes first, 6 + 6
+     - 18 cycles
+     - it arrives behind a host entry, yields a turn cycle and a dispatch
+       entry to the waiting dispatch slot, and then a new host request of the
+       vertex goes first, 5 + 1 + 6 + 6
    * - host request
-     - 12 cycles
-     - it arrives behind a live entry and yields, loses one cycle to the
-       dispatch turn and waits out the dispatch entry, 5 + 1 + 6
+     - 18 cycles
+     - it arrives behind its own previous entry and owes both the link slot
+       and the dispatch group a turn, 5 + 6 + 1 + 6
    * - dispatch group
-     - 73 cycles
-     - each slot waits behind two link entries and three host entries, since
-       each link entry clears the host's turn, plus one turn cycle, and the
-       second slot also behind the first slot's entry, 5 + 2 x 31 + 6
+     - 37 cycles
+     - each slot waits behind one link entry and one host entry and a turn
+       cycle, and the second slot also behind the first slot's entry,
+       5 + 2 x (6 x 2 + 1) + 6
 
-Each bound is reached in the model and none is exceeded. The dispatch bound holds only with the
-link paced, so the turn run lets the link send at most two updates in a row
-and then leaves the link slot empty for 12 cycles. ``make model`` also builds
-the turn model without the pacing, and with a pause of 11 cycles, and fails
-unless both still find a dispatch group that waits too long. The turn model
-leaves out a second vertex, so allocations of two vertices on one bank and
-the host vertex compared against another vertex's update are not checked
-here. It also leaves out the other banks, lookups, the dispatch skid
-register, FENCE, BIST, SET pointers, counters and the ingress hold.
+Each bound is reached in the model and none is exceeded. ``make model`` also
+builds the turn model without the link's turn for the dispatch group, and with
+one host turn for both the link and the dispatch group, which a link entry
+clears, and fails unless both still find a dispatch group that waits too long.
+The turn model leaves out a second vertex, so allocations of two vertices on
+one bank and the host vertex compared against another vertex's update are not
+checked here. The hazards run covers the turns on one bank instead. The model
+also leaves out the other banks, lookups, the dispatch skid register, FENCE,
+BIST, SET pointers, counters and the ingress hold.
 
 The models settled these points:
 
@@ -1116,14 +1120,15 @@ The models settled these points:
 * The next group is taken in the cycle in which the last pending slot of the
   current one is accepted, so two groups that reach one vertex can be one cycle
   apart.
-* A dispatch update is held for good by a neighbor that sends one update of
-  its vertex every six cycles, each arriving in the cycle the previous entry
-  retires. A dispatch group that stalls hands the turn to the side group, so
-  the side group holds the turn in every cycle the vertex is free.
-* With host requests of that vertex in between, one link update every 12
-  cycles is enough. Each link update that enters clears the turn that the
-  host request before it gave to the dispatch update, so host and link
-  entries alternate, each in the cycle the other retires.
+* A dispatch update needs a turn of its own against the link slot. Without
+  it, a neighbor that sends one update of its vertex every six cycles, each
+  arriving in the cycle the previous entry retires, holds it for good. A
+  dispatch group that stalls hands the turn to the side group, so the side
+  group holds the turn in every cycle the vertex is free.
+* The host needs separate turns for the link slot and the dispatch group.
+  With one turn for both, each link entry cleared the turn that the host
+  request before it owed the dispatch update, so host and link entries could
+  alternate ahead of it, each in the cycle the other retires.
 
 Verification
 ------------
@@ -1179,9 +1184,13 @@ models. Runs are chosen with ``+test=NAME``.
        slot, runs of GET and SET on one vertex, SET and edge write ordering
        around FENCE and descriptors, a pointer lookup on a saturated bank, a
        GET held outside the table before a descriptor that updates its vertex,
-       a descriptor's update beside a stream of GETs to its vertex, and a GET
-       among updates of its vertex answered within three entry lifetimes, a
-       GET behind a SET beside a received and a dispatch update of its vertex
+       a descriptor's update beside a stream of GETs to its vertex, and
+       beside received MINs to its vertex every six cycles and every 12 with
+       GETs between them, a descriptor beside received updates on its keys'
+       bank every other cycle, received updates timed beside a dispatch group
+       that holds their bank in slot 2, a GET among updates of its vertex
+       answered within three entry lifetimes, a GET behind a SET beside a
+       received and a dispatch update of its vertex
    * - arrival
      - the first request and the first link update at a tile that has been
        idle
