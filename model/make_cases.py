@@ -883,6 +883,7 @@ def run_link(p):
     p.emit(AFTER_MARK, a=stream[0], b=stream[-1], data=2 | 1 << 8)
     p.get(target)
     link_update_beside_sets(p, values)
+    link_update_beside_sets_each_place(p)
     p.finish()
 
 
@@ -916,6 +917,43 @@ def link_update_beside_sets(p, values):
         p.set(target, values.getrandbits(31))
         p.fence(wait=True)
         p.get(target)
+
+
+def link_update_beside_sets_each_place(p):
+    # A short SET stream and a received update of the same vertex sent 0 to 5 cycles after
+    # it. Eight updates of other vertices on other banks go first in each round, so the
+    # update takes another place of the eight-message receive buffer every round. If a SET
+    # enters in the cycle the update reaches the table, the next SET yields and the update
+    # waits for that one entry. Otherwise it waits at most for the rest of an entry that
+    # allocated a cycle earlier and for the next SET's entry, 2 x 6 - 1 cycles in all. No
+    # other vertex uses the bank, so no slot stall adds to that. The allowance also covers
+    # the delay of its send.
+    p.note("link: SETs at every buffer place")
+    values = random.Random(434)
+    target = 434
+    operand = 0x2468
+    others = [vertex for vertex in range(440, 480) if vertex % 4 != target % 4]
+    for vertex in [target] + others:
+        p.set(vertex, values.getrandbits(31))
+    p.fence(wait=True)
+    p.link_in(make_key(TILE, target), OP_ADD, operand)
+    p.neighbor(NB_SETTLE_TIMED, 0)
+    p.tile.settle_link()
+
+    for delay in range(6):
+        for place in range(8):
+            for index in range(8):
+                p.link_in(make_key(TILE, others[(8 * place + index) % len(others)]), OP_ADD, 1)
+            p.settle()
+            stream = [values.getrandbits(31) for _ in range(4)]
+            for value in stream:
+                p.set(target, value)
+            p.link_in(make_key(TILE, target), OP_ADD, operand, gap=delay)
+            p.neighbor(NB_SETTLE_TIMED, 2 * ENTRY_CYCLES - 1 + delay)
+            p.tile.settle_link()
+            p.fence(wait=True)
+            p.get(target, alternative=(stream[-1], (stream[-1] + operand) & MASK32))
+    p.get_all(others)
 
 
 def run_hazards(p):
