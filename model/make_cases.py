@@ -1405,6 +1405,63 @@ def hazards_link_bank_turn(p):
     p.wait_tags(tags)
     p.fence(wait=True)
     p.get_all(targets + common[::8])
+    hazards_side_streams(p)
+
+
+def hazards_side_streams(p):
+    # Received ADDs beside a stream of SETs to other vertices of their bank. The host slot
+    # comes first on a bank, so without a turn for the link its SETs took the bank's slots
+    # in every cycle. Each update may lose a turn cycle and then waits for two allocations on
+    # its bank, the host's and its own, each within four cycles.
+    p.note("hazards: link beside SETs on bank")
+    values = random.Random(170)
+    stream = list(range(600, 900, 4))
+    targets = [4 * step for step in range(1, 7)]
+    for vertex in targets:
+        p.set(vertex, values.getrandbits(31))
+    p.fence(wait=True)
+    p.link_in(make_key(TILE, targets[0]), OP_ADD, 1, gap=4)
+    p.neighbor(NB_SETTLE_TIMED, 0)
+    p.tile.settle_link()
+    for _ in range(2):
+        for vertex in stream:
+            p.set(vertex, values.getrandbits(31))
+    p.wait(20)
+    for vertex in targets[1:]:
+        p.link_in(make_key(TILE, vertex), OP_ADD, 1, gap=4)
+        p.neighbor(NB_SETTLE_TIMED, 1 + 2 * 4)
+        p.tile.settle_link()
+    p.fence(wait=True)
+    p.get_all(targets + stream[::10])
+
+    # A descriptor on banks 0 and 3 beside SETs to one vertex of bank 1 and received ADDs and
+    # MINs to one vertex of bank 2, each stream waiting on its own entries. A side turn lasts
+    # until the requests that began it have entered, so dispatch gets a turn at least once in
+    # about six cycles and the descriptor may take six times its idle time. Both streams
+    # outlast that bound, at two offsets between them.
+    p.note("hazards: dispatch beside two streams")
+    p.reuse_pointer_vertices()
+    keys = [make_key(TILE, value) for value in range(200) if value % 4 in (0, 3)]
+    u, v = p.pair(0, 1, 0, keys, keys)
+    p.fence(wait=True)
+    baseline = p.desc(u, v, OP_ADD, 1)
+    p.wait_tag(baseline)
+    p.fence(wait=True)
+    for offset in (2, 4):
+        p.set(401, 5)
+        p.set(402, 5)
+        p.fence(wait=True)
+        loaded = p.desc(u, v, OP_ADD, 1)
+        for _ in range(250):
+            p.set(401, values.getrandbits(31))
+        for index in range(250):
+            p.link_in(make_key(TILE, 402), OP_MIN if index % 2 else OP_ADD,
+                      MASK32 if index % 2 else 0, gap=offset if index == 0 else 0)
+        p.wait_tag(loaded)
+        p.emit(LATENCY, a=loaded, b=baseline, data=500 << 32 | DISPATCH_WAIT)
+        p.settle()
+        p.fence(wait=True)
+        p.get_all([401, 402])
 
 
 def hazards_get_beside_two_updates(p, values):

@@ -35,6 +35,7 @@ module atomic_unit
   input  logic              rx_load,
   input  logic [9:0]        rx_vertex_next,
   input  logic              host_rx_same,
+  input  logic              host_rx_bank,
   input  logic              rx_op,
   input  logic [31:0]       rx_operand,
 
@@ -83,6 +84,8 @@ module atomic_unit
   logic [3:0]        skid_op;
   logic [3:0][31:0]  skid_operand;
   logic              side_turn;
+  logic              turn_host;
+  logic              turn_rx;
 
   // group select
   logic              group_has;
@@ -93,6 +96,7 @@ module atomic_unit
   logic [3:0]        group_blocked;
   logic              side_link_blocked;
   logic              host_rx_match;
+  logic              host_rx_bank_match;
   logic [3:0]        host_group_bank;
   logic [3:0]        rx_group_same;
   logic [3:0]        rx_group_bank;
@@ -198,20 +202,32 @@ module atomic_unit
   assign side_active = side_has && (!group_has || side_turn);
   assign group_active = group_has && !side_active;
 
-  // The side group keeps its turn until all its slots are in the table or yield. Handing the
-  // turn back each cycle let dispatch allocate a bank every other cycle, and the bank's write
-  // slots then closed every side turn, so received updates starved. A link slot held back by a
-  // yielding host request counts as done too, or neither would ever move.
-  logic side_done;
+  // The side group keeps its turn until the requests that were in its slots when the turn
+  // began have entered the table or yield. Handing the turn back each cycle let dispatch
+  // allocate a bank every other cycle, and the bank's write slots then closed every side
+  // turn, so received updates starved. Requests that arrive during the turn do not extend it,
+  // or host and link streams waiting on hits in turn would hold it for good. A link slot held
+  // back by a yielding host request counts as done too, or neither would ever move.
+  logic host_done;
   logic rx_done;
 
+  assign host_done = !side_host_valid || host_yield || slot_take[0];
   assign rx_done = !rx_valid || rx_yield || (side_link_blocked && host_yield) || slot_take[1];
-  assign side_done = (!side_host_valid || host_yield || slot_take[0]) && rx_done;
 
   always_ff @(posedge clk) begin
     if (rst) side_turn <= 1'b0;
-    else if (side_active) side_turn <= !side_done;
+    else if (side_active) side_turn <= (turn_host && !host_done) || (turn_rx && !rx_done);
     else if (group_active) side_turn <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || group_active) begin
+      turn_host <= 1'b1;
+      turn_rx <= 1'b1;
+    end else if (side_active) begin
+      turn_host <= turn_host && !host_done;
+      turn_rx <= turn_rx && !rx_done;
+    end
   end
 
   // in-group order
@@ -226,13 +242,15 @@ module atomic_unit
 
   // turns between sources
   // A host request or link update that enters the table while a dispatch slot on its vertex
-  // bank waits yields to the dispatch group on that bank next time, until a dispatch slot
-  // there has entered. A host request and a link update of one vertex take turns the same
-  // way. Without this a stream from one source held the others: on one vertex each entry
-  // allocated as the one before retired, and on one bank side allocations in every side turn
-  // closed the bank's slots in every dispatch turn.
-  // host_rx_same is host_vertex == rx_vertex, registered at the top level.
+  // bank waits makes the next one of its source on that bank yield to the dispatch group,
+  // until the group has been replaced. A host request that enters while a link update on its
+  // bank waits makes the next host request on that bank yield until a link update there has
+  // entered. Without these a stream from one source held the others: on one vertex each entry
+  // allocated as the one before retired, and on one bank allocations of the source that went
+  // first closed the bank's slots whenever the other had its turn.
+  // host_rx_same and host_rx_bank compare the host and link slots, registered at the top level.
   assign host_rx_match = rx_valid && host_rx_same;
+  assign host_rx_bank_match = rx_valid && host_rx_bank;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -260,25 +278,25 @@ module atomic_unit
 
   assign rx_group_bank = group_valid & rx_group_same & {4{rx_valid}};
 
-  assign host_yield = (host_after_rx && host_rx_match) || (host_after_group && |host_group_bank);
+  assign host_yield = (host_after_rx && host_rx_bank_match) || (host_after_group && |host_group_bank);
   assign rx_yield = rx_after_group && |rx_group_bank;
 
   always_ff @(posedge clk) begin
     if (rst) host_after_rx <= 1'b0;
-    else if (host_ready) host_after_rx <= host_rx_match;
-    else if (rx_ready && host_rx_match) host_after_rx <= 1'b0;
+    else if (host_ready) host_after_rx <= host_rx_bank_match;
+    else if (rx_ready && host_rx_bank_match) host_after_rx <= 1'b0;
   end
 
   always_ff @(posedge clk) begin
     if (rst) host_after_group <= 1'b0;
     else if (host_ready) host_after_group <= |host_group_bank;
-    else if (group_active && |(slot_take & host_group_bank)) host_after_group <= 1'b0;
+    else if (group_load) host_after_group <= 1'b0;
   end
 
   always_ff @(posedge clk) begin
     if (rst) rx_after_group <= 1'b0;
     else if (rx_ready) rx_after_group <= |rx_group_bank;
-    else if (group_active && |(slot_take & rx_group_bank)) rx_after_group <= 1'b0;
+    else if (group_load) rx_after_group <= 1'b0;
   end
 
   // The host request goes first unless it owes the link slot a turn.

@@ -577,11 +577,13 @@ module douse_tile #(
   );
 
   // Host and link vertex compare
-  // The atomic unit's side group needs host_vertex == rx_vertex early in its cycle, so the
-  // compare is registered from both registers' next values. Each pair of old and new values
-  // is compared, and the loads, which come late, only select a result. The flop runs on the
-  // free clock because both registers load in cycles where the atomic unit's clock is off.
+  // The atomic unit's side group needs host_vertex == rx_vertex, and the same for their
+  // banks, early in its cycle, so the compares are registered from both registers' next
+  // values. Each pair of old and new values is compared, and the loads, which come late, only
+  // select a result. The flops run on the free clock because both registers load in cycles
+  // where the atomic unit's clock is off.
   logic host_rx_same;
+  logic host_rx_bank;
 
   always_ff @(posedge clk) begin
     case ({host_load, rx_load})
@@ -589,6 +591,15 @@ module douse_tile #(
       2'b01: host_rx_same <= host_vertex == rx_vertex_next;
       2'b10: host_rx_same <= host_vertex_next == rx_vertex;
       default: host_rx_same <= host_vertex_next == rx_vertex_next;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    case ({host_load, rx_load})
+      2'b00: host_rx_bank <= host_vertex[1:0] == rx_vertex[1:0];
+      2'b01: host_rx_bank <= host_vertex[1:0] == rx_vertex_next[1:0];
+      2'b10: host_rx_bank <= host_vertex_next[1:0] == rx_vertex[1:0];
+      default: host_rx_bank <= host_vertex_next[1:0] == rx_vertex_next[1:0];
     endcase
   end
 
@@ -627,6 +638,7 @@ module douse_tile #(
     .rx_load(rx_load),
     .rx_vertex_next(rx_vertex_next),
     .host_rx_same(host_rx_same),
+    .host_rx_bank(host_rx_bank),
     .rx_op(rx_op),
     .rx_operand(rx_operand),
     .getr_valid(getr_valid),
