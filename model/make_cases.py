@@ -1321,13 +1321,18 @@ def hazards_host_turns(p):
 def hazards_link_turns(p, u, v, target, baseline):
     # The same descriptor beside a stream of received MINs to the common vertex, first one
     # every six cycles, each arriving as the entry before it retires, then one every 12 with
-    # a GET of the vertex in between. A dispatch ADD cannot coalesce into a MIN entry, so its
-    # update waits for turns against both sources. The descriptor may take twice its idle
-    # time plus the dispatch group's longest wait, and each stream outlasts that bound. The
-    # vertex holds 5, below every MIN operand, so the final word is 6 in any order.
+    # a GET of the vertex in between, and last with an ADD to a vertex of another bank
+    # between the MINs, so that the link's entries alternate between two banks. A dispatch
+    # ADD cannot coalesce into a MIN entry, so its update waits for turns against both
+    # sources. The descriptor may take twice its idle time plus the dispatch group's longest
+    # wait, and each stream outlasts that bound. The vertex holds 5, below every MIN operand,
+    # so the final word is 6 in any order.
     values = random.Random(150)
-    for note, count, link_gap, get_gap in (("hazards: link beside dispatch", 400, 5, None),
-                                           ("hazards: link, GETs and dispatch", 125, 11, 11)):
+    other = 400
+    for note, count, link_gap, get_gap, between in (
+            ("hazards: link beside dispatch", 400, 5, None, False),
+            ("hazards: link, GETs and dispatch", 125, 11, 11, False),
+            ("hazards: link on two banks", 300, 2, None, True)):
         p.note(note)
         p.set(target, 5)
         p.fence(wait=True)
@@ -1335,6 +1340,8 @@ def hazards_link_turns(p, u, v, target, baseline):
         for index in range(count):
             p.link_in(make_key(TILE, target), OP_MIN, 0x10000 + values.getrandbits(16),
                       gap=6 if index == 0 else link_gap)
+            if between:
+                p.link_in(make_key(TILE, other), OP_ADD, 1, gap=link_gap)
         stream = []
         if get_gap is not None:
             stream = [p.get(target, gap=get_gap, alternative=(6, 5)) for _ in range(count)]

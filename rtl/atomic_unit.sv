@@ -287,16 +287,16 @@ module atomic_unit
     else if (rx_ready && host_rx_bank_match) host_after_rx <= 1'b0;
   end
 
+  // An entry on another bank leaves these turns as they are, or a source that alternates
+  // between two banks would clear the turn it owes before using it.
   always_ff @(posedge clk) begin
-    if (rst) host_after_group <= 1'b0;
-    else if (host_ready) host_after_group <= |host_group_bank;
-    else if (group_load) host_after_group <= 1'b0;
+    if (rst || group_load) host_after_group <= 1'b0;
+    else if (host_ready && |host_group_bank) host_after_group <= 1'b1;
   end
 
   always_ff @(posedge clk) begin
-    if (rst) rx_after_group <= 1'b0;
-    else if (rx_ready) rx_after_group <= |rx_group_bank;
-    else if (group_load) rx_after_group <= 1'b0;
+    if (rst || group_load) rx_after_group <= 1'b0;
+    else if (rx_ready && |rx_group_bank) rx_after_group <= 1'b1;
   end
 
   // The host request goes first unless it owes the link slot a turn.
