@@ -261,9 +261,10 @@ on a sentence that the RTL does not follow, the fix is to the sentence.
        link entry clears the turn that the host request gave to dispatch.
      - medium
      - A link update or host request that enters while a dispatch slot on its
-       vertex bank waits yields to the dispatch group on that bank until a
-       dispatch slot there has entered, and the host's turn for the link slot
-       is separate from its turn for the dispatch group.
+       vertex bank waits makes the next one of its source on that bank yield
+       to the dispatch group until the group has been replaced, and the host's
+       turn for the link slot is separate from its turn for the dispatch
+       group (see also TR-1 to TR-5).
      - turn model (both counterexamples kept as bad settings), hazards
        (received MINs beside dispatch, with and without GETs, and received
        updates on the dispatch bank)
@@ -278,7 +279,7 @@ on a sentence that the RTL does not follow, the fix is to the sentence.
      - A stream of SETs to a descriptor's vertex holds its lookup, and the
        scheduler behind it, for the whole stream.
      - low
-     - None yet, listed as a known limit. The 24-cycle lookup bound already
+     - None yet, listed as a known limit. The 25-cycle lookup bound already
        leaves those cycles out.
      - none
    * - MR-5
@@ -310,3 +311,78 @@ on a sentence that the RTL does not follow, the fix is to the sentence.
      - The specification states the hold and that the host must take results
        without waiting for its requests to be accepted.
      - hazards (GET held outside the table before a descriptor)
+
+Turns between the sources
+-------------------------
+
+The turns between the dispatch group, host requests and received updates that
+mend MR-2 were reviewed by one reader who had only the specification and the
+interface specification, after the RTL was written. The reader worked cases
+through the written rules and checked them with a cycle model of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - TR-1
+     - SETs to a vertex on bank 1 and received ADDs and MINs to a vertex on
+       bank 2, each waiting on its own entries, three cycles apart. One side
+       slot always waits, so the side group never hands back its turn and a
+       dispatch slot on bank 3 never enters.
+     - high
+     - A side turn lasts only until the requests that were in its slots when
+       it began have entered or yield.
+     - hazards (dispatch beside two streams)
+   * - TR-2
+     - SETs to other vertices of a received update's bank, back to back. The
+       host slot is served first on a bank, and its allocations close the
+       bank's slots in the cycles between, so the update never enters.
+     - high
+     - A host request that enters while a link update on its bank waits makes
+       the next host request on that bank yield until a link update there has
+       entered.
+     - hazards (link beside SETs on its bank)
+   * - TR-3
+     - The text did not say when a side slot takes its next request. Read as
+       both slots refilling together, a GET held for its GETR stops the link
+       slot.
+     - low
+     - Sentence only. Each slot takes its next request as soon as the one
+       before has entered, as the RTL did.
+     - none
+   * - TR-4
+     - Read as one turn shared by the host and the link, a link update waits
+       25 cycles on one vertex, above the stated 18.
+     - medium
+     - Sentence only. A source's turns are its own, as the RTL and the turn
+       model have them.
+     - turn model
+   * - TR-5
+     - A turn owed to the dispatch group ended with any dispatch entry on the
+       bank, so one dispatch slot saw a host and a link entry of its vertex
+       once for each other slot of the group on that bank, 54 cycles in all.
+     - medium
+     - An owed turn ends when the dispatch group has been replaced.
+     - turn model (bad setting with owed turns ended by any dispatch entry)
+   * - TR-6
+     - Two lookups on one bank that reach 16 cycles together issue in the
+       fifth and sixth cycles after the stop, so the second is answered after
+       25 cycles, not 24.
+     - low
+     - Sentence only. The bound now reads 25 cycles.
+     - none
+   * - TR-7
+     - Found by a bench case after the review, not by the reader. Received
+       MINs to a waiting dispatch slot's vertex alternate with updates to a
+       vertex of another bank, one every three cycles. Each entry on the other
+       bank cleared the turn the link owed the dispatch group before it was
+       used, so the slot waited for the whole stream.
+     - high
+     - An entry only sets an owed turn, and the turn ends when the dispatch
+       group is replaced.
+     - hazards (link on two banks)

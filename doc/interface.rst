@@ -405,10 +405,10 @@ A received message is applied as a local update to vertex key[9:0] when
 owner(key) equals ``TILE_ID``. Otherwise it is dropped and counts in
 ``DROP_COUNT``. Received updates enter the atomic unit on their own path,
 which takes turns with the dispatch stage whenever both wait, and with host
-requests of the same vertex. A received update waits for at most one dispatch
-entry on its bank and never behind this tile's link transmitter or a stream of
-GETs or SETs, and a descriptor's update never waits behind a stream of
-received updates. Two tiles that mostly update each other's vertices
+requests on the same bank. A received update waits for at most one dispatch
+group's entries on its bank and one host entry, never behind this tile's link
+transmitter or a stream of GETs or SETs, and a descriptor's update never waits
+behind a stream of received updates. Two tiles that mostly update each other's vertices
 therefore cannot block each other.
 
 A tile with no neighbor holds ``link_out_up`` low. Software on such a tile

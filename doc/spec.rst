@@ -268,9 +268,10 @@ whole word in t+4. A lookup takes any port cycle that carries no scheduled
 access, including the unused write slot of a GET and the unused read slot of a
 SET. Up to two lookups wait in holders, and one issues a cycle. A lookup that
 has waited 16 cycles stops new allocations on its bank, and it issues within
-five cycles, once the reserved slots have drained. Its response comes three
-cycles after it issues, so a lookup is answered at most 24 cycles after it was
-requested. Cycles in which it waits for a SET to its vertex, which is in the
+five cycles, once the reserved slots have drained, or in the sixth when a
+second lookup on that bank reached 16 cycles in the same cycle and issued
+first. Its response comes three cycles after it issues, so a lookup is answered
+at most 25 cycles after it was requested. Cycles in which it waits for a SET to its vertex, which is in the
 table, are not counted, because stopping allocations would not help them. The
 ingress also holds a descriptor until every SET accepted before it has been
 written, and while a GET waits in the host register outside the table, so that
@@ -283,46 +284,55 @@ any later descriptor's lookups issue.
 
 Updates come from two places. Dispatch offers a group of four. Host requests
 and received link updates form a second group, the host request in slot 0 and
-the link update in slot 1. When both groups wait, they take turns, and the
-second group keeps its turn until every one of its slots has entered the table
-or yields. Handing the turn back every cycle would not be enough, because
-dispatch allocating one bank every other cycle closes that bank's write slot
-in exactly the cycles of the other group's turns.
+the link update in slot 1, each slot taking its next request as soon as the
+one before has entered. When both groups wait, they take turns. The second
+group keeps its turn until the requests that were in its slots when the turn
+began have entered the table or yield. Handing the turn back every cycle would
+not be enough, because dispatch allocating one bank every other cycle closes
+that bank's slots in exactly the cycles of the other group's turns. Requests
+that arrive during the turn do not extend it, or SETs to one vertex and
+received updates to another, each waiting on its own entries in turn, would
+hold it for good.
 
-The sources also owe each other turns. When a host request or a link update
-enters the table while a dispatch slot on its vertex bank waits, the next host
-request or link update on that bank yields until a dispatch slot on that bank
-has entered. When a host request enters while a link update of its vertex
-waits, the next host request of that vertex yields until a link update of that
-vertex has entered. Otherwise the host request goes first, and the link slot
-waits while the host slot holds its vertex. A yielding slot counts as done for
-the side group's turn, and so does a link slot held back by a host request
-that yields. A GET that waits for the previous GETR to be taken is not offered
-to the table yet, so it holds up no update there (the ingress holds later
-descriptors behind it, as above).
+Each source also owes the others turns on a bank. When a host request enters
+the table while a dispatch slot on its vertex bank waits, the next host
+request on that bank yields to the dispatch group until that group has been
+replaced, which happens once all its slots have entered. A link update that
+enters while a dispatch slot on its bank waits makes the next link update on
+that bank yield in the same way. When a host request enters while a link
+update on its bank waits, the next host request on that bank yields until a
+link update there has entered. A source's turns are its own, so a host entry
+makes only host requests yield and a link entry only link updates. Without an
+owed turn the host slot is served first. On one bank the link slot then waits
+a cycle, and on one vertex it waits while the host slot holds the vertex. A
+yielding slot counts as done for the side group's turn, and so does a link
+slot held back by a host request that yields. A GET that waits for the
+previous GETR to be taken is not offered to the table yet, so it holds up no
+update there (the ingress holds later descriptors behind it, as above).
 
 Without these turns one source could hold the others for as long as it kept
 sending. On one vertex, each of its entries would allocate in the cycle the
 one before retires, and a waiting update of the other operation, or a host
-request, would never find the vertex free in its own turn. On one bank, side
-allocations in every side turn would close the bank's slots in every dispatch
-turn, as above. The dispatch group owes no turn, because the side group keeps
-its turn while a slot of it waits, so its host request and link update enter
+request, would never find the vertex free in its own turn. On one bank, the
+allocations of the source served first would close the bank's slots whenever
+the other had its turn. The dispatch group owes no turn, because the side
+group keeps its turn while the requests that began it wait, so these enter
 first anyway. On one vertex the turn model (see Protocol models) bounds the
-wait of a link update and of a host request at 18 cycles and that of the
-dispatch group at 37 cycles, and stalls for bank slots add a few cycles each.
-A received update thus waits for at most one dispatch entry on its bank, and a
-descriptor's update for at most one host and one link entry, whatever the
-other sources keep sending, so two tiles that mostly update each other's
-vertices cannot hang each other. Order between a host request and updates
-that are not yet in the table stays free.
+wait of a link update at 25 cycles, that of a host request at 30 cycles and
+that of the dispatch group at 25 cycles, whatever the other sources keep
+sending, and stalls for bank slots add a few cycles each. A received update
+thus waits for at most one dispatch group's entries on its bank and one host
+entry, so two tiles that mostly update each other's vertices cannot hang each
+other. Order between a host request and
+updates that are not yet in the table stays free.
 
-Two limits of these rules are known. The side group holds its turn while a
-SET waits on the entry of the SET before it, so a stream of SETs to one vertex
-leaves dispatch slots on the other banks about one cycle in six. A pointer
-lookup waits while a SET to its vertex is in the table, so a stream of SETs to
-a descriptor's vertex holds that descriptor, and the scheduler behind it, for
-as long as the stream lasts.
+Two limits of these rules are known. A side turn lasts while the SET or link
+update that began it waits on an entry of its vertex, so streams of SETs or
+received updates that each wait on the entry before them leave dispatch slots
+on the other banks about one cycle in six. A pointer lookup waits while a SET
+to its vertex is in the table, so a stream of SETs to a descriptor's vertex
+holds that descriptor, and the scheduler behind it, for as long as the stream
+lasts.
 
 A link credit goes back only once its update has entered the table (allocated
 or coalesced) or has been dropped for an unroutable key. A FENCE waits for all
@@ -1055,18 +1065,18 @@ depend on it.
 
 The turn model holds one vertex on one bank, a dispatch group of two slots,
 the host slot with GET and SET, and the link slot, with arrivals free in
-every cycle. It follows the group turn, the three turns the sources owe each
-other, the stage table with the coalescing cutoff, and the one GET in flight,
-whose result the host may leave untaken. It runs as two start states. The data
-run takes ADD, MIN and SET values modulo 4 and checks the property and each
-GET against the requests applied in the order they enter the table, since
-order between the three sources is free until then. It also checks one entry
-per vertex, one port access a cycle, no GET result overwritten and no two
-updates coalesced into one bank stage (81,990 states). The turn run keeps
-every value at 0 and counts, for each request, the cycles in which it is
-offered to the table and not taken (1,878,394 states). Both runs take about a
-minute together. The rule for a cycle is always enabled, so the wait bounds
-stand in for deadlock detection.
+every cycle. It follows the group turn with the side turn's end, the three
+turns the sources owe each other, the stage table with the coalescing cutoff,
+and the one GET in flight, whose result the host may leave untaken. It runs as
+two start states. The data run takes ADD, MIN and SET values modulo 4 and
+checks the property and each GET against the requests applied in the order
+they enter the table, since order between the three sources is free until
+then. It also checks one entry per vertex, one port access a cycle, no GET
+result overwritten and no two updates coalesced into one bank stage. The turn
+run keeps every value at 0 and counts, for each request, the cycles in which
+it is offered to the table and not taken. Both runs together reach 2,265,740
+states in about 80 seconds. The rule for a cycle is always enabled, so the
+wait bounds stand in for deadlock detection.
 
 .. list-table::
    :header-rows: 1
@@ -1076,29 +1086,34 @@ stand in for deadlock detection.
      - longest wait
      - worst case
    * - link update
-     - 18 cycles
-     - it arrives behind a host entry, yields a turn cycle and a dispatch
-       entry to the waiting dispatch slot, and then a new host request of the
-       vertex goes first, 5 + 1 + 6 + 6
+     - 25 cycles
+     - it arrives behind its own previous entry, yields a turn cycle to the
+       dispatch group, waits out the first slot's entry and a host entry,
+       yields again and waits out the second slot's entry,
+       5 + 1 + 6 + 6 + 1 + 6
    * - host request
-     - 18 cycles
-     - it arrives behind its own previous entry and owes both the link slot
-       and the dispatch group a turn, 5 + 6 + 1 + 6
+     - 30 cycles
+     - it arrives behind its own previous entry, yields a turn cycle, waits
+       out both slots' entries and a link entry, and then a slot of the next
+       group goes first, because the side turn it yielded in has ended,
+       5 + 1 + 6 + 6 + 6 + 6
    * - dispatch group
-     - 37 cycles
-     - each slot waits behind one link entry and one host entry and a turn
-       cycle, and the second slot also behind the first slot's entry,
-       5 + 2 x (6 x 2 + 1) + 6
+     - 25 cycles
+     - it loads behind a host entry, waits out a link entry, a turn cycle,
+       its first slot's entry, a host entry and another turn cycle before its
+       second slot enters, 5 + 6 + 1 + 6 + 6 + 1
 
-Each bound is reached in the model and none is exceeded. ``make model`` also
-builds the turn model without the link's turn for the dispatch group, and with
-one host turn for both the link and the dispatch group, which a link entry
-clears, and fails unless both still find a dispatch group that waits too long.
-The turn model leaves out a second vertex, so allocations of two vertices on
-one bank and the host vertex compared against another vertex's update are not
-checked here. The hazards run covers the turns on one bank instead. The model
-also leaves out the other banks, lookups, the dispatch skid register, FENCE,
-BIST, SET pointers, counters and the ingress hold.
+Each bound is reached in the model, and the model fails with any of them one
+lower. ``make model`` also builds the turn model without the link's turn for
+the dispatch group, with a host turn for the dispatch group that a link entry
+also clears, and with owed turns that any dispatch entry ends instead of the
+group's replacement, and fails unless each still finds a dispatch group that
+waits too long. The turn model leaves out a second vertex, so it cannot show
+the turns on one bank, the bank compare of the host and link slots, or a side
+turn that later arrivals would extend, since with one vertex the dispatch
+slots then wait on the same entry anyway. The hazards run covers these
+instead. The model also leaves out the other banks, lookups, the dispatch
+skid register, FENCE, BIST, SET pointers, counters and the ingress hold.
 
 The models settled these points:
 
@@ -1129,6 +1144,9 @@ The models settled these points:
   With one turn for both, each link entry cleared the turn that the host
   request before it owed the dispatch update, so host and link entries could
   alternate ahead of it, each in the cycle the other retires.
+* A turn owed to the dispatch group must last until the group is replaced.
+  Ended by the first dispatch entry, it let a host request and a link update
+  go ahead of the group's second slot once more.
 
 Verification
 ------------
@@ -1177,7 +1195,8 @@ models. Runs are chosen with ``+test=NAME``.
        received updates as fast as on an idle tile, own sends stuck while
        received updates drain, the peer going down, this tile reset while the
        neighbor holds its credits, a received update beside a stream of GETs
-       or SETs to its vertex entering within two entry lifetimes
+       or SETs to its vertex entering within two entry lifetimes, also from
+       every place of the receive buffer
    * - hazards
      - two updates to one vertex at every spacing from 1 to 7 cycles from the
        link, and from 0 to 6 cycles from two lanes on every bank and group
@@ -1185,10 +1204,13 @@ models. Runs are chosen with ``+test=NAME``.
        around FENCE and descriptors, a pointer lookup on a saturated bank, a
        GET held outside the table before a descriptor that updates its vertex,
        a descriptor's update beside a stream of GETs to its vertex, and
-       beside received MINs to its vertex every six cycles and every 12 with
-       GETs between them, a descriptor beside received updates on its keys'
+       beside received MINs to its vertex every six cycles, every 12 with
+       GETs between them, and every six with updates to another bank between
+       them, a descriptor beside received updates on its keys'
        bank every other cycle, received updates timed beside a dispatch group
-       that holds their bank in slot 2, a GET among updates of its vertex
+       that holds their bank in slot 2 and beside SETs to other vertices of
+       their bank, a descriptor beside a SET stream and a received stream on
+       two other banks, a GET among updates of its vertex
        answered within three entry lifetimes, a GET behind a SET beside a
        received and a dispatch update of its vertex
    * - arrival

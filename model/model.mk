@@ -81,3 +81,11 @@ model:
 	grep -q '^  LINK_CLEARS_HOST_TURN : true;' $(MODEL_BUILD)/turns_shared_host_turn.m
 	$(call model_verifier,$(MODEL_BUILD)/turns_shared_host_turn.m,turns_shared_host_turn,2)
 	$(call model_catch,turns_shared_host_turn,dispatch group waited too long)
+
+# If any dispatch entry on the bank ends the turns owed to dispatch, the
+# entry of slot 0 lets a host request and a link update go ahead of slot 1
+# a second time.
+	sed 's/^  GROUP_ENTRY_ENDS_TURNS : false;/  GROUP_ENTRY_ENDS_TURNS : true;/' $(MODEL_SOURCE)/turns.m > $(MODEL_BUILD)/turns_entry_ends_turns.m
+	grep -q '^  GROUP_ENTRY_ENDS_TURNS : true;' $(MODEL_BUILD)/turns_entry_ends_turns.m
+	$(call model_verifier,$(MODEL_BUILD)/turns_entry_ends_turns.m,turns_entry_ends_turns,2)
+	$(call model_catch,turns_entry_ends_turns,dispatch group waited too long)

@@ -15,18 +15,21 @@ const
   -- turn switches
   RX_AFTER_GROUP : true;
   LINK_CLEARS_HOST_TURN : false;
+  GROUP_ENTRY_ENDS_TURNS : false;
 
   -- Most cycles a request waits while offered to the table. An entry
-  -- holds the vertex for six cycles. A link update may arrive behind a
-  -- host entry, yield a turn cycle and a dispatch entry to the group, and
-  -- then see a host request go first, 5 + 1 + 6 + 6. A host request may
-  -- arrive behind its previous entry and owe both the link and the group
-  -- a turn, 5 + 6 + 1 + 6. Each dispatch slot may wait behind one link
-  -- entry and one host entry, plus one turn cycle, and the second slot
-  -- also behind the first slot's entry, 5 + 2 * (6 * 2 + 1) + 6.
-  LINK_WAIT : 18;
-  HOST_WAIT : 18;
-  GROUP_WAIT : 37;
+  -- holds the vertex for six cycles. A link update may arrive behind its
+  -- previous entry, yield a turn cycle to the group, see slot 0's entry and
+  -- a host entry, yield again and see slot 1's entry, 5 + 1 + 6 + 6 + 1 + 6.
+  -- A host request may arrive behind its previous entry, yield a turn
+  -- cycle, see both slots' entries and a link entry, and then see a slot of
+  -- the next group go first, because the side turn it yielded in has
+  -- ended, 5 + 1 + 6 + 6 + 6 + 6. The dispatch group may load behind a
+  -- host entry and see a link entry, a turn cycle, slot 0's entry, a host
+  -- entry and another turn cycle before slot 1 enters, 5 + 6 + 1 + 6 + 6 + 1.
+  LINK_WAIT : 25;
+  HOST_WAIT : 30;
+  GROUP_WAIT : 25;
 
   ADD_OPERAND : 1;
   MIN_OPERAND : 0;
@@ -77,6 +80,7 @@ type
     group_active : boolean;
     host_offered : boolean;
     host_rx_match : boolean;
+    host_rx_bank : boolean;
     host_group_bank : boolean;
     rx_group_bank : boolean;
     host_yield : boolean;
@@ -103,6 +107,8 @@ var
 
   -- turn registers
   side_turn : boolean;
+  turn_host : boolean;
+  turn_rx : boolean;
   host_after_rx : boolean;
   host_after_group : boolean;
   rx_after_group : boolean;
@@ -195,7 +201,9 @@ begin
   d.group_active := group_has() & !d.side_active;
 
   -- turns between sources
+  -- Every vertex sits on the one bank, so bank compares are vertex compares.
   d.host_rx_match := link.busy & host.vertex = link.vertex;
+  d.host_rx_bank := d.host_rx_match;
   d.host_group_bank := exists i : slot_index_t do
                          group[i].busy & group[i].vertex = host.vertex
                        endexists;
@@ -203,7 +211,7 @@ begin
                      exists i : slot_index_t do
                        group[i].busy & group[i].vertex = link.vertex
                      endexists;
-  d.host_yield := (host_after_rx & d.host_rx_match) |
+  d.host_yield := (host_after_rx & d.host_rx_bank) |
                   (host_after_group & d.host_group_bank);
   d.rx_yield := rx_after_group & d.rx_group_bank;
   d.link_blocked_by_host := d.host_offered & d.host_rx_match & !host_after_rx;
@@ -352,9 +360,11 @@ var
   host_taken : boolean;
   link_taken : boolean;
   group_taken : boolean;
-  side_done : boolean;
+  host_done : boolean;
   rx_done : boolean;
-  group_bank_take : boolean;
+  group_load : boolean;
+  host_turn_end : boolean;
+  rx_turn_end : boolean;
   getr_load : boolean;
 begin
   decide(d);
@@ -421,41 +431,56 @@ begin
     endif;
   endfor;
 
-  -- turns
+  -- A side turn ends once the requests that were in its slots when it
+  -- began have entered or yield. Requests that arrive during it do not
+  -- extend it.
+  host_done := !d.host_offered | d.host_yield | host_taken;
   rx_done := !link.busy | d.rx_yield | (d.link_blocked_by_host & d.host_yield) | link_taken;
-  side_done := (!d.host_offered | d.host_yield | host_taken) & rx_done;
   if d.side_active then
-    side_turn := !side_done;
+    side_turn := (turn_host & !host_done) | (turn_rx & !rx_done);
+    turn_host := turn_host & !host_done;
+    turn_rx := turn_rx & !rx_done;
   elsif d.group_active then
     side_turn := true;
+    turn_host := true;
+    turn_rx := true;
   endif;
 
   if host_taken then
-    host_after_rx := d.host_rx_match;
-  elsif link_taken & d.host_rx_match then
+    host_after_rx := d.host_rx_bank;
+  elsif link_taken & d.host_rx_bank then
     host_after_rx := false;
   endif;
 
-  group_bank_take := d.group_active &
+  -- Owed dispatch turns end when the group register loads, which it does
+  -- only once every slot has entered.
+  group_load := group_0 != 0;
+  host_turn_end := group_load;
+  rx_turn_end := group_load;
+
+  -- earlier rule, any group entry on the bank
+  if GROUP_ENTRY_ENDS_TURNS then
+    host_turn_end := d.group_active &
                      exists i : slot_index_t do
                        entered(d.group[i]) & group[i].vertex = host.vertex
                      endexists;
-  if host_taken then
-    host_after_group := d.host_group_bank;
-  elsif group_bank_take | (LINK_CLEARS_HOST_TURN & link_taken & d.host_rx_match) then
-    host_after_group := false;
+    rx_turn_end := d.group_active & d.rx_group_bank &
+                   exists i : slot_index_t do
+                     entered(d.group[i]) & group[i].vertex = link.vertex
+                   endexists;
   endif;
 
-  -- Only a waiting link slot sees the group's bank, so an entry of the
-  -- group while the link slot is empty leaves the flag set.
-  group_bank_take := d.group_active & d.rx_group_bank &
-                     exists i : slot_index_t do
-                       entered(d.group[i]) & group[i].vertex = link.vertex
-                     endexists;
-  if link_taken then
-    rx_after_group := RX_AFTER_GROUP & d.rx_group_bank;
-  elsif group_bank_take then
+  -- An entry only sets an owed turn, so one on another bank cannot clear it.
+  if host_turn_end | (LINK_CLEARS_HOST_TURN & link_taken & d.host_rx_match) then
+    host_after_group := false;
+  elsif host_taken & d.host_group_bank then
+    host_after_group := true;
+  endif;
+
+  if rx_turn_end then
     rx_after_group := false;
+  elsif link_taken & d.rx_group_bank then
+    rx_after_group := RX_AFTER_GROUP;
   endif;
 
   -- GET in flight and result
@@ -556,6 +581,8 @@ begin
   host.vertex := 0;
   undefine host.kind;
   side_turn := false;
+  turn_host := true;
+  turn_rx := true;
   host_after_rx := false;
   host_after_group := false;
   rx_after_group := false;
