@@ -100,7 +100,7 @@ START_SPACING = 8
 ENTRY_CYCLES = 6
 
 # longest wait of a dispatch group at the table, from the turn model
-DISPATCH_WAIT = 37
+DISPATCH_WAIT = 25
 
 
 class Program:
@@ -1354,6 +1354,7 @@ def hazards_host_turns(p):
     p.fence(wait=True)
     p.get(target)
     hazards_get_beside_two_updates(p, values)
+    hazards_get_after_other_bank(p)
 
 
 def hazards_link_turns(p, u, v, target, baseline):
@@ -1544,6 +1545,39 @@ def hazards_get_beside_two_updates(p, values):
         p.get(target, alternative=(min(added, limit), (min(first, limit) + operand) & MASK32))
         p.set(target, values.getrandbits(31))
         p.fence(wait=True)
+
+
+def hazards_get_after_other_bank(p):
+    # A SET of a bank-3 vertex, and a cycle later a GET of a bank-2 vertex, beside a one-key
+    # descriptor whose ADD waits on received MINs of another bank-2 vertex. The SET reaches
+    # the table from two cycles before the group to five after it. No dispatch slot or
+    # received update is ever on bank 3, so the SET's entry leaves the GET owing no turn and
+    # the GET goes ahead of the waiting ADD. The descriptor's DONE leaves before the GET
+    # arrives, so the GET may lose only one dispatch cycle and one cycle to its bank's write
+    # slot, two cycles more than on an idle tile.
+    p.note("hazards: GET after other bank")
+    values = random.Random(970)
+    target, beside, other, single = 970, 974, 971, 968
+    p.set(single, 0, p.write_list(2, 108, [make_key(TILE, target)]))
+    p.set(target, 5)
+    p.set(beside, values.getrandbits(32), values.getrandbits(22))
+    p.fence(wait=True)
+    baseline = p.get(beside)
+    p.wait_tag(baseline)
+    p.fence(wait=True)
+    for delay in range(24, 32):
+        for index in range(10):
+            p.link_in(make_key(TILE, target), OP_MIN, 0x10000 + values.getrandbits(16),
+                      gap=16 if index == 0 else 0)
+        tag = p.desc(single, single, OP_ADD, 1)
+        p.set(other, values.getrandbits(32), gap=delay)
+        late = p.get(beside, gap=1)
+        p.wait_tag(late)
+        p.emit(LATENCY, a=late, b=baseline, data=2)
+        p.wait_tag(tag)
+        p.settle()
+        p.fence(wait=True)
+    p.get(target)
 
 
 def run_arrival(p):
