@@ -386,3 +386,47 @@ through the written rules and checked them with a cycle model of their own.
      - An entry only sets an owed turn, and the turn ends when the dispatch
        group is replaced.
      - hazards (link on two banks)
+
+A second reader reviewed the rules after these fixes, in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - TR-8
+     - A host SET on a link update's bank enters while the update waits on a
+       dispatch entry of its vertex, then a GET of that vertex comes to the
+       host slot. As written, the GET yields to the link and the link waits
+       while the host slot holds its vertex, so both wait for good.
+     - high as written
+     - Sentence only. A host request that owes the link a turn lets the link
+       slot go first on its own vertex too, as the RTL and the turn model do.
+     - turn model
+   * - TR-9
+     - SETs to a vertex of bank 2, each waiting on the one before, beside a
+       dispatch group with four slots on bank 1. A received update on bank 1
+       that owes the group a turn waits with it, 32 cycles, and so does a host
+       request in the mirror case. The bounds and the interface's link
+       paragraph did not allow for this.
+     - medium
+     - Listed as a known limit. The interface now says such streams on another
+       bank can leave a source about one turn in six.
+     - none
+   * - TR-10
+     - A host request that arrives while the link update that began a side
+       turn waits on its vertex goes first and extends the turn by one entry,
+       which the text ruled out.
+     - low
+     - Sentence only.
+     - none
+   * - TR-11
+     - The second of two aged lookups issues in the sixth cycle also when the
+       two are on different banks, since one lookup issues a cycle.
+     - low
+     - Sentence only.
+     - none

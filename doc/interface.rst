@@ -405,11 +405,12 @@ A received message is applied as a local update to vertex key[9:0] when
 owner(key) equals ``TILE_ID``. Otherwise it is dropped and counts in
 ``DROP_COUNT``. Received updates enter the atomic unit on their own path,
 which takes turns with the dispatch stage whenever both wait, and with host
-requests on the same bank. A received update waits for at most one dispatch
-group's entries on its bank and one host entry, never behind this tile's link
-transmitter or a stream of GETs or SETs, and a descriptor's update never waits
-behind a stream of received updates. Two tiles that mostly update each other's vertices
-therefore cannot block each other.
+requests on the same bank. A received update is never held for good by this
+tile's dispatch, its link transmitter or a stream of GETs or SETs, and a
+descriptor's update is never held for good by a stream of received updates.
+Beside such a stream on another bank either may get only about one turn in
+six (specification, Atomic update unit). Two tiles that mostly update each
+other's vertices therefore cannot block each other.
 
 A tile with no neighbor holds ``link_out_up`` low. Software on such a tile
 sets ``NEIGHBOR_ID`` equal to ``TILE_ID``, so that no key is remote. A FENCE

@@ -268,9 +268,8 @@ whole word in t+4. A lookup takes any port cycle that carries no scheduled
 access, including the unused write slot of a GET and the unused read slot of a
 SET. Up to two lookups wait in holders, and one issues a cycle. A lookup that
 has waited 16 cycles stops new allocations on its bank, and it issues within
-five cycles, once the reserved slots have drained, or in the sixth when a
-second lookup on that bank reached 16 cycles in the same cycle and issued
-first. Its response comes three cycles after it issues, so a lookup is answered
+five cycles, once the reserved slots have drained, or in the sixth when the
+other lookup reached 16 cycles in the same cycle and issued first. Its response comes three cycles after it issues, so a lookup is answered
 at most 25 cycles after it was requested. Cycles in which it waits for a SET to its vertex, which is in the
 table, are not counted, because stopping allocations would not help them. The
 ingress also holds a descriptor until every SET accepted before it has been
@@ -292,7 +291,9 @@ not be enough, because dispatch allocating one bank every other cycle closes
 that bank's slots in exactly the cycles of the other group's turns. Requests
 that arrive during the turn do not extend it, or SETs to one vertex and
 received updates to another, each waiting on its own entries in turn, would
-hold it for good.
+hold it for good. The one exception is a host request that arrives while the
+link update that began the turn waits on its vertex. It goes first, as below,
+and so extends the turn by one entry.
 
 Each source also owes the others turns on a bank. When a host request enters
 the table while a dispatch slot on its vertex bank waits, the next host
@@ -305,8 +306,10 @@ link update there has entered. A source's turns are its own, so a host entry
 makes only host requests yield and a link entry only link updates. Without an
 owed turn the host slot is served first. On one bank the link slot then waits
 a cycle, and on one vertex it waits while the host slot holds the vertex. A
-yielding slot counts as done for the side group's turn, and so does a link
-slot held back by a host request that yields. A GET that waits for the
+host request that owes the link a turn lets the link slot go first, also on
+its own vertex, so only a host request that yields to the dispatch group
+holds the link slot back. A yielding slot counts as done for the side group's
+turn, and so does a link slot held back by a host request that yields. A GET that waits for the
 previous GETR to be taken is not offered to the table yet, so it holds up no
 update there (the ingress holds later descriptors behind it, as above).
 
@@ -320,7 +323,8 @@ group keeps its turn while the requests that began it wait, so these enter
 first anyway. On one vertex the turn model (see Protocol models) bounds the
 wait of a link update at 25 cycles, that of a host request at 30 cycles and
 that of the dispatch group at 25 cycles, whatever the other sources keep
-sending, and stalls for bank slots add a few cycles each. A received update
+sending. Stalls for bank slots add a few cycles each, and streams on other
+banks more (see the known limits below). A received update
 thus waits for at most one dispatch group's entries on its bank and one host
 entry, so two tiles that mostly update each other's vertices cannot hang each
 other. Order between a host request and
@@ -329,7 +333,10 @@ updates that are not yet in the table stays free.
 Two limits of these rules are known. A side turn lasts while the SET or link
 update that began it waits on an entry of its vertex, so streams of SETs or
 received updates that each wait on the entry before them leave dispatch slots
-on the other banks about one cycle in six. A pointer lookup waits while a SET
+on the other banks about one cycle in six. A host request or link update that
+owes the dispatch group a turn waits with that group, so beside such a stream
+on another bank it too waits up to about six cycles for each slot of the
+group on its bank, 32 cycles in a case with four slots on one bank. A pointer lookup waits while a SET
 to its vertex is in the table, so a stream of SETs to a descriptor's vertex
 holds that descriptor, and the scheduler behind it, for as long as the stream
 lasts.
