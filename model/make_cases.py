@@ -611,6 +611,32 @@ def run_mbist(p):
     p.fence(wait=True)
     p.check_counters()
 
+    # Ten remote updates against a neighbor that holds its eight entries, so two
+    # stay in the transmit queue after the lane and dispatch have emptied. No
+    # FENCE goes in until the neighbor drains, because a waiting FENCE would
+    # keep the tile busy by itself.
+    p.note("mbist: link sends held")
+    remote_a, remote_b, _ = strided_lists(PEER, 0, 5)
+    held = (p.pointer_vertex(), p.pointer_vertex())
+    p.set(held[0], 0, p.write_list(0, 200, remote_a))
+    p.set(held[1], 0, p.write_list(1, 200, remote_b))
+    p.fence(wait=True)
+    p.neighbor(NB_CLEAR_COUNT)
+    p.neighbor(NB_HOLD)
+    tag = p.desc(*held, OP_ADD, 0x7777)
+    p.wait_tag(tag)
+    p.wait(32)
+    p.neighbor(NB_CHECK_COUNT, 8)
+    p.neighbor(NB_CHECK_OCCUPANCY, 8)
+    p.check_status(0b000, 0b101)
+    p.axi_write(REG_BIST_CTRL, 1, resp=SLVERR)
+    p.check_status(0b000, 0b101)
+    p.neighbor(NB_CHECK_COUNT, 8)
+    p.neighbor(NB_DRAIN, 1)
+    p.fence(wait=True)
+    p.neighbor(NB_CHECK_COUNT, 10)
+    p.check_counters()
+
     p.note("mbist: start on an idle tile")
     p.settle()
     p.emit(WAIT_ALL)
