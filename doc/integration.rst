@@ -13,7 +13,10 @@ insertion delay then does the rest.
 This guide gives what the chip team needs to place, connect, time, power and
 test the tiles. Figures come from the release 1.2 run (run record "Release
 1.2"), which the sign-off command passed, and the hand-off views are that
-run's. Release 1.2 is the RTL mended at the ports and in the atomic unit after
+run's. Release 1.3 (run record "Release 1.3") changes only the atomic unit's
+turn logic. It passed the sign-off command too, with the figures in What was
+signed off, but its views and the port, clock and power figures of this guide
+were not redone. Release 1.2 is the RTL mended at the ports and in the atomic unit after
 release 1.1 (run record "Ordering and reset mends").
 The tile's behaviour is specified in "Douse-SDS scheduler tile" and its ports,
 formats and registers in "Douse-SDS interface".
@@ -614,26 +617,35 @@ and its own extraction:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 34 33 33
 
    * - item
      - release 1.2
+     - release 1.3
    * - setup at SS, ``func`` / ``mbist`` / ``scan_shift``
      - +13.1 / +13.1 / +831.5 ps
+     - +14.1 / +64.7 / +832.1 ps (ECO's figures)
    * - hold, every mode
      - +4.0 ps at FF (worst), +17.2 ps at TT, +25.4 ps at SS
+     - +7.4 ps at FF (worst)
    * - port budgets, port skew, clock slew
      - pass in every mode and corner
+     - pass
    * - slew, capacitance
      - 0 pins over; worst slew 287.4 ps against 320
+     - 0 pins over
    * - static IR drop at full load
      - 1.73% VDD, 1.91% VSS against 2.4%
+     - 1.80% VDD, 1.92% VSS
    * - DRC, LVS, equivalence, crossings
+     - pass
      - pass
    * - netlist simulations
      - 24 of 24 on the synthesized and final netlists
+     - 24 of 24
    * - mutants
      - 28 of 30, and 19 of 20 in control logic
+     - 28 of 30, and 19 of 20
 
 Our own checks on the same build passed the outline, the SLVT share (6.26%),
 clock gating (99.38% of flops), clock insertion at SS and skew at SS, TT and

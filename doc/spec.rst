@@ -1184,7 +1184,8 @@ models. Runs are chosen with ``+test=NAME``.
    * - throughput
      - interleaved 256-key pairs on every lane, ``intersect_cycles``
    * - mbist
-     - BIST start refused under traffic, a passing run on an idle tile,
+     - BIST start refused under traffic and while remote updates wait in the
+       transmit queue for credits, a passing run on an idle tile,
        requests and link updates held during BIST
    * - reset_core
      - register map, core reset in mid-traffic and in every cycle of a
@@ -1231,13 +1232,11 @@ models. Runs are chosen with ``+test=NAME``.
 
 The testbench passes all twelve runs on the RTL, with ``intersect_cycles`` at
 135, and the sign-off command's gate-level runs passed 24 of 24 on the
-synthesized and final netlists of release 1.2, the checks added with the mends
-included. The mutation check
-catches 28 of 30 mutants over all modules and 19 of 20 in control logic on the
-default draw, on release 1.1's RTL and on the mended RTL alike, and 27 of 30
-and 18 of 20 on the second draw (``--seed 2``), which was not repeated on the
-mended RTL. No
-test at the ports reaches the survivors, for these reasons:
+synthesized and final netlists of release 1.3. On the RTL of release 1.3 the
+mutation check catches 28 of 30 mutants over all modules and 19 of 20 in
+control logic on the default draw, and 27 of 30 and 19 of 20 on the second
+draw (``--seed 2``). No test at the ports reaches the survivors, for these
+reasons:
 
 - A queued list on a bank that waits one cycle too long after the current
   list's last read (``addr_gen``, default draw) changes no port trace in the
@@ -1278,9 +1277,6 @@ test at the ports reaches the survivors, for these reasons:
   its FIFO and the next pair's list is arriving (lane 0, second draw, control)
   reads the next list again. That costs time but changes no result, and no
   cycle figure is specified.
-- A lane whose step counts for taking the next descriptor have no reset (lane
-  0, second draw, control) only takes that descriptor later after a reset in
-  mid-merge, which no figure covers either.
 
 Sign-off and own checks
 -----------------------

@@ -228,3 +228,14 @@ are for ``core_clk``. Area is cell area without macros.
      - 15,535.3 at sign-off
      - 92,002 placed, 106,408 standard cells at sign-off, no fill
      - release_1_2.rst
+   * - release 1.3, turn mends
+     - ec01e6b (clean clone, no restart; sign-off on b1a71e1, tests and documents only)
+     - routed, repair ECO (two routes), threshold-voltage ECO, GDS, sign-off with ``--record``: SIGNOFF PASS, 28 groups
+     - +14.1
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0 (sign-off DRC pass); no new rule-check entries after the ECO
+     - 15,502 at sign-off
+     - 91,828 placed, 105,659 standard cells at sign-off, no fill
+     - release_1_3.rst
