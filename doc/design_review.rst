@@ -273,7 +273,9 @@ on a sentence that the RTL does not follow, the fix is to the sentence.
        so dispatch gets about one cycle in six.
      - low
      - Partly. Dispatch slots on the SET's bank now get turns. Those on the
-       other banks still get about one cycle in six, a known limit.
+       other banks still get about one cycle in six, or one in twelve when a
+       host request and a received update of one vertex begin each turn, a
+       known limit.
      - none
    * - MR-4
      - A stream of SETs to a descriptor's vertex holds its lookup, and the
@@ -415,7 +417,8 @@ A second reader reviewed the rules after these fixes, in the same way.
        paragraph did not allow for this.
      - medium
      - Listed as a known limit. The interface now says such streams on another
-       bank can leave a source about one turn in six.
+       bank can leave a source about one turn in six, or one in twelve while
+       host requests and received updates of one vertex alternate.
      - none
    * - TR-10
      - A host request that arrives while the link update that began a side

@@ -409,7 +409,8 @@ requests on the same bank. A received update is never held for good by this
 tile's dispatch, its link transmitter or a stream of GETs or SETs, and a
 descriptor's update is never held for good by a stream of received updates.
 Beside such a stream on another bank either may get only about one turn in
-six (specification, Atomic update unit). Two tiles that mostly update each
+six, or one in twelve while host requests and received updates of one vertex
+alternate (specification, Atomic update unit). Two tiles that mostly update each
 other's vertices therefore cannot block each other.
 
 A tile with no neighbor holds ``link_out_up`` low. Software on such a tile

@@ -333,10 +333,13 @@ updates that are not yet in the table stays free.
 Two limits of these rules are known. A side turn lasts while the SET or link
 update that began it waits on an entry of its vertex, so streams of SETs or
 received updates that each wait on the entry before them leave dispatch slots
-on the other banks about one cycle in six. A host request or link update that
+on the other banks about one cycle in six, or one in twelve when a host request
+and a received update of one vertex begin the turn together, because the turn
+then lasts both their entries. A host request or link update that
 owes the dispatch group a turn waits with that group, so beside such a stream
-on another bank it too waits up to about six cycles for each slot of the
-group on its bank, 32 cycles in a case with four slots on one bank. A pointer lookup waits while a SET
+on another bank it too waits up to about six or twelve cycles for each slot of
+the group on its bank, 32 cycles in a case with four slots on one bank and
+six-cycle turns. A pointer lookup waits while a SET
 to its vertex is in the table, so a stream of SETs to a descriptor's vertex
 holds that descriptor, and the scheduler behind it, for as long as the stream
 lasts.

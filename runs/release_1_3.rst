@@ -28,7 +28,7 @@ update's bank took the bank's slots in every cycle, since the host slot is serve
 and that an owed turn ended with any dispatch entry on the bank (TR-5). The second version
 (c633af0) ends a side turn with the requests that began it, gives the host a turn for the link
 by bank (``host_rx_bank``, registered at the top like ``host_rx_same``) and holds owed turns
-until the dispatch group is replaced. A bench case from a helper's probe then showed that an
+until the dispatch group is replaced. A bench case then showed that an
 entry on another bank re-evaluated, and so cleared, an owed turn before it was used (TR-7). In
 the final version (ec01e6b) an entry only sets an owed turn. A second reading of the final
 rules found only text faults and one limit, which the specification now states (TR-8 to
@@ -167,5 +167,6 @@ were not run on this build, so the integration notes' port, clock and power figu
 hand-off views are still release 1.2's. The turn model holds one vertex, so the turns on one
 bank and the side turn's end rest on the hazards items and on two readings of the rules, not on
 a model. Streams on other banks still leave dispatch, and requests that owe it a turn, about
-one turn in six (design review TR-9). Macro timing, power and IR figures rest on the fakeram's
+one turn in six, or one in twelve while host requests and received updates of one vertex
+alternate (design review TR-9). Macro timing, power and IR figures rest on the fakeram's
 typical-only views and are estimates.

@@ -104,7 +104,8 @@ Also known:
 - The sign-off command's clock skew figure reads 109.4 ps on release 1.2 (no bar; 97.6 ps on
   release 1.1, from `scan_clk` in `scan_shift`). It was not traced on release 1.2.
 - Streams of SETs or received updates that each wait on the entry before them leave dispatch
-  slots on other banks, and requests that owe the dispatch group a turn, about one turn in six
+  slots on other banks, and requests that owe the dispatch group a turn, about one turn in six,
+  or one in twelve while host requests and received updates of one vertex alternate
   (specification, Atomic update unit, known limits; design review TR-9).
 - The atomic unit's unit testbench (`tb/unit/atomic_unit_tb.sv`, which no make target runs) fails
   its check that the two update groups alternate, because the side group keeps its turn until the
